@@ -1,0 +1,593 @@
+==========================================
+Longbill-TF track finder: specification
+==========================================
+
+1. Design
+=========
+
+Longbill-TF finds straight tracks through the four pixel planes of one
+tagger station and keeps, for each frame, at most 16 tracks that share no
+hit. It is one flat hard block, ``longbill_tf``, in IHP SG13G2, with a
+7.0 ns core clock (``clk``) and a 50 ns register ring clock
+(``ring_clk``). The chip carries two copies, one per tagger station.
+
+Planes 0 and 3 are the outer planes and planes 1 and 2 the inner planes.
+The planes are taken as equally spaced at z = -3, -1, +1 and +3, so the
+prediction and the fit use constant coefficients.
+
+Hits stream in on four links, one per plane. The outer binners keep up to
+16 hits per outer plane in flip-flops and build the seed pass matrix as
+hits arrive. The inner binners write inner-plane hits into coarse column
+bins held in SRAM. After each frame marker the seed issuer hands the
+frame's seeds to the search lanes, each lane predicts the inner-plane
+positions, reads a two-bin window from its own SRAM copies and chooses
+one hit per inner plane. The lane's fit unit fits the four hits, and the
+arbiter keeps the best set of tracks that share no hit. The tracks of
+frame N leave exactly 176 cycles after the marker that ends frame N.
+
+The number of search lanes is the parameter ``LANES`` (2 to 4). This
+design uses three lanes, chosen at the first synthesis (section 12).
+
+1.1 Units
+---------
+
+The block is built from the units below, one module each.
+
+============== ================= ==============================================
+Unit           Module            Function
+============== ================= ==============================================
+Link receivers ``link_rx``       Pin registers, valid/ready, end-of-frame rules
+Frame timer    ``frame_timer``   Marker acceptance, drain, frame schedule
+Outer binners  ``outer_binner``  16 hits per outer plane, seed pass matrix
+Inner binners  ``inner_binner``  Bin slots, occupancy, SRAM write bus
+Seed issuer    ``seed_issuer``   Walks the pass matrix, one seed a cycle
+Search lanes   ``search_lane``   Prediction, window read, fine cuts, choice
+Fit units      ``fit_unit``      Least-squares fit in both views, chi-square
+Arbiter        ``track_arbiter`` 16 entries, one decision a cycle
+Output buffer  ``track_output``  Sends a closed frame at marker + 176
+Register ring  ``register_ring`` Cuts, counters, status and their crossings
+============== ================= ==============================================
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_2p_256x32`` (RM_IHPSG13_2P_256x32_c2_bm_bist), ``clock_gate``
+(sg13g2_slgcp_1), ``sync_2ff`` and ``reset_sync``.
+
+2. Data formats
+===============
+
+2.1 Hit word
+------------
+
+A hit is a 32-bit word, most significant field first.
+
+====== ======= ===================================
+Bits   Field   Meaning
+====== ======= ===================================
+31:22  column  Pixel column, 0 to 1023
+21:12  row     Pixel row, 0 to 1023
+11:4   time    Time stamp, 0 to 255
+3:0    flags   Carried into the track word
+====== ======= ===================================
+
+2.2 Track word
+--------------
+
+A track is a 64-bit word, most significant field first. Sections 6 and 7
+give the arithmetic of each field.
+
+====== ================ ================================================
+Bits   Field            Meaning
+====== ================ ================================================
+63:60  frame            Frame number modulo 16 (section 3.3)
+59:48  column_intercept c0 + c1 + c2 + c3, unsigned
+47:38  column_slope     Rounded column slope, two's complement
+37:26  row_intercept    r0 + r1 + r2 + r3, unsigned
+25:16  row_slope        Rounded row slope, two's complement
+15:4   chi_square       Chi-square, saturated at 4095
+3:0    flags            OR of the four hits' flags
+====== ================ ================================================
+
+3. Links and frames
+===================
+
+3.1 Transfers
+-------------
+
+Each link is a valid/ready interface. A transfer takes place at a rising
+edge of ``clk`` at which ``linkN_valid`` and ``linkN_ready`` are both
+high. A transfer with ``linkN_eof`` high is an end-of-frame and carries no
+hit. The valid, data and end-of-frame inputs are captured in registers at
+the pins, and ``linkN_ready`` is driven from a register.
+
+Edge numbers below count rising edges of ``clk``. Edge 0 of frame N is
+the edge at which the pin register samples ``frame_mark`` high for
+marker N, the marker that ends frame N.
+
+3.2 Markers
+-----------
+
+A marker sampled at least 128 edges after the last accepted marker, or
+after the edge at which the core left reset, is accepted. A marker
+sampled sooner is ignored and counted (``markers_ignored``). A marker is
+a level sampled on each edge, so a ``frame_mark`` held high for several
+cycles gives one accepted marker followed by ignored ones.
+
+3.3 Frames
+----------
+
+A frame is the set of transfers that belong to it. A transfer sampled at
+the edge of marker N belongs to frame N, and so does every on-time
+transfer since marker N-1. The first accepted marker after a core reset
+ends the drain (section 3.5) and opens frame 0. The frame number counts
+the frames opened since then, and the track word carries it modulo 16.
+
+3.4 End-of-frame rules
+----------------------
+
+Each link is in one of three states. The table below gives every
+transition. "Marker" means an accepted marker at the same edge as the
+transfer, if any.
+
+========= ============================ ========= ==============================
+State     Event at an edge             Next      Effect
+========= ============================ ========= ==============================
+Open      hit                          Open      hit joins the open frame
+Open      end-of-frame, no marker      Wait      none
+Open      end-of-frame with marker     Open      on time
+Open      marker, no end-of-frame      Late      the hit, if any, joins the
+                                                 closing frame
+Wait      marker                       Open      none
+Late      hit                          Late      hit dropped, ``hits_late``
+Late      end-of-frame, no marker      Open      ``eof_late`` counted
+Late      end-of-frame with marker     Open      ``eof_late`` counted
+Late      marker, no end-of-frame      Late      hit, if any, dropped and counted
+========= ============================ ========= ==============================
+
+``linkN_ready`` is low in the cycle after every end-of-frame transfer
+(from the edge of the transfer to the next edge), and stays low while the
+link is in Wait. After the marker that ends Wait, ``ready`` is high from
+the following edge (edge 1 of the marker). A link in Wait makes no
+transfer. In the Late
+state the link still owes the end-of-frame of a frame that has closed.
+Its hits are dropped until that end-of-frame arrives, and ``ready`` stays
+high. A late end-of-frame only closes the old frame, so the link is in
+step with the others again at the next marker. A link that misses two
+markers in a row stays Late until its next end-of-frame.
+
+3.5 Reset and drain
+-------------------
+
+While ``rst_n`` is low, and until the edge at which the core leaves reset
+(``rst_n`` released through two synchronizer flops), every
+``linkN_ready`` is low. From the next edge, every link is ready and in
+the Drain state: each transfer, hit or end-of-frame, is discarded and
+counted (``discarded``), with no stall. The drain ends at the first
+accepted marker, which by section 3.2 comes at least 128 edges after the
+core left reset. At that marker every link enters Open with no
+end-of-frame owed, and frame 0 opens. Transfers sampled at that marker's
+own edge are discarded.
+
+The drain lets a sender whose frame was cut by the reset empty its queue
+at one transfer a cycle. A sender with up to 127 transfers queued at the
+end of reset is back in step with the others at the first frame. This
+removes the case in which one link stays a frame behind for ever after a
+reset taken in mid-frame.
+
+3.6 Limits per frame
+--------------------
+
+Each outer plane keeps the first 16 hits of a frame. Later hits are
+dropped and counted (``outer_overflow``). An inner plane has 128 bins of
+two slots. A hit whose bin is full is dropped and counted
+(``bin_overflow_p1`` or ``bin_overflow_p2``).
+
+4. Frame schedule
+=================
+
+The schedule is the same for every frame, whatever its occupancy, which
+is how the output latency stays fixed at 176. It is given as edge
+numbers after marker N.
+
+========================= =====================================================
+Edge after marker N       Event
+========================= =====================================================
+0                         Marker sampled, last transfers of frame N sampled
+4                         Frame N's last hit written into the banks (W = 4)
+4                         Read banks switch to frame N (S = 4)
+5 + l + 4k                Lane l loads frame N's seed k (k = 0 to 31)
+issue + 3, issue + 4      Lane's macro reads of slot 0 and slot 1
+issue + 8                 Lane's chosen hits reach its fit unit
+issue + 20                Fit unit's candidate reaches the arbiter
+issue + 24                Candidate decided and written into the table (L = 24)
+157 (S + 129 + L)         Frame N's table moves to the output buffer
+176 + k                   Output register launches frame N's k-th kept track
+========================= =====================================================
+
+A hit sampled at edge c is written into the binner banks at edge c + 4.
+Frame N's last hit is therefore written at edge 4, and frame N+2's first
+hit, sampled at the earliest at edge 129, is written at edge 133, one
+edge after frame N's last seed issue at 132. Every bank of frame N is
+therefore read only between its last write and frame N+2's first write
+at the shortest marker spacing.
+
+The issue window is edges 5 to 132. In each group of four edges, edge
+5 + 4k + l serves lane l, and the fourth edge is idle with three lanes.
+The seeds of a frame, in row order of the pass matrix, go to lanes 0, 1,
+2, 0, 1, 2 and so on, so lane l takes seeds l, l + LANES, l + 2 LANES.
+With every lane's latency L the same, candidates reach the arbiter in
+seed order, at most one a cycle.
+
+At edge 157 the table of frame N moves to the output buffer and clears.
+Frame N+1's first candidate can be decided at the same edge, when
+markers are 128 apart, and then meets an empty table.
+
+The frame's kept tracks leave in table entry order, one a cycle, from
+edge 176. The output register launches the k-th track at edge 176 + k, so
+a receiver that samples on the rising edge sees it at edge 177 + k.
+``track_valid`` is low and ``track_data`` is zero in every other cycle.
+
+4.1 SRAM timing
+---------------
+
+Each macro holds two frames, selected by the top address bit (the frame
+number's parity). Port A only writes and port B only reads. The inner
+binner's write bus is registered at edge c + 4 for a hit sampled at edge
+c, and lane l delays it by D = l + 1 further registers, clocked by the
+free-running clock. The macro writes at the next edge, c + 6 + l.
+
+The table below shows that every read of frame N in lane l falls between
+frame N's last write and frame N+2's first write.
+
+========================================= ================
+Event in lane l                           Edge
+========================================= ================
+Frame N's last write (c = 0)              6 + l
+Frame N's first read (seed 0, slot 0)     8 + l
+Frame N's last read (seed 31, slot 1)     133 + l
+Frame N+2's first write (c = 129)         135 + l
+========================================= ================
+
+The write-bus delay registers and port A are on the free-running clock,
+never behind the lane's clock gate, because they carry the next frame
+while the lane may be idle.
+
+4.2 Banks
+---------
+
+The outer hits and the pass matrix have two banks each, one written and
+one read. The occupancy of the inner bins, which all lanes read, has
+three banks, selected by the frame number modulo 3. A bank is cleared at
+the marker that opens its frame, which is after its previous frame's
+last read.
+
+5. Seeds
+========
+
+5.1 Pass matrix
+---------------
+
+Outer hit i of plane 0 and outer hit j of plane 3 are indexed by their
+arrival order in the frame (0 to 15). Pass bit (i, j) is set when
+
+* abs(c3 - c0) <= ``seed_dcol``,
+* abs(r3 - r0) <= ``seed_drow``, and
+* abs(t3 - t0) <= ``seed_dtime``,
+
+with the seed cuts of the frame's cut set (section 9.3). Each arriving
+outer hit is compared with the other plane's held hits and with the other
+plane's hit arriving at the same edge, so the matrix is complete when the
+frame's last hit is written.
+
+5.2 Issue
+---------
+
+The issuer walks the set bits of the matrix in row order, (0, 0), (0, 1)
+and so on to (15, 15), and issues one seed per lane slot (section 4), at
+most 32 per lane and 32 x LANES per frame. A frame with more set bits
+than that loses the rest and counts once in ``seed_overflow``. Every
+issued seed counts in ``seeds_fitted``.
+
+A seed carries both outer hit words, their indices i and j, the frame
+number and the frame's cut set index.
+
+6. Search lane
+==============
+
+6.1 Prediction
+--------------
+
+For a seed with outer hits (c0, r0, t0) and (c3, r3, t3), the predicted
+inner positions are
+
+* plane 1: pc1 = floor((2 c0 + c3 + 1) / 3), pr1 = floor((2 r0 + r3 + 1) / 3),
+* plane 2: pc2 = floor((c0 + 2 c3 + 1) / 3), pr2 = floor((r0 + 2 r3 + 1) / 3),
+* both planes: pt = floor((t0 + t3) / 2).
+
+6.2 Window
+----------
+
+A column bin holds eight columns, so bin b = column[9:3]. For a predicted
+column pc with bin b = pc[9:3], the window is the two bins nearest the
+prediction.
+
+==================== ==============
+Case                 Window bins
+==================== ==============
+pc[2] = 1, b < 127   b, b + 1
+pc[2] = 1, b = 127   126, 127
+pc[2] = 0, b > 0     b - 1, b
+pc[2] = 0, b = 0     0, 1
+==================== ==============
+
+One window bin is even and one odd. Bin b lives in the macro
+``mem_pP_even`` when b[0] = 0 and ``mem_pP_odd`` otherwise, at address
+{frame parity, b[6:1], slot}. The lane reads slot 0 and then slot 1 of
+both window bins of both inner planes, and the occupancy bits of the four
+positions of each plane tell which words hold hits of this frame.
+
+6.3 Fine cuts and choice
+------------------------
+
+An occupied word (c, r, t) passes when
+
+* abs(c - pc) <= ``fine_dcol``,
+* abs(r - pr) <= ``fine_drow``, and
+* abs(t - pt) <= ``fine_dtime``.
+
+Among the passing words of a plane, the one with the smallest
+abs(c - pc) + abs(r - pr) is chosen. Ties go to the lower bin, then to
+slot 0. The chosen hit's identity is {bin[6:0], slot}. A seed with no
+passing word on either inner plane gives no candidate.
+
+7. Fit
+======
+
+For each view, with x0 to x3 the four hits' columns (or rows) as
+unsigned integers, the fit computes
+
+* intercept = x0 + x1 + x2 + x3 (12 bits, unsigned),
+* slope = floor((3 x3 + x2 - x1 - 3 x0 + 10) / 20) (10 bits, two's
+  complement, range -358 to 358),
+* q = x0 - x1 - x2 + x3 and c = -x0 + 3 x1 - 3 x2 + x3.
+
+The intercept is four times the mean position, so it carries two
+fractional bits. The slope is the least-squares slope per unit of z,
+rounded to the nearest integer with halves rounded up. The chi-square
+adds both views,
+
+    chi_square = min(4095, floor((5 qc^2 + 5 qr^2 + cc^2 + cr^2) / 20)),
+
+which is q^2/4 + c^2/20 summed over the views and truncated. The
+hardware may saturate early: any abs(q) >= 128 or abs(c) >= 512 gives at
+least 81,920 in the numerator and so 4095.
+
+A seed whose chi-square is at most ``chi_cut`` gives a candidate, which
+counts in ``candidates``. The candidate carries the track word, the four
+hit identities (i, j, inner plane 1 and inner plane 2) and the
+chi-square.
+
+8. Arbiter
+==========
+
+8.1 Decisions
+-------------
+
+The table holds up to 16 entries, numbered 0 to 15. Candidates are
+decided one per cycle in seed order. Candidate C shares a hit with kept
+entry E when any of its four identities equals E's identity for the same
+plane.
+
+======================================== ======================================
+Case                                     Outcome
+======================================== ======================================
+Shares with no entry, an entry is free   Written into the lowest free entry
+Shares with no entry, table full         Dropped, ``table_full`` counted
+Shares with entries S, and C's           Every entry in S is cleared, C is
+chi-square is lower than each of theirs  written into the lowest entry of S,
+                                         ``tracks_replaced`` counted once
+Shares with entries S, otherwise         Dropped, ``tracks_lost`` counted
+======================================== ======================================
+
+Equal chi-squares keep the older track. Each decision changes the table
+that the next candidate meets, so candidate n+1 is compared with the
+table as candidate n left it.
+
+8.2 Close and output
+--------------------
+
+At edge 157 after marker N the kept entries, in entry order, move to the
+output buffer, and the table clears. The buffer sends them from edge 176,
+one a cycle, and counts each in ``tracks_sent``.
+
+8.3 Revision B
+--------------
+
+Revision B changes the share rule so that a candidate that shares only a
+single inner-plane hit with an entry does not compete with it. The
+per-plane match of each entry, and the match between consecutive
+candidates, are kept as separate nets in revision A, and the arbiter's
+compare stage keeps the same 0.5 ns setup reserve as its decision stage,
+so that the rule s0 | s3 | (s1 & s2) can be built from spare cells.
+
+9. Register ring
+================
+
+9.1 Chain
+---------
+
+The ring is a 384-bit shift chain in the ``ring_clk`` domain, twelve
+32-bit words. Bit b of word w is chain bit 32 w + b. ``ring_so`` is chain
+bit 0. At an edge of ``ring_clk`` the ring does one command, chosen in
+the order below.
+
+============= ==========================================================
+Input high    Action at the ``ring_clk`` edge
+============= ==========================================================
+ring_capture  Words 0 to 2 load the cut registers, word 3 the status,
+              words 4 to 11 the latest counter snapshot
+ring_update   The cut registers load words 0 to 2, reserved bits too,
+              and a cut transfer to the core is requested
+ring_shift    Every chain bit b takes bit b + 1, bit 383 takes ``ring_si``
+============= ==========================================================
+
+If more than one is high, only the first in the table acts. A host reads
+by a capture and 384 shifts, and writes by 384 shifts and an update.
+While the ring domain is in reset, every command is ignored and
+``ring_so`` is low. The interface specification, section 4, lists every
+field.
+
+9.2 Crossings
+-------------
+
+The cut registers cross into the core, and the counters cross back, each
+by a four-phase request and acknowledge through ``sync_2ff``. The data
+comes from a holding register without reset that loads only while its
+handshake is idle, and holds while the request is high.
+
+The ring domain owns the cuts. A cut transfer is requested by an update,
+by the end of a ring reset, and by the core leaving reset (seen through
+the synchronized ``core_active`` status). A request that comes while a
+transfer is in flight is served by a second transfer once the first has
+completed. Until its first transfer completes after a core reset, the
+core uses the cut reset values.
+
+The counter snapshot runs on its own: the core loads its holding
+register when the handshake is idle, and the ring side copies it into
+its image and acknowledges. A snapshot is taken at one core edge, so the
+counters of one capture are consistent with each other. A capture reads
+the latest complete snapshot, no more than 12 ``ring_clk`` cycles old
+with ``clk`` running.
+
+9.3 Cut sets
+------------
+
+A frame is judged with one set of cuts. At edge 4 of the marker that
+opens frame N, the core's cut copy is latched as frame N's set. The
+binners compare each hit at edge c + 3 for a hit sampled at edge c, so
+every hit of frame N meets frame N's seed cuts. At edge 4 of the marker
+that closes frame N, its set moves into one of two lane sets, selected by
+the frame number's parity, where the lanes and fit units read it for
+frame N's seeds. A cut transfer that completes in the core before edge 4
+of a marker is in the set of the frame that marker opens, and one that
+completes later is in the next frame's set.
+
+9.4 Counters
+------------
+
+The sixteen counters are 16 bits wide, wrap, and clear on core reset.
+
+===== =================== =================================================
+Index Name                Counts
+===== =================== =================================================
+0     frames              Frames closed (accepted markers after the drain)
+1     markers_ignored     Markers sampled less than 128 edges after the last
+2     hits_accepted       Hits that joined a frame, all planes
+3     hits_late           Hits dropped in the Late state
+4     eof_late            End-of-frames taken in the Late state
+5     discarded           Transfers discarded in the drain
+6     outer_overflow      Outer hits beyond 16 in a frame
+7     bin_overflow_p1     Plane 1 hits dropped at a full bin
+8     bin_overflow_p2     Plane 2 hits dropped at a full bin
+9     seed_overflow       Frames whose pass matrix held more seeds than issued
+10    seeds_fitted        Seeds issued to the lanes
+11    candidates          Seeds that gave a candidate
+12    table_full          Candidates dropped at a full table
+13    tracks_lost         Candidates dropped against a lower chi-square
+14    tracks_replaced     Candidates that replaced kept tracks
+15    tracks_sent         Track words sent
+===== =================== =================================================
+
+10. Resets
+==========
+
+Both resets are active low, asserted asynchronously and released through
+``reset_sync``. ``rst_n`` resets the core domain and ``ring_rst_n`` the
+ring domain. While ``test_mode`` is high the synchronizers are bypassed.
+
+Each reset must be held low for at least 200 ns (four ``ring_clk``
+periods, 29 ``clk`` periods) with both clocks running. That covers both
+synchronizers and one full return of either handshake to idle, and lets
+the ring side see the core's ``core_active`` fall and rise again.
+
+The table below gives each reset's effect when it comes alone.
+
+=============== =================================================================
+Reset           Effect
+=============== =================================================================
+``rst_n``       Links not ready, then drain (section 3.5). Banks, table, output
+                buffer, counters and the core's cut copy return to their reset
+                values. A track frame in the output buffer is lost. A cut
+                transfer in flight is completed or restarted, and the ring then
+                sends its cuts again.
+``ring_rst_n``  Chain, cut registers (to the reset values), counter image and
+                handshake flops reset. The ring then sends the reset cut values
+                to the core, so the core's cuts follow the ring's. Track finding
+                continues. The core's counters are kept.
+=============== =================================================================
+
+With both resets together, each domain does as above, and the core ends
+with the reset cut values from its own reset and from the ring's transfer.
+
+11. Test and clock gating
+=========================
+
+Full scan uses nine chains: eight in the ``clk`` domain and one in the
+``ring_clk`` domain, on ``scan_in[8:0]`` and ``scan_out[8:0]`` with
+``scan_en`` and ``test_mode``. Chain 8 is the ring chain. In shift mode
+both clocks run at 40 ns. The RTL declares the scan ports and drives
+``scan_out`` low; the chains are inserted by the flow.
+
+Each search lane and each fit unit has its own ``clock_gate``, enabled
+while a seed is in that unit or arriving, with ``scan_en`` on the gate's
+test enable. The write-bus delay registers and the macros' write ports
+stay on the free-running clock.
+
+12. Floorplan
+=============
+
+The floorplan follows the data flow: hits enter on the west, the lanes
+run west to east, and tracks leave on the east.
+
+============================ =================================================
+Region                       Contents
+============================ =================================================
+West strip, about 500 um     Link receivers, binners, outer banks, pass
+                             matrix, seed issuer, frame timer
+Centre, three lane bands     Per band, two plane 1 macros above (R0, pins
+                             down), the lane channel, two plane 2 macros below
+                             (MX, pins up)
+East strip, about 450 um     Fit units at the east end of their bands, arbiter
+                             at mid height, output buffer at the east edge
+North margin                 Register ring, clock entry, clock gate roots
+============================ =================================================
+
+The outline is a rectangle, 1.5 to 1 from west to east, sized for 52%
+utilization at the floorplan. Utilization is the area of the
+scan-inserted netlist's cells plus the macros over the core area. The
+link pins are on the west edge from plane 0 (north) to plane 3 (south),
+with ``frame_mark`` in the middle. The track pins are on the east edge.
+Clocks, resets, ring, scan and ``test_mode`` pins are on the north edge.
+
+The power grid uses Metal1 rails, horizontal Metal5 straps that cross the
+macros' Metal4 supply pins, and vertical TopMetal1 straps, which are the
+block's supply pins. TopMetal2 is left to the chip. Signals route on
+Metal1 to Metal5. The static drop limit is 3% on each rail.
+
+13. Timing
+==========
+
+The core clock is 7.0 ns at the slow corner (1.08 V, 125 C), with hold
+also checked at the fast corner. Setup uncertainty is 3% of each period
+and hold uncertainty 50 ps, with 5% derates.
+
+============================== ==============================================
+Path                           Budget outside the block
+============================== ==============================================
+``link*`` inputs, ``ready``    2.8 ns, registered at the pins
+``frame_mark``                 3.8 ns, registered at the pin
+``track_valid``, ``track_data``  3.2 ns, from registers at the east edge
+``ring_*``                     22.5 ns each way at 50 ns
+============================== ==============================================
+
+The macro's clock-to-DOUT delay is 5.32 ns at the slow corner, so its
+read data goes straight into flip-flops beside the pins.

@@ -126,9 +126,9 @@ Bits  Field        Meaning
 31:12 reserved     Read 0
 ===== ============ ==========================================================
 
-``core_active`` and ``drain`` come from the latest counter snapshot
-for ``drain`` and from a synchronizer for ``core_active``. The counters
-are listed in the specification, section 9.4.
+``core_active`` comes from a synchronizer of the core's reset state.
+``drain`` comes with the latest counter snapshot. The counters are listed
+in the specification, section 9.4.
 
 5. Requests that meet
 =====================
@@ -153,16 +153,17 @@ Candidate sharing with several entries       Replaces all of them only if its ch
                                              lower than each, and takes the lowest of their
                                              entries; otherwise dropped
 Candidate with equal chi-square              Dropped, the older track is kept
-Candidate meeting a full table, no share     Dropped, counted in ``table_full``
+Candidate meeting a full table              Decided by the share rule alone, since it
+                                             always shares a plane 0 hit with an entry
 Two candidates sharing a hit, in a row       The second meets the table as the first left it
 Frame N+1's first candidate at frame N's     Decided against an empty table
 close edge
 ``ring_capture`` with ``ring_update`` or     Capture acts alone, the others are ignored
 ``ring_shift``
 ``ring_update`` with ``ring_shift``          Update acts alone
-Ring update during a frame                   New cuts apply from the first frame opened at
-                                             least 2 core edges after the transfer completes
-                                             in the core; the frame in progress keeps its set
+Ring update during a frame                   New cuts apply from the first frame whose marker's
+                                             edge 4 follows the transfer's completion in the
+                                             core; the frame in progress keeps its set
 Ring update while a transfer is in flight    The transfer completes with the old values, and a
                                              second transfer sends the new ones
 Capture while counters count                 Reads one snapshot, all counters from one core edge,

@@ -139,20 +139,22 @@ Open      marker, no end-of-frame      Late      the hit, if any, joins the
 Wait      marker                       Open      none
 Late      hit                          Late      hit dropped, ``hits_late``
 Late      end-of-frame, no marker      Open      ``eof_late`` counted
-Late      end-of-frame with marker     Open      ``eof_late`` counted
+Late      end-of-frame with marker     Late      ``eof_late`` counted
 Late      marker, no end-of-frame      Late      hit, if any, dropped and counted
 ========= ============================ ========= ==============================
 
-``linkN_ready`` is low in the cycle after every end-of-frame transfer
-(from the edge of the transfer to the next edge), and stays low while the
-link is in Wait. After the marker that ends Wait, ``ready`` is high from
+Outside the drain, ``linkN_ready`` is low in the cycle after every
+end-of-frame transfer (from the edge of the transfer to the next edge),
+and stays low while the link is in Wait. In the drain it stays high. After the marker that ends Wait, ``ready`` is high from
 the following edge (edge 1 of the marker). A link in Wait makes no
 transfer. In the Late
 state the link still owes the end-of-frame of a frame that has closed.
 Its hits are dropped until that end-of-frame arrives, and ``ready`` stays
-high. A late end-of-frame only closes the old frame, so the link is in
-step with the others again at the next marker. A link that misses two
-markers in a row stays Late until its next end-of-frame.
+high. A late end-of-frame only closes the old frame. When it comes
+between markers the link is back in step for the open frame. When it
+comes at a marker's own edge, that marker has closed a second frame for
+which the link owes an end-of-frame too, so the link stays Late. A link
+that misses two markers in a row stays Late until its next end-of-frame.
 
 3.5 Reset and drain
 -------------------
@@ -335,9 +337,10 @@ An occupied word (c, r, t) passes when
 * abs(t - pt) <= ``fine_dtime``.
 
 Among the passing words of a plane, the one with the smallest
-abs(c - pc) + abs(r - pr) is chosen. Ties go to the lower bin, then to
-slot 0. The chosen hit's identity is {bin[6:0], slot}. A seed with no
-passing word on either inner plane gives no candidate.
+abs(c - pc) + abs(r - pr) is chosen. Ties go to the lower bin number,
+then to slot 0. A residual of 256 or more never passes, because the fine
+cuts are 8 bits wide. The chosen hit's identity is {bin[6:0], slot}. A seed gives a
+candidate only if both inner planes have a passing word.
 
 7. Fit
 ======
@@ -347,7 +350,7 @@ unsigned integers, the fit computes
 
 * intercept = x0 + x1 + x2 + x3 (12 bits, unsigned),
 * slope = floor((3 x3 + x2 - x1 - 3 x0 + 10) / 20) (10 bits, two's
-  complement, range -358 to 358),
+  complement, range -205 to 205),
 * q = x0 - x1 - x2 + x3 and c = -x0 + 3 x1 - 3 x2 + x3.
 
 The intercept is four times the mean position, so it carries two
@@ -380,8 +383,7 @@ plane.
 ======================================== ======================================
 Case                                     Outcome
 ======================================== ======================================
-Shares with no entry, an entry is free   Written into the lowest free entry
-Shares with no entry, table full         Dropped, ``table_full`` counted
+Shares with no entry                     Written into the lowest free entry
 Shares with entries S, and C's           Every entry in S is cleared, C is
 chi-square is lower than each of theirs  written into the lowest entry of S,
                                          ``tracks_replaced`` counted once
@@ -391,6 +393,11 @@ Shares with entries S, otherwise         Dropped, ``tracks_lost`` counted
 Equal chi-squares keep the older track. Each decision changes the table
 that the next candidate meets, so candidate n+1 is compared with the
 table as candidate n left it.
+
+A candidate that shares no hit always finds a free entry. Kept entries
+share no hit, so a full table holds all 16 plane 0 indices, and every
+further candidate shares at least its plane 0 hit with one of them. A
+full table therefore changes only by replacement.
 
 8.2 Close and output
 --------------------
@@ -471,6 +478,10 @@ frame N's seeds. A cut transfer that completes in the core before edge 4
 of a marker is in the set of the frame that marker opens, and one that
 completes later is in the next frame's set.
 
+After a ring reset the counter image reads zero, and the status word's
+``drain`` bit low, until the first snapshot after the reset has been
+copied, about six ``ring_clk`` cycles later.
+
 9.4 Counters
 ------------
 
@@ -491,7 +502,7 @@ Index Name                Counts
 9     seed_overflow       Frames whose pass matrix held more seeds than issued
 10    seeds_fitted        Seeds issued to the lanes
 11    candidates          Seeds that gave a candidate
-12    table_full          Candidates dropped at a full table
+12    chi_rejected        Seeds with both inner hits whose chi-square failed
 13    tracks_lost         Candidates dropped against a lower chi-square
 14    tracks_replaced     Candidates that replaced kept tracks
 15    tracks_sent         Track words sent

@@ -1,0 +1,134 @@
+// ------------------------------------------------------------------
+// inner_binner.sv    Inner-plane bin slots, occupancy, SRAM write bus
+// ------------------------------------------------------------------
+
+module inner_binner #(
+    parameter int LANES = 3
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // link side, cycle c+1
+    input  logic                  hit_valid,
+    input  logic [31:0]           hit_data,
+    input  logic [1:0]            in_bank3,
+    input  logic                  in_parity,
+
+    // occupancy clear of the opening frame
+    input  logic                  ev_open,
+
+    // lane occupancy reads, {odd slot 1, odd slot 0, even slot 1, even slot 0}
+    input  logic [LANES-1:0][1:0] occ_bank,
+    input  logic [LANES-1:0][6:0] occ_bin_even,
+    input  logic [LANES-1:0][6:0] occ_bin_odd,
+    output logic [LANES-1:0][3:0] occ_bits,
+
+    // SRAM write bus, loaded at edge c+4
+    output logic                  wr_valid,
+    output logic                  wr_odd,
+    output logic [7:0]            wr_address,
+    output logic [31:0]           wr_data,
+
+    // counter event
+    output logic                  overflow
+);
+
+    // ------------------------------------------------------------------
+    // Stage registers
+    // ------------------------------------------------------------------
+
+    logic        stage1_valid;
+    logic [1:0]  stage1_bank3;
+    logic        stage1_parity;
+    logic [31:0] stage1_hit;
+    logic        stage2_valid;
+    logic [1:0]  stage2_bank3;
+    logic        stage2_parity;
+    logic [31:0] stage2_hit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+        end else begin
+            stage1_valid <= hit_valid;
+            stage2_valid <= stage1_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage1_bank3  <= in_bank3;
+        stage1_parity <= in_parity;
+        stage1_hit    <= hit_data;
+        stage2_bank3  <= stage1_bank3;
+        stage2_parity <= stage1_parity;
+        stage2_hit    <= stage1_hit;
+    end
+
+    // ------------------------------------------------------------------
+    // Occupancy banks
+    // ------------------------------------------------------------------
+
+    logic [2:0][127:0][1:0] occupancy;
+    logic [2:0][127:0][1:0] occupancy_set;
+    logic [2:0][127:0][1:0] occupancy_keep;
+    logic [127:0][1:0]      bank_bits;
+    logic [6:0]             bin;
+    logic [1:0]             bin_occupied;
+    logic                   slot;
+    logic                   accept;
+
+    // Slots are looked up and set in the same cycle, so a hit always sees
+    // the one written just before it and no bypass is needed.
+    assign bin          = stage2_hit[31:25];
+    assign bank_bits    = occupancy[stage2_bank3];
+    assign bin_occupied = bank_bits[bin];
+    assign slot         = bin_occupied[0];
+    assign accept       = stage2_valid & ~(&bin_occupied);
+
+    // the cleared bank never holds the hit written at the same edge
+    for (genvar b = 0; b < 3; b++) begin : g_bank
+        for (genvar n = 0; n < 128; n++) begin : g_bin
+            assign occupancy_set[b][n][0] = accept & (stage2_bank3 == 2'(b)) & (bin == 7'(n)) & ~slot;
+            assign occupancy_set[b][n][1] = accept & (stage2_bank3 == 2'(b)) & (bin == 7'(n)) & slot;
+        end
+        assign occupancy_keep[b] = {256{~(ev_open & (in_bank3 == 2'(b)))}};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            occupancy <= '0;
+        end else begin
+            occupancy <= (occupancy | occupancy_set) & occupancy_keep;
+        end
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+        logic [127:0][1:0] lane_bits;
+
+        assign lane_bits        = occupancy[occ_bank[l]];
+        assign occ_bits[l][1:0] = lane_bits[{occ_bin_even[l][6:1], 1'b0}];
+        assign occ_bits[l][3:2] = lane_bits[{occ_bin_odd[l][6:1], 1'b1}];
+    end
+
+    // ------------------------------------------------------------------
+    // Write bus
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_valid <= 1'b0;
+            overflow <= 1'b0;
+        end else begin
+            wr_valid <= accept;
+            overflow <= stage2_valid & (&bin_occupied);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        wr_odd     <= bin[0];
+        wr_address <= {stage2_parity, bin[6:1], slot};
+        wr_data    <= stage2_hit;
+    end
+
+endmodule

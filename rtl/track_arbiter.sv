@@ -1,0 +1,223 @@
+// ------------------------------------------------------------------
+// track_arbiter.sv    Shared-hit arbiter, one decision a cycle
+// ------------------------------------------------------------------
+
+module track_arbiter #(
+    parameter int LANES = 3
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic [LANES-1:0]       cand_valid,
+    input  logic [LANES-1:0][63:0] cand_track,
+    input  logic [LANES-1:0][3:0]  cand_id0,
+    input  logic [LANES-1:0][3:0]  cand_id3,
+    input  logic [LANES-1:0][7:0]  cand_id1,
+    input  logic [LANES-1:0][7:0]  cand_id2,
+    input  logic [LANES-1:0][11:0] cand_chi,
+    input  logic                   ev_close,
+    output logic                   closed_valid,
+    output logic [15:0][63:0]      closed_tracks,
+    output logic [15:0]            closed_mask,
+    output logic                   tracks_lost,
+    output logic                   tracks_replaced
+);
+
+    localparam int ENTRIES = 16;
+
+    // lowest set bit
+    function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            lowest[entry] = bits[entry] & ~(|(bits & ((ENTRIES'(1) << entry) - 1'b1)));
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Candidate pipeline
+    // ------------------------------------------------------------------
+    // The candidate is decided four edges after it is presented. The
+    // second register only delays it, so that the compare stage sits right
+    // before the loop stage. The chi-square travels in bits 15:4 of the
+    // track word.
+    logic        select_valid;
+    logic [63:0] select_track;
+    logic [23:0] select_ids;
+
+    always_comb begin
+        select_valid = |cand_valid;
+        select_track = '0;
+        select_ids   = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (cand_valid[lane]) begin
+                select_track = select_track | {cand_track[lane][63:16], cand_chi[lane], cand_track[lane][3:0]};
+                select_ids   = select_ids | {cand_id0[lane], cand_id3[lane], cand_id1[lane], cand_id2[lane]};
+            end
+        end
+    end
+
+    logic        in_valid;
+    logic [63:0] in_track;
+    logic [23:0] in_ids;
+    logic        compare_valid;
+    logic [63:0] compare_track;
+    logic [23:0] compare_ids;
+    logic        loop_valid;
+    logic [63:0] loop_track;
+    logic [23:0] loop_ids;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid      <= 1'b0;
+            compare_valid <= 1'b0;
+            loop_valid    <= 1'b0;
+        end else begin
+            in_valid      <= select_valid;
+            compare_valid <= in_valid;
+            loop_valid    <= compare_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        in_track      <= select_track;
+        in_ids        <= select_ids;
+        compare_track <= in_track;
+        compare_ids   <= in_ids;
+        loop_track    <= compare_track;
+        loop_ids      <= compare_ids;
+    end
+
+    // ------------------------------------------------------------------
+    // Table
+    // ------------------------------------------------------------------
+    logic [ENTRIES-1:0]       entry_valid;
+    logic [ENTRIES-1:0]       last_write;
+    logic [ENTRIES-1:0][63:0] entry_track;
+    logic [ENTRIES-1:0][23:0] entry_ids;
+
+    // ------------------------------------------------------------------
+    // Compare stage
+    // ------------------------------------------------------------------
+    // The candidate is compared with every entry as the table stands, and
+    // with the candidate in the loop stage, whose write is not yet in the
+    // table. The per-plane matches are kept as separate nets for the
+    // revision B share rule.
+    (* keep *) logic [ENTRIES-1:0] match0;
+    (* keep *) logic [ENTRIES-1:0] match1;
+    (* keep *) logic [ENTRIES-1:0] match2;
+    (* keep *) logic [ENTRIES-1:0] match3;
+    (* keep *) logic               prior_match0;
+    (* keep *) logic               prior_match1;
+    (* keep *) logic               prior_match2;
+    (* keep *) logic               prior_match3;
+
+    logic [ENTRIES-1:0] share;
+    logic [ENTRIES-1:0] lower;
+    logic               prior_share;
+    logic               prior_lower;
+
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            match0[entry] = compare_ids[23:20] == entry_ids[entry][23:20];
+            match3[entry] = compare_ids[19:16] == entry_ids[entry][19:16];
+            match1[entry] = compare_ids[15:8] == entry_ids[entry][15:8];
+            match2[entry] = compare_ids[7:0] == entry_ids[entry][7:0];
+            lower[entry]  = compare_track[15:4] < entry_track[entry][15:4];
+        end
+        prior_match0 = compare_ids[23:20] == loop_ids[23:20];
+        prior_match3 = compare_ids[19:16] == loop_ids[19:16];
+        prior_match1 = compare_ids[15:8] == loop_ids[15:8];
+        prior_match2 = compare_ids[7:0] == loop_ids[7:0];
+        prior_lower  = compare_track[15:4] < loop_track[15:4];
+    end
+
+    assign share       = match0 | match1 | match2 | match3;
+    assign prior_share = prior_match0 | prior_match1 | prior_match2 | prior_match3;
+
+    logic [ENTRIES-1:0] loop_share;
+    logic [ENTRIES-1:0] loop_block;
+    logic               loop_prior_share;
+    logic               loop_prior_block;
+
+    always_ff @(posedge clk) begin
+        loop_share       <= share;
+        loop_block       <= share & ~lower;
+        loop_prior_share <= prior_share;
+        loop_prior_block <= prior_share & ~prior_lower;
+    end
+
+    // ------------------------------------------------------------------
+    // Loop stage
+    // ------------------------------------------------------------------
+    // An entry written by the previous decision takes the candidate pair
+    // result in place of its stale compare. At ev_close the candidate
+    // meets an empty table.
+    logic [ENTRIES-1:0] open;
+    logic [ENTRIES-1:0] hit;
+    logic [ENTRIES-1:0] stop;
+    logic [ENTRIES-1:0] free;
+    logic [ENTRIES-1:0] first_free;
+    logic [ENTRIES-1:0] first_hit;
+    logic [ENTRIES-1:0] write;
+    logic [ENTRIES-1:0] clear;
+    logic [ENTRIES-1:0] load;
+    logic               any_hit;
+    logic               any_stop;
+    logic               place;
+    logic               replace;
+
+    assign open = entry_valid & {ENTRIES{~ev_close}};
+
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            hit[entry]  = open[entry] & (last_write[entry] ? loop_prior_share : loop_share[entry]);
+            stop[entry] = open[entry] & (last_write[entry] ? loop_prior_block : loop_block[entry]);
+        end
+    end
+
+    assign free       = ~open;
+    assign first_free = lowest(free);
+    assign first_hit  = lowest(hit);
+    assign any_hit    = |hit;
+    assign any_stop   = |stop;
+    assign place      = loop_valid & ~any_hit;
+    assign replace    = loop_valid & any_hit & ~any_stop;
+    assign write      = ({ENTRIES{place}} & first_free) | ({ENTRIES{replace}} & first_hit);
+    assign clear      = {ENTRIES{replace}} & hit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid     <= '0;
+            last_write      <= '0;
+            tracks_lost     <= 1'b0;
+            tracks_replaced <= 1'b0;
+        end else begin
+            entry_valid     <= (open & ~clear) | write;
+            last_write      <= write;
+            tracks_lost     <= loop_valid & any_hit & any_stop;
+            tracks_replaced <= replace;
+        end
+    end
+
+    // The lowest free entry takes the candidate data even when the
+    // candidate is dropped. A free entry is masked in every decision, and
+    // the shorter enable keeps the 88-bit fanout inside the loop budget.
+    assign load = {ENTRIES{loop_valid}} & (first_free | ({ENTRIES{~any_stop}} & first_hit));
+
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            if (load[entry]) begin
+                entry_track[entry] <= loop_track;
+                entry_ids[entry]   <= loop_ids;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Close
+    // ------------------------------------------------------------------
+    // The output buffer loads the table at the edge that ends the ev_close
+    // cycle, the same edge at which the table clears.
+    assign closed_valid  = ev_close;
+    assign closed_tracks = entry_track;
+    assign closed_mask   = entry_valid;
+
+endmodule

@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------
+# corners.tcl    Slow and fast corner views for OpenROAD
+# ------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram     RM_IHPSG13_2P_256x32_c2_bm_bist
+
+define_corners slow fast
+
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib

@@ -1,0 +1,197 @@
+# ------------------------------------------------------------------
+# spares.tcl    Spare cell clusters after global placement
+# ------------------------------------------------------------------
+
+# Each cluster has five gates and one scan flop with their own ties.
+# The gates are dont_touch so repair leaves them alone. The flop is not,
+# because a dont_touch flop stops the clock tree builder (ODB-0370), and
+# it joins a scan chain like any other.
+set spare_gates   {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_inv_1}
+set spare_flop    sg13g2_sdfrbpq_1
+set spare_share   0.036
+set later_growth  1.15
+set lane_segment  200.0
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc centre {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $insts]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc on_rows {block x y} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ------------------------------------------------------------------
+# Anchors
+# ------------------------------------------------------------------
+
+# arbiter entries, at the gates that drive their per-plane match nets
+set entries {}
+foreach net [$block getNets] {
+    set name [string map {\\ {}} [$net getName]]
+    if {![regexp {^u_arbiter\.match[0-3]\[(\d+)\]$} $name -> entry]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend entries $entry [$iterm getInst]
+        }
+    }
+}
+
+# binners and lanes, from their instance paths
+set units {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^(u_outer\d*|u_inner[12])\.} $name -> unit]} {
+        dict lappend units $unit $inst
+    } elseif {[regexp {^g_lane\[(\d)\]\.u_lane\.} $name -> lane]} {
+        dict lappend units lane$lane $inst
+    }
+}
+
+foreach needed {u_outer* u_inner1 u_inner2 lane0} {
+    if {[llength [dict filter $units key $needed]] == 0} {
+        error "spares: no placed cells of $needed"
+    }
+}
+if {[dict size $entries] != 16} {
+    error "spares: found [dict size $entries] arbiter entries, expected 16"
+}
+
+set anchors {}
+dict for {entry insts} $entries {
+    lappend anchors [list arbiter_entry$entry {*}[centre $insts]]
+}
+dict for {unit insts} $units {
+    if {![string match lane* $unit]} {
+        lappend anchors [list $unit {*}[centre $insts]]
+        continue
+    }
+    # several clusters along each lane, one per segment of its span
+    set segments {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set index [expr {int(([$box xMin] / double($dbu)) / $lane_segment)}]
+        dict lappend segments $index $inst
+    }
+    foreach index [lsort -integer [dict keys $segments]] {
+        lappend anchors [list ${unit}_segment$index {*}[centre [dict get $segments $index]]]
+    }
+}
+
+# ------------------------------------------------------------------
+# Clusters
+# ------------------------------------------------------------------
+
+set clock_net       [[$block findBTerm clk] getNet]
+set cluster_masters [concat $spare_gates [list $spare_flop sg13g2_tielo sg13g2_tiehi]]
+
+proc add_cluster {block x y index} {
+    upvar #0 cluster_masters masters spare_flop flop clock_net clock
+    set db [ord::get_db]
+    set prefix spare_$index
+    set low_net  [odb::dbNet_create $block ${prefix}_low]
+    set high_net [odb::dbNet_create $block ${prefix}_high]
+    set gates {}
+    foreach name $masters {
+        set inst [odb::dbInst_create $block [$db findMaster $name] ${prefix}_[regsub {^sg13g2_} $name {}]]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            if {$name eq "sg13g2_tielo"} {
+                $iterm connect $low_net
+            } elseif {$name eq "sg13g2_tiehi"} {
+                $iterm connect $high_net
+            } elseif {$name eq $flop && $pin eq "CLK"} {
+                $iterm connect $clock
+            } elseif {$name eq $flop && $pin eq "RESET_B"} {
+                $iterm connect $high_net
+            } elseif {[$mterm getIoType] eq "INPUT" && !($name eq $flop && $pin in {SCD SCE})} {
+                $iterm connect $low_net
+            }
+        }
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        if {$name ne $flop} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set cluster_area 0.0
+foreach name $cluster_masters {
+    set master [$db findMaster $name]
+    set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight]}]
+}
+
+set clusters 0
+set spare_gates_placed {}
+foreach anchor $anchors {
+    lassign $anchor label x y
+    lappend spare_gates_placed {*}[add_cluster $block $x $y $clusters]
+    incr clusters
+}
+
+# Spread the rest over the rows on a square grid, coarse enough to
+# reach the share with the clusters it holds. The share is taken of the
+# area that repair, the clock tree and hold buffers will have grown to,
+# so that it still holds on the routed design.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set wanted [expr {int(ceil($spare_share * $later_growth * $placed_area / (1.0 - $spare_share) / $cluster_area))}]
+set missing [expr {$wanted - $clusters}]
+if {$missing > 0} {
+    set core  [$block getCoreArea]
+    set pitch [expr {0.9 * sqrt($row_area / $missing)}]
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax] && $clusters < $wanted} {set y [expr {$y + $pitch}]} {
+        for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax] && $clusters < $wanted} {set x [expr {$x + $pitch}]} {
+            if {[on_rows $block $x $y]} {
+                lappend spare_gates_placed {*}[add_cluster $block $x $y $clusters]
+                incr clusters
+            }
+        }
+    }
+}
+
+# supplies first, since global_connect skips dont_touch cells
+global_connect
+foreach inst $spare_gates_placed {
+    $inst setDoNotTouch 1
+}
+
+set spare_area [expr {$clusters * $cluster_area}]
+set share [expr {$spare_area / ($placed_area + $spare_area)}]
+puts [format "spares: %d clusters, %.0f um2, %.2f%% of the placed area" \
+    $clusters [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $share}]]
+if {$share < $spare_share} {
+    error [format "spares: %.2f%% is below the %.1f%% share" [expr {100.0 * $share}] [expr {100.0 * $spare_share}]]
+}

@@ -53,7 +53,7 @@ all: check timing
 
 $(OUT)/synth.stamp: FORCE
 	@test -n "$(RTL)" || { echo "synth: no RTL listed in $(DESIGN_JSON)"; exit 1; }
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL) flow/synth.tcl flow/abc_delay.script)
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL) flow/synth.tcl)
 
 $(OUT)/synth.v: $(OUT)/synth.stamp
 	$(call run,synth,$(YOSYS) flow/synth.tcl)

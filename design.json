@@ -24,26 +24,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.0, "target_ns": 7.0},
-    {"port": "ring_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 7.0,
+      "target_ns": 7.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "longbill_tf_tb",
-    "files": ["tb/longbill_tf_tb.sv"],
+    "files": [
+      "tb/longbill_tf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=link_rules",
+      "+test=overflow",
+      "+test=ring_update",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=reset_sweep",
+      "+test=sram_stress"
+    ],
+    "defines": []
   },
   "spec": "doc/plan.rst",
   "model": "model/longbill_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

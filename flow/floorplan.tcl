@@ -21,12 +21,14 @@ remove_buffers
 # Outline
 # ------------------------------------------------------------------
 
-# Core 2400 x 1600 um, 1.5 to 1, in whole sites (0.48 um) and rows
-# (3.78 um). The die leaves a 10 um ring for the pins and their wires.
+# Core 2650 x 1767 um, 1.5 to 1, in whole sites (0.48 um) and rows
+# (3.78 um). The scan-inserted netlist (1.277 mm2) and the twelve
+# macros (1.155 mm2) fill 52% of it. The die leaves a 10 um ring for
+# the pins and their wires.
 set site_width  0.48
 set row_height  3.78
-set core_width  [expr {round(2400.0 / $site_width) * $site_width}]
-set core_height [expr {floor(1600.0 / $row_height) * $row_height}]
+set core_width  [expr {round(2650.0 / $site_width) * $site_width}]
+set core_height [expr {floor(1767.0 / $row_height) * $row_height}]
 set core_x      [expr {21 * $site_width}]
 set core_y      [expr {3 * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_x}]
@@ -46,8 +48,8 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 # lane channel, and its plane 2 macros below (MX, pins up). Bands are
 # stacked from lane 0 at the north, under the north margin. Bands meet
 # back to back, where the macros have no pins.
-set west_strip   500.0
-set east_strip   450.0
+set west_strip   600.0
+set east_strip   420.0
 set north_margin 120.0
 set band_gap      40.0
 set macro_gap     40.0
@@ -128,8 +130,8 @@ for {set plane 0} {$plane < 4} {incr plane} {
 }
 set_io_pin_constraint -region left:[expr {$middle - 5}]-[expr {$middle + 5}] -pin_names [get_ports frame_mark]
 
-# tracks on the east, controls on the north
-set_io_pin_constraint -region right:* -group -order -pin_names [get_ports {track_valid track_data*}]
+# tracks on the east level with the output buffer, controls on the north
+set_io_pin_constraint -region right:[expr {$middle - 200}]-[expr {$middle + 200}] -group -order -pin_names [get_ports {track_valid track_data*}]
 set_io_pin_constraint -region top:* -group -order -pin_names [get_ports \
     {clk rst_n test_mode scan_en scan_in* scan_out* ring_clk ring_rst_n ring_si ring_so ring_shift ring_capture ring_update}]
 

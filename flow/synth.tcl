@@ -94,18 +94,12 @@ foreach cell $dont_use {
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt -undriven
 
-# The delay script maps with area recovery off. The stock area
-# recovery left the same logic about 1.25 ns slower at 7 ns on this kit.
-set constraints $out_dir/abc.constr
-set channel [open $constraints w]
-puts $channel "set_driving_cell sg13g2_buf_4"
-puts $channel "set_load 0.010"
-close $channel
-
+# ABC's default script with &nf maps the enable muxes of the wide
+# register files to one mux2 a bit, where the delay script (map -r)
+# used three NAND2. The cell count then fits the planned size, and
+# placement buffers the high-fanout nets once the wires are known.
 set period_ps 7000
-abc -script [file dirname [info script]]/abc_delay.script \
-    -liberty $cell_lib {*}$dont_use_args \
-    -constr $constraints -D $period_ps
+abc -liberty $cell_lib {*}$dont_use_args -D $period_ps
 
 setundef -zero
 splitnets
@@ -117,68 +111,6 @@ opt_clean -purge
 # ------------------------------------------------------------------
 # Flatten and write
 # ------------------------------------------------------------------
-
-# ------------------------------------------------------------------
-# Flatten and write
-# ------------------------------------------------------------------
-
-# ------------------------------------------------------------------
-# Cell report by unit
-# ------------------------------------------------------------------
-
-# ABC buffers and tie cells are counted apart from the logic, because
-# the floorplan removes the buffers and splits the ties again.
-tee -q -o $out_dir/synth_units.json stat -json -liberty $cell_lib
-set channel [open $out_dir/synth_units.json]
-set statistics [dict get [json::json2dict [read $channel]] modules]
-close $channel
-
-# the top's area from stat includes its units
-set rows {}
-set unit_area 0.0
-set top_area 0.0
-foreach module [lsort [dict keys $statistics]] {
-    set name [string trimleft $module \\]
-    set counts {0 0 0 0 0}
-    dict for {type number} [dict get $statistics $module num_cells_by_type] {
-        switch -glob -- $type {
-            sg13g2_buf_* { set index 2 }
-            sg13g2_tie*  { set index 3 }
-            RM_IHPSG13_* { set index 4 }
-            default      { set index 0 }
-        }
-        lset counts $index [expr {[lindex $counts $index] + $number}]
-        if {[string match sg13g2_*df* $type] || [string match sg13g2_dl* $type]} {
-            lset counts 1 [expr {[lindex $counts 1] + $number}]
-        }
-    }
-    set area [dict get $statistics $module area]
-    if {[dict exists $paths $name]} {
-        set unit [regsub {^[^.]+\.} [dict get $paths $name] {}]
-        set unit_area [expr {$unit_area + $area}]
-    } else {
-        set unit "(top level)"
-        set top_area $area
-    }
-    lappend rows [list $unit $counts $area]
-}
-
-set report [open $out_dir/synth_units.rpt w]
-puts $report [format "%-34s %8s %8s %8s %6s %7s %12s" \
-    unit cells flops buffers ties macros area_um2]
-set totals {0 0 0 0 0}
-foreach row [lsort -index 0 $rows] {
-    lassign $row unit counts area
-    if {$unit eq "(top level)"} {
-        set area [expr {$top_area - $unit_area}]
-    }
-    puts $report [format "%-34s %8d %8d %8d %6d %7d %12.1f" $unit {*}$counts $area]
-    foreach index {0 1 2 3 4} {
-        lset totals $index [expr {[lindex $totals $index] + [lindex $counts $index]}]
-    }
-}
-puts $report [format "%-34s %8d %8d %8d %6d %7d %12.1f" total {*}$totals $top_area]
-close $report
 
 # give the mapped cells public names so that flattening prefixes them
 yosys rename -enumerate -pattern cell% t:*

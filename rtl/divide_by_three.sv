@@ -3,25 +3,25 @@
 // ------------------------------------------------------------------
 
 module divide_by_three (
-    input  logic [11:0] value,
+    input  logic [10:0] value,
     output logic [9:0]  quotient
 );
 
-    // 2731 = 2^13 / 3 rounded up = 2^11 + 2^9 + 2^7 + 2^5 + 2^3 + 2^1 + 2^0.
-    // The product error stays below one third for every value under
-    // 8192, so the floor is exact. Values above 3071 would overflow the
-    // 10-bit quotient and never occur. The terms are written out because
-    // the shift sum maps to a shallower tree than the multiply operator.
-    logic [23:0] product;
+    // Long division from the top bit with a two-bit remainder. The
+    // quotient of an 11-bit value is below 683, so its top bit is dropped.
+    logic [10:0] digit;
+    logic [2:0]  partial;
+    logic [1:0]  remainder;
 
-    assign product = {1'b0, value, 11'b0}
-                   + {3'b0, value, 9'b0}
-                   + {5'b0, value, 7'b0}
-                   + {7'b0, value, 5'b0}
-                   + {9'b0, value, 3'b0}
-                   + {11'b0, value, 1'b0}
-                   + {12'b0, value};
+    always_comb begin
+        remainder = 2'd0;
+        for (int bit_index = 10; bit_index >= 0; bit_index--) begin
+            partial          = {remainder, value[bit_index]};
+            digit[bit_index] = partial >= 3'd3;
+            remainder        = digit[bit_index] ? 2'(partial - 3'd3) : partial[1:0];
+        end
+    end
 
-    assign quotient = product[22:13];
+    assign quotient = digit[9:0];
 
 endmodule

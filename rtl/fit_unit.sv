@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// fit_unit.sv    Four-plane line fit and chi-square, 12 stages
+// fit_unit.sv    Four-plane line fit and chi-square, 8 stages
 // ------------------------------------------------------------------
 
 module fit_unit (
@@ -29,22 +29,21 @@ module fit_unit (
     // ------------------------------------------------------------------
     // Constants
     // ------------------------------------------------------------------
-    // The slope adds 4114 = 10 + 4 * 1026 before the shift by two, so the
-    // quotient stays positive and carries the +1 that the reciprocal
-    // 13107 / 65536 needs to divide exactly by 5. The final add of
-    // 819 << 16 removes the offset of 205 in ten-bit two's complement.
-    localparam logic [13:0] SLOPE_OFFSET   = 14'd4114;
-    localparam logic [25:0] SLOPE_UNOFFSET = 26'(819) << 16;
-    localparam logic [19:0] CHI_LIMIT      = 20'd81920;
-    localparam logic [11:0] CHI_MAX        = 12'hfff;
+    // The slope dividend carries an offset of 512 * 20 + 10, so it stays
+    // positive and the quotient is the slope with bit 9 inverted.
+    localparam logic [13:0] SLOPE_OFFSET = 14'd10250;
+    localparam logic [18:0] CHI_LIMIT    = 19'd81920;
+    localparam logic [11:0] CHI_MAX      = 12'hfff;
 
     // ------------------------------------------------------------------
     // Valid chain
     // ------------------------------------------------------------------
-    // The valid bits run on the free clock with a reset, so the last one
-    // clears after the clock gate has closed. Data runs on gclk.
-    logic [11:1] stage_valid;
-    logic        chi_pass;
+    // A seed arrives at most once every four cycles. The column view
+    // passes each stage one cycle ahead of the row view, and the divider
+    // takes the column slope, the row slope and the chi-square in three
+    // different cycles of the four.
+    logic [7:1] stage_valid;
+    logic       chi_pass;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -52,260 +51,248 @@ module fit_unit (
             cand_valid   <= 1'b0;
             chi_rejected <= 1'b0;
         end else begin
-            stage_valid  <= {stage_valid[10:1], fit_valid};
-            cand_valid   <= stage_valid[11] & chi_pass;
-            chi_rejected <= stage_valid[11] & ~chi_pass;
+            stage_valid  <= {stage_valid[6:1], fit_valid};
+            cand_valid   <= stage_valid[7] & chi_pass;
+            chi_rejected <= stage_valid[7] & ~chi_pass;
         end
     end
 
     assign busy      = fit_valid | (|stage_valid);
     assign candidate = cand_valid;
 
+    seed_spacing : assert property (
+        @(posedge clk)
+        !(rst_n && fit_valid && (|stage_valid[3:1]))
+    );
+
     // ------------------------------------------------------------------
     // Seed tag
     // ------------------------------------------------------------------
-    // {frame, id0, id3, id1, id2, flags}
-    logic [31:0]       tag_in;
-    logic [11:1][31:0] tag;
-    logic [3:0]        flags_in;
+    logic [3:0] flags_in;
+    logic [3:0] tag_frame;
+    logic [3:0] tag_flags;
+    logic [3:0] tag_id0;
+    logic [3:0] tag_id3;
+    logic [7:0] tag_id1;
+    logic [7:0] tag_id2;
 
     assign flags_in = fit_hits[0][3:0] | fit_hits[1][3:0] | fit_hits[2][3:0] | fit_hits[3][3:0];
-    assign tag_in   = {fit_frame, fit_id0, fit_id3, fit_id1, fit_id2, flags_in};
 
     always_ff @(posedge gclk) begin
-        tag <= {tag[10:1], tag_in};
+        if (fit_valid) begin
+            tag_frame <= fit_frame;
+            tag_flags <= flags_in;
+            tag_id0   <= fit_id0;
+            tag_id3   <= fit_id3;
+            tag_id1   <= fit_id1;
+            tag_id2   <= fit_id2;
+        end
     end
 
     // ------------------------------------------------------------------
     // Stage 1, pair sums and differences
     // ------------------------------------------------------------------
-    // View 0 is the column, view 1 the row.
-    logic [1:0][3:0][9:0]  position;
-    logic [1:0][10:0]      outer_sum;
-    logic [1:0][10:0]      inner_sum;
-    logic [1:0][10:0]      outer_diff;
-    logic [1:0][10:0]      inner_diff;
+    // The columns are taken from the inputs and the rows one cycle later
+    // from the held copy.
+    logic [3:0][9:0]  row_held;
+    logic [3:0][9:0]  position;
+    logic [10:0]      outer_sum;
+    logic [10:0]      inner_sum;
+    logic [10:0]      outer_diff;
+    logic [10:0]      inner_diff;
 
     always_comb begin
         for (int plane = 0; plane < 4; plane++) begin
-            position[0][plane] = fit_hits[plane][31:22];
-            position[1][plane] = fit_hits[plane][21:12];
+            position[plane] = stage_valid[1] ? row_held[plane] : fit_hits[plane][31:22];
         end
     end
 
     always_ff @(posedge gclk) begin
-        for (int view = 0; view < 2; view++) begin
-            outer_sum[view]  <= 11'(position[view][0]) + 11'(position[view][3]);
-            inner_sum[view]  <= 11'(position[view][1]) + 11'(position[view][2]);
-            outer_diff[view] <= 11'(position[view][3]) - 11'(position[view][0]);
-            inner_diff[view] <= 11'(position[view][2]) - 11'(position[view][1]);
+        for (int plane = 0; plane < 4; plane++) begin
+            row_held[plane] <= fit_hits[plane][21:12];
+        end
+        outer_sum  <= 11'(position[0]) + 11'(position[3]);
+        inner_sum  <= 11'(position[1]) + 11'(position[2]);
+        outer_diff <= 11'(position[3]) - 11'(position[0]);
+        inner_diff <= 11'(position[2]) - 11'(position[1]);
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 2, intercept, residuals and slope dividend
+    // ------------------------------------------------------------------
+    logic [13:0] outer_wide;
+    logic [13:0] inner_wide;
+    logic [11:0] intercept;
+    logic [13:0] slope_shifted;
+    logic [11:0] quad;
+    logic [12:0] cubic;
+    logic [11:0] slope_dividend;
+    logic [11:0] intercept_column;
+    logic [11:0] intercept_row;
+
+    assign outer_wide    = {{3{outer_diff[10]}}, outer_diff};
+    assign inner_wide    = {{3{inner_diff[10]}}, inner_diff};
+    assign intercept     = 12'(outer_sum) + 12'(inner_sum);
+    assign slope_shifted = outer_wide + {outer_wide[12:0], 1'b0} + inner_wide + SLOPE_OFFSET;
+
+    always_ff @(posedge gclk) begin
+        quad           <= 12'(outer_sum) - 12'(inner_sum);
+        cubic          <= 13'(outer_wide - inner_wide - {inner_wide[12:0], 1'b0});
+        slope_dividend <= slope_shifted[13:2];
+        if (stage_valid[1]) begin
+            intercept_column <= intercept;
+        end
+        if (stage_valid[2]) begin
+            intercept_row <= intercept;
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage 2, intercept, slope sum and residuals
+    // Stage 3, magnitudes
     // ------------------------------------------------------------------
-    logic [1:0][11:0] intercept2;
-    logic [1:0][12:0] slope_sum;
-    logic [1:0][11:0] quad;
-    logic [1:0][12:0] cubic;
-    logic [1:0][12:0] outer_wide;
-    logic [1:0][12:0] inner_wide;
+    // A residual beyond 127 (quad) or 511 (cubic) saturates the
+    // chi-square, so only the low bits of the magnitudes go on.
+    logic [10:0] quad_abs;
+    logic [11:0] cubic_abs;
+    logic [6:0]  quad_magnitude;
+    logic [8:0]  cubic_magnitude;
+    logic        magnitude_over;
+    logic [11:0] slope_late;
+
+    assign quad_abs  = quad[11] ? 11'(-quad) : quad[10:0];
+    assign cubic_abs = cubic[12] ? 12'(-cubic) : cubic[11:0];
+
+    always_ff @(posedge gclk) begin
+        quad_magnitude  <= quad_abs[6:0];
+        cubic_magnitude <= cubic_abs[8:0];
+        magnitude_over  <= (|quad_abs[10:7]) | (|cubic_abs[11:9]);
+        slope_late      <= slope_dividend;
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 4, squares
+    // ------------------------------------------------------------------
+    logic [13:0] quad_square;
+    logic [17:0] cubic_square;
+    logic        square_over;
+
+    always_ff @(posedge gclk) begin
+        quad_square  <= 14'(quad_magnitude) * 14'(quad_magnitude);
+        cubic_square <= 18'(cubic_magnitude) * 18'(cubic_magnitude);
+        square_over  <= magnitude_over;
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 5, chi-square numerator
+    // ------------------------------------------------------------------
+    // The column view starts the sum and the row view adds to it.
+    logic [18:0] numerator_base;
+    logic [18:0] numerator_next;
+    logic [16:0] numerator;
+    logic        numerator_over;
+
+    assign numerator_base = stage_valid[5] ? 19'(numerator) : 19'd0;
+    assign numerator_next = numerator_base + 19'(quad_square) + 19'({quad_square, 2'b00}) + 19'(cubic_square);
+
+    always_ff @(posedge gclk) begin
+        numerator      <= numerator_next[16:0];
+        numerator_over <= (stage_valid[5] & numerator_over) | square_over | (numerator_next >= CHI_LIMIT);
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 6, chi-square cut
+    // ------------------------------------------------------------------
+    // The cut is applied to the numerator, floor(n / 20) <= cut being
+    // floor(n / 4) <= 5 cut + 4, so that it does not wait for the divider.
+    logic [11:0] cut;
+    logic [14:0] cut_limit;
+    logic        chi_over;
+
+    assign cut       = chi_cut[cand_track[60]];
+    assign cut_limit = 15'(cut) + 15'({cut, 2'b00}) + 15'd4;
+
+    always_ff @(posedge gclk) begin
+        chi_over <= numerator_over;
+        chi_pass <= numerator_over ? (&cut) : (numerator[16:2] <= cut_limit);
+    end
+
+    // ------------------------------------------------------------------
+    // Divider by 20, two stages of six quotient bits
+    // ------------------------------------------------------------------
+    // Both dividends are already divided by 4. Every quotient fits in
+    // twelve bits, so the top three dividend bits start the remainder.
+    logic [14:0] dividend;
+    logic [2:0]  remainder_high;
+    logic [3:0]  partial_high;
+    logic [5:0]  quotient_high_next;
+    logic [5:0]  quotient_high;
+    logic [2:0]  remainder_middle;
+    logic [5:0]  dividend_low;
+    logic [2:0]  remainder_low;
+    logic [3:0]  partial_low;
+    logic [11:0] quotient;
+
+    assign dividend = stage_valid[6] ? numerator[16:2] : {3'b000, slope_late};
 
     always_comb begin
-        for (int view = 0; view < 2; view++) begin
-            outer_wide[view] = {{2{outer_diff[view][10]}}, outer_diff[view]};
-            inner_wide[view] = {{2{inner_diff[view][10]}}, inner_diff[view]};
+        remainder_high = dividend[14:12];
+        for (int step = 5; step >= 0; step--) begin
+            partial_high             = {remainder_high, dividend[step + 6]};
+            quotient_high_next[step] = partial_high >= 4'd5;
+            remainder_high           = quotient_high_next[step] ? 3'(partial_high - 4'd5) : partial_high[2:0];
         end
     end
 
     always_ff @(posedge gclk) begin
-        for (int view = 0; view < 2; view++) begin
-            intercept2[view] <= 12'(outer_sum[view]) + 12'(inner_sum[view]);
-            slope_sum[view]  <= outer_wide[view] + (outer_wide[view] << 1) + inner_wide[view];
-            quad[view]       <= 12'(outer_sum[view]) - 12'(inner_sum[view]);
-            cubic[view]      <= outer_wide[view] - inner_wide[view] - (inner_wide[view] << 1);
-        end
+        quotient_high    <= quotient_high_next;
+        remainder_middle <= remainder_high;
+        dividend_low     <= dividend[5:0];
     end
-
-    // ------------------------------------------------------------------
-    // Stage 3, magnitudes and slope index
-    // ------------------------------------------------------------------
-    logic [1:0][10:0] quad_abs;
-    logic [1:0][11:0] cubic_abs;
-    logic [1:0][11:0] intercept3;
-    logic [1:0][6:0]  quad_mag;
-    logic [1:0][8:0]  cubic_mag;
-    logic [1:0]       quad_over;
-    logic [1:0]       cubic_over;
-    logic [1:0][11:0] slope_index;
 
     always_comb begin
-        for (int view = 0; view < 2; view++) begin
-            quad_abs[view]  = quad[view][11]  ? 11'(-quad[view])  : quad[view][10:0];
-            cubic_abs[view] = cubic[view][12] ? 12'(-cubic[view]) : cubic[view][11:0];
-        end
-    end
-
-    always_ff @(posedge gclk) begin
-        intercept3 <= intercept2;
-        for (int view = 0; view < 2; view++) begin
-            quad_mag[view]    <= quad_abs[view][6:0];
-            quad_over[view]   <= |quad_abs[view][10:7];
-            cubic_mag[view]   <= cubic_abs[view][8:0];
-            cubic_over[view]  <= |cubic_abs[view][11:9];
-            slope_index[view] <= 12'(({slope_sum[view][12], slope_sum[view]} + SLOPE_OFFSET) >> 2);
+        remainder_low  = remainder_middle;
+        quotient[11:6] = quotient_high;
+        for (int step = 5; step >= 0; step--) begin
+            partial_low    = {remainder_low, dividend_low[step]};
+            quotient[step] = partial_low >= 4'd5;
+            remainder_low  = quotient[step] ? 3'(partial_low - 4'd5) : partial_low[2:0];
         end
     end
 
     // ------------------------------------------------------------------
-    // Stage 4, partial squares and slope times 3
+    // Candidate register
     // ------------------------------------------------------------------
-    // Each square is split into high and low digits so that no stage holds
-    // more than a 4 by 5 product.
-    logic [1:0][11:0] intercept4;
-    logic [1:0][7:0]  quad_high_square;
-    logic [1:0][6:0]  quad_cross;
-    logic [1:0][5:0]  quad_low_square;
-    logic [1:0][7:0]  cubic_high_square;
-    logic [1:0][8:0]  cubic_cross;
-    logic [1:0][9:0]  cubic_low_square;
-    logic             over4;
-    logic [1:0][12:0] slope_times3;
+    // Each field loads once per seed, no earlier than three edges before
+    // cand_valid, so the next seed cannot overwrite it while it is shown.
+    logic [3:0]  track_frame;
+    logic [11:0] track_intercept_column;
+    logic [9:0]  track_slope_column;
+    logic [11:0] track_intercept_row;
+    logic [9:0]  track_slope_row;
+    logic [11:0] track_chi;
+    logic [3:0]  track_flags;
 
     always_ff @(posedge gclk) begin
-        intercept4 <= intercept3;
-        over4      <= (|quad_over) | (|cubic_over);
-        for (int view = 0; view < 2; view++) begin
-            quad_high_square[view]  <= 8'(quad_mag[view][6:3]) * 8'(quad_mag[view][6:3]);
-            quad_cross[view]        <= 7'(quad_mag[view][6:3]) * 7'(quad_mag[view][2:0]);
-            quad_low_square[view]   <= 6'(quad_mag[view][2:0]) * 6'(quad_mag[view][2:0]);
-            cubic_high_square[view] <= 8'(cubic_mag[view][8:5]) * 8'(cubic_mag[view][8:5]);
-            cubic_cross[view]       <= 9'(cubic_mag[view][8:5]) * 9'(cubic_mag[view][4:0]);
-            cubic_low_square[view]  <= 10'(cubic_mag[view][4:0]) * 10'(cubic_mag[view][4:0]);
-            slope_times3[view]      <= 13'(slope_index[view]) + 13'({slope_index[view], 1'b0});
+        if (stage_valid[4]) begin
+            track_frame            <= tag_frame;
+            track_flags            <= tag_flags;
+            track_intercept_column <= intercept_column;
+            track_intercept_row    <= intercept_row;
+            track_slope_column     <= {~quotient[9], quotient[8:0]};
+            cand_id0               <= tag_id0;
+            cand_id3               <= tag_id3;
+            cand_id1               <= tag_id1;
+            cand_id2               <= tag_id2;
+        end
+        if (stage_valid[5]) begin
+            track_slope_row <= {~quotient[9], quotient[8:0]};
+        end
+        if (stage_valid[7]) begin
+            track_chi <= chi_over ? CHI_MAX : quotient;
         end
     end
 
-    // ------------------------------------------------------------------
-    // Stage 5, squares and slope times 51
-    // ------------------------------------------------------------------
-    logic [1:0][11:0] intercept5;
-    logic [1:0][13:0] quad_square;
-    logic [1:0][17:0] cubic_square;
-    logic             over5;
-    logic [1:0][16:0] slope_times51;
-
-    always_ff @(posedge gclk) begin
-        intercept5 <= intercept4;
-        over5      <= over4;
-        for (int view = 0; view < 2; view++) begin
-            quad_square[view]   <= {quad_high_square[view], quad_low_square[view]} + (14'(quad_cross[view]) << 4);
-            cubic_square[view]  <= {cubic_high_square[view], cubic_low_square[view]} + (18'(cubic_cross[view]) << 6);
-            slope_times51[view] <= 17'(slope_times3[view]) + (17'(slope_times3[view]) << 4);
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Stage 6, view totals and rounded slope
-    // ------------------------------------------------------------------
-    logic [1:0][11:0] intercept6;
-    logic [14:0]      quad_total;
-    logic [18:0]      cubic_total;
-    logic             over6;
-    logic [1:0][25:0] slope_product;
-    logic [1:0][9:0]  slope6;
-
-    always_comb begin
-        for (int view = 0; view < 2; view++) begin
-            slope_product[view] = 26'(slope_times51[view]) + (26'(slope_times51[view]) << 8) + SLOPE_UNOFFSET;
-        end
-    end
-
-    always_ff @(posedge gclk) begin
-        intercept6  <= intercept5;
-        quad_total  <= 15'(quad_square[0]) + 15'(quad_square[1]);
-        cubic_total <= 19'(cubic_square[0]) + 19'(cubic_square[1]);
-        over6       <= over5;
-        for (int view = 0; view < 2; view++) begin
-            slope6[view] <= slope_product[view][25:16];
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Stage 7, chi-square numerator
-    // ------------------------------------------------------------------
-    logic [1:0][11:0] intercept7;
-    logic [1:0][9:0]  slope7;
-    logic [19:0]      numerator;
-    logic             over7;
-
-    always_ff @(posedge gclk) begin
-        intercept7 <= intercept6;
-        slope7     <= slope6;
-        numerator  <= (20'(quad_total) << 2) + 20'(quad_total) + 20'(cubic_total);
-        over7      <= over6;
-    end
-
-    // ------------------------------------------------------------------
-    // Stages 8 to 10, divide by 20 and saturate
-    // ------------------------------------------------------------------
-    // Below the limit, numerator[16:2] + 1 stays under 65536, where
-    // (value + 1) * 13107 >> 16 equals value / 5 rounded down.
-    logic [1:0][11:0] intercept8;
-    logic [1:0][9:0]  slope8;
-    logic [16:0]      chi_times3;
-    logic             over8;
-    logic [1:0][11:0] intercept9;
-    logic [1:0][9:0]  slope9;
-    logic [20:0]      chi_times51;
-    logic             over9;
-    logic [27:0]      chi_product;
-    logic [1:0][11:0] intercept10;
-    logic [1:0][9:0]  slope10;
-    logic [11:0]      chi10;
-
-    assign chi_product = 28'(chi_times51) + (28'(chi_times51) << 8);
-
-    always_ff @(posedge gclk) begin
-        intercept8  <= intercept7;
-        slope8      <= slope7;
-        chi_times3  <= 17'(numerator[16:2]) + 17'({numerator[16:2], 1'b0}) + 17'd3;
-        over8       <= over7 | (numerator >= CHI_LIMIT);
-        intercept9  <= intercept8;
-        slope9      <= slope8;
-        chi_times51 <= 21'(chi_times3) + (21'(chi_times3) << 4);
-        over9       <= over8;
-        intercept10 <= intercept9;
-        slope10     <= slope9;
-        chi10       <= over9 ? CHI_MAX : chi_product[27:16];
-    end
-
-    // ------------------------------------------------------------------
-    // Stage 11, chi-square cut
-    // ------------------------------------------------------------------
-    logic [1:0][11:0] intercept11;
-    logic [1:0][9:0]  slope11;
-    logic [11:0]      chi11;
-
-    always_ff @(posedge gclk) begin
-        intercept11 <= intercept10;
-        slope11     <= slope10;
-        chi11       <= chi10;
-        chi_pass    <= (chi10 <= chi_cut[tag[10][28]]);
-    end
-
-    // ------------------------------------------------------------------
-    // Stage 12, candidate register
-    // ------------------------------------------------------------------
-    always_ff @(posedge gclk) begin
-        cand_track <= {tag[11][31:28], intercept11[0], slope11[0], intercept11[1], slope11[1], chi11, tag[11][3:0]};
-        cand_id0   <= tag[11][27:24];
-        cand_id3   <= tag[11][23:20];
-        cand_id1   <= tag[11][19:12];
-        cand_id2   <= tag[11][11:4];
-    end
-
-    assign cand_chi = cand_track[15:4];
+    assign cand_track = {track_frame, track_intercept_column, track_slope_column, track_intercept_row, track_slope_row, track_chi, track_flags};
+    assign cand_chi   = track_chi;
 
 endmodule

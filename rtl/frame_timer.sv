@@ -2,7 +2,9 @@
 // frame_timer.sv    Marker acceptance, drain and frame schedule
 // ------------------------------------------------------------------
 
-module frame_timer (
+module frame_timer #(
+    parameter int CLOSE_EDGE = 157
+) (
     input  logic       clk,
     input  logic       rst_n,
     input  logic       frame_mark,
@@ -25,7 +27,9 @@ module frame_timer (
     // Schedule
     // ------------------------------------------------------------------
 
-    localparam logic [7:0] CLOSE_TICK = 8'd155;
+    // The timers count 1 in cycle 1 of a closing marker, and each event
+    // is registered once more before it loads at its edge.
+    localparam logic [7:0] CLOSE_TICK = 8'(CLOSE_EDGE - 2);
     localparam logic [7:0] SEND_TICK  = 8'd174;
 
     logic       mark_pin;

@@ -3,40 +3,31 @@
 // ------------------------------------------------------------------
 
 module hit_choice (
-    input  logic [3:0]      pass,
-    input  logic [3:0][8:0] distance,
-    input  logic            low_odd,
-    output logic            found,
-    output logic [3:0]      select
+    input  logic [2:0]       pass,
+    input  logic [2:0][10:0] key,
+    output logic             found,
+    output logic [2:0]       select
 );
 
-    // Candidate c is bin {c[0]} (0 even, 1 odd) and slot c[1]. On equal
-    // distance the lower bin wins, then slot 0.
-    logic [3:0][1:0] rank;
-    logic [3:0][3:0] beats;
+    // A key is {distance, upper bin, slot}, so the smallest key is the
+    // nearest word with ties to the lower bin, then to slot 0. Keys of
+    // passing candidates never match.
+    logic [2:0][2:0] beats;
 
     always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            rank[c] = {c[0] ^ low_odd, c[1]};
-        end
-    end
-
-    always_comb begin
-        for (int c = 0; c < 4; c++) begin
-            for (int other = 0; other < 4; other++) begin
+        for (int c = 0; c < 3; c++) begin
+            for (int other = 0; other < 3; other++) begin
                 if (other == c) begin
                     beats[c][other] = 1'b1;
-                end else if (distance[c] == distance[other]) begin
-                    beats[c][other] = !pass[other] || rank[c] < rank[other];
                 end else begin
-                    beats[c][other] = !pass[other] || distance[c] < distance[other];
+                    beats[c][other] = !pass[other] || key[c] < key[other];
                 end
             end
         end
     end
 
     always_comb begin
-        for (int c = 0; c < 4; c++) begin
+        for (int c = 0; c < 3; c++) begin
             select[c] = pass[c] && (&beats[c]);
         end
     end

@@ -44,6 +44,21 @@ module longbill_tf #(
 );
 
     // ------------------------------------------------------------------
+    // Schedule
+    // ------------------------------------------------------------------
+
+    // L counts the edges from a seed's issue to its table write: lane
+    // (issue to fit input), fit unit, and arbiter (fit output to table
+    // write). A frame's table closes at edge S + 129 + L of the marker
+    // that ends it, one edge after the decision of the last seed that the
+    // issue window allows, with S = 4.
+    localparam int LANE_LATENCY    = 7;
+    localparam int FIT_LATENCY     = 8;
+    localparam int ARBITER_LATENCY = 3;
+    localparam int SEARCH_LATENCY  = LANE_LATENCY + FIT_LATENCY + ARBITER_LATENCY;
+    localparam int CLOSE_EDGE      = 4 + 129 + SEARCH_LATENCY;
+
+    // ------------------------------------------------------------------
     // Nets
     // ------------------------------------------------------------------
 
@@ -102,14 +117,14 @@ module longbill_tf #(
     logic [LANES-1:0][6:0]  p2_occ_bin_even;
     logic [LANES-1:0][6:0]  p2_occ_bin_odd;
     logic [LANES-1:0][3:0]  p2_occ;
-    logic                   p1_wr_valid;
-    logic                   p1_wr_odd;
-    logic [7:0]             p1_wr_address;
-    logic [31:0]            p1_wr_data;
-    logic                   p2_wr_valid;
-    logic                   p2_wr_odd;
-    logic [7:0]             p2_wr_address;
-    logic [31:0]            p2_wr_data;
+    logic [LANES:0]         p1_bus_valid;
+    logic [LANES:0]         p1_bus_odd;
+    logic [LANES:0][7:0]    p1_bus_address;
+    logic [LANES:0][31:0]   p1_bus_data;
+    logic [LANES:0]         p2_bus_valid;
+    logic [LANES:0]         p2_bus_odd;
+    logic [LANES:0][7:0]    p2_bus_address;
+    logic [LANES:0][31:0]   p2_bus_data;
     logic                   bin_overflow1;
     logic                   bin_overflow2;
 
@@ -192,7 +207,9 @@ module longbill_tf #(
         );
     end
 
-    frame_timer u_frame_timer (
+    frame_timer #(
+        .CLOSE_EDGE (CLOSE_EDGE)
+    ) u_frame_timer (
         .clk            (clk),
         .rst_n          (core_reset_n),
         .frame_mark     (frame_mark),
@@ -257,10 +274,10 @@ module longbill_tf #(
         .occ_bin_even (p1_occ_bin_even),
         .occ_bin_odd  (p1_occ_bin_odd),
         .occ_bits     (p1_occ),
-        .wr_valid     (p1_wr_valid),
-        .wr_odd       (p1_wr_odd),
-        .wr_address   (p1_wr_address),
-        .wr_data      (p1_wr_data),
+        .wr_valid     (p1_bus_valid[0]),
+        .wr_odd       (p1_bus_odd[0]),
+        .wr_address   (p1_bus_address[0]),
+        .wr_data      (p1_bus_data[0]),
         .overflow     (bin_overflow1)
     );
 
@@ -278,10 +295,10 @@ module longbill_tf #(
         .occ_bin_even (p2_occ_bin_even),
         .occ_bin_odd  (p2_occ_bin_odd),
         .occ_bits     (p2_occ),
-        .wr_valid     (p2_wr_valid),
-        .wr_odd       (p2_wr_odd),
-        .wr_address   (p2_wr_address),
-        .wr_data      (p2_wr_data),
+        .wr_valid     (p2_bus_valid[0]),
+        .wr_odd       (p2_bus_odd[0]),
+        .wr_address   (p2_bus_address[0]),
+        .wr_data      (p2_bus_data[0]),
         .overflow     (bin_overflow2)
     );
 
@@ -344,45 +361,53 @@ module longbill_tf #(
         search_lane #(
             .LANE (l)
         ) u_lane (
-            .clk             (clk),
-            .gclk            (lane_gclk),
-            .rst_n           (core_reset_n),
-            .seed_valid      (seed_valid[l]),
-            .seed_hit0       (seed_hit0[l]),
-            .seed_hit3       (seed_hit3[l]),
-            .seed_index0     (seed_index0[l]),
-            .seed_index3     (seed_index3[l]),
-            .seed_frame      (seed_frame[l]),
-            .seed_bank3      (seed_bank3[l]),
-            .fine_dcol       (fine_dcol),
-            .fine_drow       (fine_drow),
-            .fine_dtime      (fine_dtime),
-            .p1_wr_valid     (p1_wr_valid),
-            .p1_wr_odd       (p1_wr_odd),
-            .p1_wr_address   (p1_wr_address),
-            .p1_wr_data      (p1_wr_data),
-            .p2_wr_valid     (p2_wr_valid),
-            .p2_wr_odd       (p2_wr_odd),
-            .p2_wr_address   (p2_wr_address),
-            .p2_wr_data      (p2_wr_data),
-            .occ_bank        (occ_bank[l]),
-            .p1_occ_bin_even (p1_occ_bin_even[l]),
-            .p1_occ_bin_odd  (p1_occ_bin_odd[l]),
-            .p1_occ          (p1_occ[l]),
-            .p2_occ_bin_even (p2_occ_bin_even[l]),
-            .p2_occ_bin_odd  (p2_occ_bin_odd[l]),
-            .p2_occ          (p2_occ[l]),
-            .fit_valid       (fit_valid),
-            .fit_hit0        (fit_hits[0]),
-            .fit_hit1        (fit_hits[1]),
-            .fit_hit2        (fit_hits[2]),
-            .fit_hit3        (fit_hits[3]),
-            .fit_id0         (fit_id0),
-            .fit_id3         (fit_id3),
-            .fit_id1         (fit_id1),
-            .fit_id2         (fit_id2),
-            .fit_frame       (fit_frame),
-            .busy            (lane_busy)
+            .clk              (clk),
+            .gclk             (lane_gclk),
+            .rst_n            (core_reset_n),
+            .seed_valid       (seed_valid[l]),
+            .seed_hit0        (seed_hit0[l]),
+            .seed_hit3        (seed_hit3[l]),
+            .seed_index0      (seed_index0[l]),
+            .seed_index3      (seed_index3[l]),
+            .seed_frame       (seed_frame[l]),
+            .seed_bank3       (seed_bank3[l]),
+            .fine_dcol        (fine_dcol),
+            .fine_drow        (fine_drow),
+            .fine_dtime       (fine_dtime),
+            .p1_wr_valid      (p1_bus_valid[l]),
+            .p1_wr_odd        (p1_bus_odd[l]),
+            .p1_wr_address    (p1_bus_address[l]),
+            .p1_wr_data       (p1_bus_data[l]),
+            .p2_wr_valid      (p2_bus_valid[l]),
+            .p2_wr_odd        (p2_bus_odd[l]),
+            .p2_wr_address    (p2_bus_address[l]),
+            .p2_wr_data       (p2_bus_data[l]),
+            .p1_chain_valid   (p1_bus_valid[l+1]),
+            .p1_chain_odd     (p1_bus_odd[l+1]),
+            .p1_chain_address (p1_bus_address[l+1]),
+            .p1_chain_data    (p1_bus_data[l+1]),
+            .p2_chain_valid   (p2_bus_valid[l+1]),
+            .p2_chain_odd     (p2_bus_odd[l+1]),
+            .p2_chain_address (p2_bus_address[l+1]),
+            .p2_chain_data    (p2_bus_data[l+1]),
+            .occ_bank         (occ_bank[l]),
+            .p1_occ_bin_even  (p1_occ_bin_even[l]),
+            .p1_occ_bin_odd   (p1_occ_bin_odd[l]),
+            .p1_occ           (p1_occ[l]),
+            .p2_occ_bin_even  (p2_occ_bin_even[l]),
+            .p2_occ_bin_odd   (p2_occ_bin_odd[l]),
+            .p2_occ           (p2_occ[l]),
+            .fit_valid        (fit_valid),
+            .fit_hit0         (fit_hits[0]),
+            .fit_hit1         (fit_hits[1]),
+            .fit_hit2         (fit_hits[2]),
+            .fit_hit3         (fit_hits[3]),
+            .fit_id0          (fit_id0),
+            .fit_id3          (fit_id3),
+            .fit_id1          (fit_id1),
+            .fit_id2          (fit_id2),
+            .fit_frame        (fit_frame),
+            .busy             (lane_busy)
         );
 
         clock_gate u_fit_gate (
@@ -490,6 +515,7 @@ module longbill_tf #(
     ) u_ring (
         .ring_clk     (ring_clk),
         .ring_rst_n   (ring_reset_n),
+        .scan_en      (scan_en),
         .ring_si      (ring_si),
         .ring_so      (ring_so),
         .ring_shift   (ring_shift),

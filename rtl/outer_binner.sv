@@ -77,12 +77,13 @@ module outer_binner (
     // Seed compare
     // ------------------------------------------------------------------
 
+    // each side of the window is one three-operand sum and one carry chain
     function automatic logic near(input logic [9:0] a, input logic [9:0] b, input logic [9:0] limit);
-        logic [10:0] a_high;
-        logic [10:0] b_high;
-        a_high = {1'b0, a} + {1'b0, limit};
-        b_high = {1'b0, b} + {1'b0, limit};
-        return ({1'b0, a} <= b_high) && ({1'b0, b} <= a_high);
+        logic [11:0] above;
+        logic [11:0] below;
+        above = {2'b00, b} + {2'b00, limit} - {2'b00, a};
+        below = {2'b00, a} + {2'b00, limit} - {2'b00, b};
+        return ~above[11] & ~below[11];
     endfunction
 
     function automatic logic seed_match(input logic [31:4] first, input logic [31:4] second,
@@ -102,6 +103,7 @@ module outer_binner (
     // ------------------------------------------------------------------
 
     wire [1:0][4:0]        held_count;
+    wire [1:0][4:0]        next_count;
     wire [1:0]             keep;
     wire [1:0][15:0][31:0] held_hits;
     wire [1:0][15:0][31:0] read_hits;
@@ -119,8 +121,8 @@ module outer_binner (
         logic [15:0][31:0] bank_next;
         logic [15:0][31:0] bank_read;
         logic [15:0]       held_pass;
-        logic              entry_pass;
-        logic [15:0]       entry_vector;
+        logic              incoming_pass;
+        logic [15:0]       incoming_vector;
         logic [15:0]       vector_next;
         logic [15:0]       vector;
         logic              dropped;
@@ -165,15 +167,15 @@ module outer_binner (
                                              seed_dcol, seed_drow, seed_dtime);
         end
 
-        assign entry_pass   = keep[OTHER] & ~stage2_end
-                            & seed_match(stage1_hit[s][31:4], stage2_hit[OTHER][31:4],
-                                         seed_dcol, seed_drow, seed_dtime);
-        assign entry_vector = 16'(entry_pass) << held_count[OTHER][3:0];
+        assign incoming_pass   = keep[OTHER] & ~stage2_end
+                               & seed_match(stage1_hit[s][31:4], stage2_hit[OTHER][31:4],
+                                            seed_dcol, seed_drow, seed_dtime);
+        assign incoming_vector = 16'(incoming_pass) << held_count[OTHER][3:0];
 
         if (s == 0) begin : g_same
-            assign vector_next = held_pass | entry_vector | same_vector;
+            assign vector_next = held_pass | incoming_vector | same_vector;
         end else begin : g_held_only
-            assign vector_next = held_pass | entry_vector;
+            assign vector_next = held_pass | incoming_vector;
         end
 
         always_ff @(posedge clk) begin
@@ -181,6 +183,7 @@ module outer_binner (
         end
 
         assign held_count[s]  = count;
+        assign next_count[s]  = count_next;
         assign pass_vector[s] = vector;
         assign held_hits[s]   = bank;
         assign read_hits[s]   = bank_read;
@@ -189,15 +192,13 @@ module outer_binner (
 
     // The pair that meets in stage 1 right after a marker is still under
     // the closing frame's cuts, so it is masked here and judged again below.
-    logic [4:0] partner_count;
-    logic       partner_keep;
+    logic partner_keep;
 
-    assign partner_count = stage2_end ? 5'd0 : held_count[1] + 5'(keep[1]);
-    assign partner_keep  = stage1_valid[1] & ~partner_count[4];
+    assign partner_keep  = stage1_valid[1] & ~next_count[1][4];
     assign same_pass     = partner_keep & ~stage2_end
                          & seed_match(stage1_hit[0][31:4], stage1_hit[1][31:4],
                                       seed_dcol, seed_drow, seed_dtime);
-    assign same_vector   = 16'(same_pass) << partner_count[3:0];
+    assign same_vector   = 16'(same_pass) << next_count[1][3:0];
 
     assign row_valid     = keep[0];
     assign row_index     = held_count[0][3:0];

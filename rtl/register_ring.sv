@@ -7,6 +7,7 @@ module register_ring #(
 ) (
     input  logic             ring_clk,
     input  logic             ring_rst_n,
+    input  logic             scan_en,
     input  logic             ring_si,
     output logic             ring_so,
     input  logic             ring_shift,
@@ -41,6 +42,7 @@ module register_ring #(
     ) u_chain (
         .ring_clk     (ring_clk),
         .ring_rst_n   (ring_rst_n),
+        .scan_en      (scan_en),
         .ring_si      (ring_si),
         .ring_so      (ring_so),
         .ring_shift   (ring_shift),
@@ -58,6 +60,7 @@ module register_ring #(
     ring_core u_core (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .count_inc    (count_inc),
         .drain        (drain),
         .ev_open      (ev_open),

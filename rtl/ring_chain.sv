@@ -7,6 +7,7 @@ module ring_chain #(
 ) (
     input  logic         ring_clk,
     input  logic         ring_rst_n,
+    input  logic         scan_en,
     input  logic         ring_si,
     output logic         ring_so,
     input  logic         ring_shift,
@@ -47,6 +48,13 @@ module ring_chain #(
     logic         cut_start;
     logic         cut_busy;
     logic         snap_load;
+    logic         chain_step;
+    logic         cut_write;
+    logic         ring_reset;
+    logic         chain_clk;
+    logic         cut_clk;
+    logic         hold_clk;
+    logic         image_clk;
 
     // ------------------------------------------------------------------
     // Synchronizers
@@ -74,6 +82,46 @@ module ring_chain #(
     );
 
     // ------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------
+
+    // The wide ring registers load through clock gates rather than
+    // enable muxes, which would cost two cells per bit. The gates of the
+    // registers with a reset value also open during reset, so that a
+    // simulation whose reset is low from time zero still loads them.
+    assign chain_step = ring_capture | (ring_shift & ~ring_update);
+    assign cut_write  = ring_update & ~ring_capture;
+    assign ring_reset = ~ring_rst_n;
+
+    clock_gate u_chain_gate (
+        .clk     (ring_clk),
+        .enable  (chain_step | ring_reset),
+        .scan_en (scan_en),
+        .gclk    (chain_clk)
+    );
+
+    clock_gate u_cut_gate (
+        .clk     (ring_clk),
+        .enable  (cut_write | ring_reset),
+        .scan_en (scan_en),
+        .gclk    (cut_clk)
+    );
+
+    clock_gate u_hold_gate (
+        .clk     (ring_clk),
+        .enable  (cut_start),
+        .scan_en (scan_en),
+        .gclk    (hold_clk)
+    );
+
+    clock_gate u_image_gate (
+        .clk     (ring_clk),
+        .enable  (snap_load | ring_reset),
+        .scan_en (scan_en),
+        .gclk    (image_clk)
+    );
+
+    // ------------------------------------------------------------------
     // Status word
     // ------------------------------------------------------------------
 
@@ -83,22 +131,22 @@ module ring_chain #(
     // Chain and cut registers
     // ------------------------------------------------------------------
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    always_ff @(posedge chain_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             chain <= '0;
         end else if (ring_capture) begin
             chain <= {count_image, status, cut_chi, cut_fine, cut_seed};
-        end else if (ring_shift && !ring_update) begin
+        end else begin
             chain <= {ring_si, chain[383:1]};
         end
     end
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    always_ff @(posedge cut_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             cut_seed <= SEED_RESET;
             cut_fine <= FINE_RESET;
             cut_chi  <= CHI_RESET;
-        end else if (ring_update && !ring_capture) begin
+        end else begin
             cut_seed <= chain[31:0];
             cut_fine <= chain[63:32];
             cut_chi  <= chain[95:64];
@@ -130,7 +178,7 @@ module ring_chain #(
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             cut_pending <= 1'b0;
-        end else if ((ring_update && !ring_capture) || !started || (active_sync && !active_seen)) begin
+        end else if (cut_write || !started || (active_sync && !active_seen)) begin
             cut_pending <= 1'b1;
         end else if (cut_start) begin
             cut_pending <= 1'b0;
@@ -148,10 +196,8 @@ module ring_chain #(
     end
 
     // holding register, no reset, stable while the request is high
-    always_ff @(posedge ring_clk) begin
-        if (cut_start) begin
-            cut_hold <= {cut_chi[11:0], cut_fine[23:0], cut_seed[27:0]};
-        end
+    always_ff @(posedge hold_clk) begin
+        cut_hold <= {cut_chi[11:0], cut_fine[23:0], cut_seed[27:0]};
     end
 
     // ------------------------------------------------------------------
@@ -168,11 +214,11 @@ module ring_chain #(
         end
     end
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    always_ff @(posedge image_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             count_image <= '0;
             drain_image <= 1'b0;
-        end else if (snap_load) begin
+        end else begin
             count_image <= snap_hold[255:0];
             drain_image <= snap_hold[256];
         end

@@ -5,6 +5,7 @@
 module ring_core (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
     input  logic [15:0][2:0] count_inc,
     input  logic             drain,
     input  logic             ev_open,
@@ -38,10 +39,14 @@ module ring_core (
     logic                   snap_ack_sync;
     logic [63:0]            cut_copy;
     logic [63:0]            open_set;
-    logic [1:0][35:0]       lane_set;
     logic [15:0][2:0]       inc_reg;
     logic [15:0][15:0]      counter;
     logic                   snap_start;
+    logic                   core_reset;
+    logic                   copy_load;
+    logic                   copy_clk;
+    logic                   open_clk;
+    logic                   hold_clk;
 
     // ------------------------------------------------------------------
     // Synchronizers
@@ -81,10 +86,24 @@ module ring_core (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Registers that load only on an event sit behind a clock gate, which
+    // saves the enable mux of every bit. The gates of the registers with
+    // a reset value also open during reset, so that a simulation whose
+    // reset is low from time zero still loads them.
+    assign core_reset = ~rst_n;
+    assign copy_load  = cut_req_sync & ~cut_ack;
+
+    clock_gate u_copy_gate (
+        .clk     (clk),
+        .enable  (copy_load | core_reset),
+        .scan_en (scan_en),
+        .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
         if (!rst_n) begin
             cut_copy <= CUT_RESET;
-        end else if (cut_req_sync && !cut_ack) begin
+        end else begin
             cut_copy <= cut_hold;
         end
     end
@@ -95,27 +114,47 @@ module ring_core (
 
     // At edge 4 of a marker the open set passes to the closing frame's
     // lane set and the copy becomes the new frame's set.
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_open_gate (
+        .clk     (clk),
+        .enable  (ev_open | core_reset),
+        .scan_en (scan_en),
+        .gclk    (open_clk)
+    );
+
+    always_ff @(posedge open_clk or negedge rst_n) begin
         if (!rst_n) begin
             open_set <= CUT_RESET;
-        end else if (ev_open) begin
+        end else begin
             open_set <= cut_copy;
         end
     end
 
     for (genvar p = 0; p < 2; p++) begin : g_lane_set
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic        lane_load;
+        logic        lane_clk;
+        logic [35:0] lane_set;
+
+        assign lane_load = ev_swap & (ev_parity == p[0]);
+
+        clock_gate u_lane_gate (
+            .clk     (clk),
+            .enable  (lane_load | core_reset),
+            .scan_en (scan_en),
+            .gclk    (lane_clk)
+        );
+
+        always_ff @(posedge lane_clk or negedge rst_n) begin
             if (!rst_n) begin
-                lane_set[p] <= LANE_RESET;
-            end else if (ev_swap && ev_parity == p[0]) begin
-                lane_set[p] <= open_set[63:28];
+                lane_set <= LANE_RESET;
+            end else begin
+                lane_set <= open_set[63:28];
             end
         end
 
-        assign fine_dcol[p]  = lane_set[p][7:0];
-        assign fine_drow[p]  = lane_set[p][15:8];
-        assign fine_dtime[p] = lane_set[p][23:16];
-        assign chi_cut[p]    = lane_set[p][35:24];
+        assign fine_dcol[p]  = lane_set[7:0];
+        assign fine_drow[p]  = lane_set[15:8];
+        assign fine_dtime[p] = lane_set[23:16];
+        assign chi_cut[p]    = lane_set[35:24];
     end
 
     assign seed_dcol  = open_set[9:0];
@@ -158,10 +197,15 @@ module ring_core (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (snap_start) begin
-            snap_hold <= {drain, counter};
-        end
+    clock_gate u_hold_gate (
+        .clk     (clk),
+        .enable  (snap_start),
+        .scan_en (scan_en),
+        .gclk    (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        snap_hold <= {drain, counter};
     end
 
 endmodule

@@ -30,6 +30,15 @@ module search_lane #(
     input  logic [7:0]      p2_wr_address,
     input  logic [31:0]     p2_wr_data,
 
+    output logic            p1_chain_valid,
+    output logic            p1_chain_odd,
+    output logic [7:0]      p1_chain_address,
+    output logic [31:0]     p1_chain_data,
+    output logic            p2_chain_valid,
+    output logic            p2_chain_odd,
+    output logic [7:0]      p2_chain_address,
+    output logic [31:0]     p2_chain_data,
+
     output logic [1:0]      occ_bank,
     output logic [6:0]      p1_occ_bin_even,
     output logic [6:0]      p1_occ_bin_odd,
@@ -54,8 +63,8 @@ module search_lane #(
     // Macro m holds inner plane m[1] + 1, odd bins when m[0] is set
     // (0 mem_p1_even, 1 mem_p1_odd, 2 mem_p2_even, 3 mem_p2_odd).
     // Prediction q is 0 column p1, 1 row p1, 2 column p2, 3 row p2.
-
-    localparam int DELAY = LANE + 1;
+    // A hit is carried as {column, row, flags}, since nothing after the
+    // fine cuts uses its time.
 
     // Reads of one frame run from seed slot 0 (first read at edge
     // 8 + LANE after its marker) to seed slot 31 (last read at edge
@@ -66,36 +75,39 @@ module search_lane #(
     // Write-bus delay, free-running clock
     // ------------------------------------------------------------------
 
-    (* keep *) logic [DELAY-1:0][1:0]       delay_valid;
-    (* keep *) logic [DELAY-1:0][1:0]       delay_odd;
-    (* keep *) logic [DELAY-1:0][1:0][7:0]  delay_address;
-    (* keep *) logic [DELAY-1:0][1:0][31:0] delay_data;
+    // Each lane adds one register to the bus chain, so lane l writes
+    // its macros l + 1 edges after the binner's bus register.
+    (* keep *) logic [1:0]       chain_valid;
+    (* keep *) logic [1:0]       chain_odd;
+    (* keep *) logic [1:0][7:0]  chain_address;
+    (* keep *) logic [1:0][31:0] chain_data;
 
     // Keep is set on the processes as well, because the attribute on the
     // nets alone does not stop the flops of two lanes from being merged.
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            delay_valid <= '0;
+            chain_valid <= '0;
         end else begin
-            delay_valid[0] <= {p2_wr_valid, p1_wr_valid};
-            for (int stage = 1; stage < DELAY; stage++) begin
-                delay_valid[stage] <= delay_valid[stage - 1];
-            end
+            chain_valid <= {p2_wr_valid, p1_wr_valid};
         end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
-        delay_odd[0]     <= {p2_wr_odd, p1_wr_odd};
-        delay_address[0] <= {p2_wr_address, p1_wr_address};
-        delay_data[0]    <= {p2_wr_data, p1_wr_data};
-        for (int stage = 1; stage < DELAY; stage++) begin
-            delay_odd[stage]     <= delay_odd[stage - 1];
-            delay_address[stage] <= delay_address[stage - 1];
-            delay_data[stage]    <= delay_data[stage - 1];
-        end
+        chain_odd     <= {p2_wr_odd, p1_wr_odd};
+        chain_address <= {p2_wr_address, p1_wr_address};
+        chain_data    <= {p2_wr_data, p1_wr_data};
     end
+
+    assign p1_chain_valid   = chain_valid[0];
+    assign p1_chain_odd     = chain_odd[0];
+    assign p1_chain_address = chain_address[0];
+    assign p1_chain_data    = chain_data[0];
+    assign p2_chain_valid   = chain_valid[1];
+    assign p2_chain_odd     = chain_odd[1];
+    assign p2_chain_address = chain_address[1];
+    assign p2_chain_data    = chain_data[1];
 
     logic [3:0]       write_enable;
     logic [3:0][7:0]  write_address;
@@ -103,9 +115,9 @@ module search_lane #(
 
     always_comb begin
         for (int m = 0; m < 4; m++) begin
-            write_enable[m]  = delay_valid[DELAY-1][m/2] && (delay_odd[DELAY-1][m/2] == m[0]);
-            write_address[m] = delay_address[DELAY-1][m/2];
-            write_data[m]    = delay_data[DELAY-1][m/2];
+            write_enable[m]  = chain_valid[m/2] && (chain_odd[m/2] == m[0]);
+            write_address[m] = chain_address[m/2];
+            write_data[m]    = chain_data[m/2];
         end
     end
 
@@ -114,114 +126,119 @@ module search_lane #(
     // ------------------------------------------------------------------
 
     // stage_valid[k] is high in cycle t + k for a seed presented in cycle t
-    logic [7:1] stage_valid;
+    logic [6:1] stage_valid;
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid <= '0;
         end else begin
-            stage_valid <= {stage_valid[6:1], seed_valid};
+            stage_valid <= {stage_valid[5:1], seed_valid};
         end
     end
 
     // ------------------------------------------------------------------
-    // Prediction sums, edge t+1
+    // Seed capture and spans, edge t+1
     // ------------------------------------------------------------------
 
-    logic [9:0]       seed_col0;
-    logic [9:0]       seed_row0;
-    logic [7:0]       seed_time0;
-    logic [9:0]       seed_col3;
-    logic [9:0]       seed_row3;
-    logic [7:0]       seed_time3;
-    logic [3:0][11:0] sum_next;
+    // span = c3 - c0 + 1024, never zero or negative
+    logic [1:0][10:0] span_next;
     logic [8:0]       time_sum;
 
-    assign seed_col0  = seed_hit0[31:22];
-    assign seed_row0  = seed_hit0[21:12];
-    assign seed_time0 = seed_hit0[11:4];
-    assign seed_col3  = seed_hit3[31:22];
-    assign seed_row3  = seed_hit3[21:12];
-    assign seed_time3 = seed_hit3[11:4];
+    assign span_next[0] = {1'b0, seed_hit3[31:22]} + {1'b0, ~seed_hit0[31:22]} + 11'd1;
+    assign span_next[1] = {1'b0, seed_hit3[21:12]} + {1'b0, ~seed_hit0[21:12]} + 11'd1;
+    assign time_sum     = {1'b0, seed_hit0[11:4]} + {1'b0, seed_hit3[11:4]};
 
-    assign sum_next[0] = {1'b0, seed_col0, 1'b0} + {2'b00, seed_col3} + 12'd1;
-    assign sum_next[1] = {1'b0, seed_row0, 1'b0} + {2'b00, seed_row3} + 12'd1;
-    assign sum_next[2] = {2'b00, seed_col0} + {1'b0, seed_col3, 1'b0} + 12'd1;
-    assign sum_next[3] = {2'b00, seed_row0} + {1'b0, seed_row3, 1'b0} + 12'd1;
-    assign time_sum    = {1'b0, seed_time0} + {1'b0, seed_time3};
-
-    logic [3:0][11:0] sum;
-    logic [7:0]       sum_time;
-    logic [31:0]      head_hit0;
-    logic [31:0]      head_hit3;
+    logic [23:0]      head_hit0;
+    logic [23:0]      head_hit3;
     logic [3:0]       head_index0;
     logic [3:0]       head_index3;
     logic [3:0]       head_frame;
     logic [1:0]       head_bank3;
+    logic [1:0][10:0] head_span;
+    logic [7:0]       head_time;
 
     always_ff @(posedge gclk) begin
         if (seed_valid) begin
-            sum         <= sum_next;
-            sum_time    <= time_sum[8:1];
-            head_hit0   <= seed_hit0;
-            head_hit3   <= seed_hit3;
+            head_hit0   <= {seed_hit0[31:12], seed_hit0[3:0]};
+            head_hit3   <= {seed_hit3[31:12], seed_hit3[3:0]};
             head_index0 <= seed_index0;
             head_index3 <= seed_index3;
             head_frame  <= seed_frame;
             head_bank3  <= seed_bank3;
+            head_span   <= span_next;
+            head_time   <= time_sum[8:1];
         end
     end
 
     // ------------------------------------------------------------------
-    // Prediction, edge t+2
+    // Thirds, edge t+2
     // ------------------------------------------------------------------
 
-    logic [3:0][9:0] quotient;
+    // pc1 = c0 + floor(span / 3) - 341 and pc2 = c3 - floor(span / 3) + 341
+    // are the two predictions of one view, so one division serves both
+    logic [1:0][9:0] third_next;
 
-    for (genvar q = 0; q < 4; q++) begin : g_divide
+    for (genvar view = 0; view < 2; view++) begin : g_divide
         divide_by_three u_divide (
-            .value    (sum[q]),
-            .quotient (quotient[q])
+            .value    (head_span[view]),
+            .quotient (third_next[view])
         );
     end
 
-    logic [3:0][9:0] predict;
-    logic [7:0]      predict_time;
+    logic [1:0][9:0] third;
 
     always_ff @(posedge gclk) begin
         if (stage_valid[1]) begin
-            predict      <= quotient;
-            predict_time <= sum_time;
+            third <= third_next;
         end
     end
 
     // ------------------------------------------------------------------
-    // Window and macro reads, edges t+3 and t+4
+    // Prediction and slot 0 read, edge t+3
     // ------------------------------------------------------------------
 
-    logic [3:0][6:0] bin_next;
-    logic [1:0]      low_odd_next;
+    logic [3:0][9:0] predict_next;
 
-    for (genvar plane = 0; plane < 2; plane++) begin : g_window
-        window_select u_window (
-            .column   (predict[2*plane]),
-            .bin_even (bin_next[2*plane]),
-            .bin_odd  (bin_next[2*plane+1]),
-            .low_odd  (low_odd_next[plane])
-        );
-    end
+    assign predict_next[0] = head_hit0[23:14] + third[0] + 10'd683;
+    assign predict_next[1] = head_hit0[13:4]  + third[1] + 10'd683;
+    assign predict_next[2] = head_hit3[23:14] + ~third[0] + 10'd342;
+    assign predict_next[3] = head_hit3[13:4]  + ~third[1] + 10'd342;
 
-    logic [3:0][6:0] window_bin;
-    logic [1:0]      window_low_odd;
+    logic [3:0][9:0] predict;
+    logic [7:0]      predict_time;
+    logic            predict_parity;
 
     always_ff @(posedge gclk) begin
         if (stage_valid[2]) begin
-            window_bin     <= bin_next;
-            window_low_odd <= low_odd_next;
+            predict        <= predict_next;
+            predict_time   <= head_time;
+            predict_parity <= head_frame[0];
         end
     end
 
-    // slot 0 straight from the window logic, slot 1 from its register
+    // The slot 0 window comes from the prediction sums, the later uses
+    // from the prediction register, so no window register is needed.
+    logic [3:0][6:0] first_bin;
+    logic [3:0][6:0] window_bin;
+    logic [1:0]      window_low_odd;
+
+    for (genvar plane = 0; plane < 2; plane++) begin : g_window
+        window_select u_first (
+            .column   (predict_next[2*plane]),
+            .bin_even (first_bin[2*plane]),
+            .bin_odd  (first_bin[2*plane+1]),
+            .low_odd  ()
+        );
+
+        window_select u_window (
+            .column   (predict[2*plane]),
+            .bin_even (window_bin[2*plane]),
+            .bin_odd  (window_bin[2*plane+1]),
+            .low_odd  (window_low_odd[plane])
+        );
+    end
+
+    // slot 1 is read at edge t+4
     logic            read_enable;
     logic            read_half;
     logic [3:0][7:0] read_address;
@@ -234,7 +251,7 @@ module search_lane #(
             if (stage_valid[3]) begin
                 read_address[m] = {read_half, window_bin[m][6:1], 1'b1};
             end else begin
-                read_address[m] = {read_half, bin_next[m][6:1], 1'b0};
+                read_address[m] = {read_half, first_bin[m][6:1], 1'b0};
             end
         end
     end
@@ -319,147 +336,139 @@ module search_lane #(
         slot_word <= read_data;
     end
 
-    logic [3:0][31:0] slot0_word;
-    logic [3:0][31:0] slot1_word;
-
-    always_ff @(posedge gclk) begin
-        if (stage_valid[4]) begin
-            slot0_word <= slot_word;
-        end
-        if (stage_valid[5]) begin
-            slot1_word <= slot_word;
-        end
-    end
-
     // ------------------------------------------------------------------
-    // Residuals, edges t+5 (slot 0) and t+6 (slot 1)
-    // ------------------------------------------------------------------
-
-    logic [3:0][9:0] residual_col;
-    logic [3:0][9:0] residual_row;
-    logic [3:0][7:0] residual_time;
-
-    always_ff @(posedge gclk) begin
-        for (int m = 0; m < 4; m++) begin
-            if (slot_word[m][31:22] >= predict[2*(m/2)]) begin
-                residual_col[m] <= slot_word[m][31:22] - predict[2*(m/2)];
-            end else begin
-                residual_col[m] <= predict[2*(m/2)] - slot_word[m][31:22];
-            end
-            if (slot_word[m][21:12] >= predict[2*(m/2)+1]) begin
-                residual_row[m] <= slot_word[m][21:12] - predict[2*(m/2)+1];
-            end else begin
-                residual_row[m] <= predict[2*(m/2)+1] - slot_word[m][21:12];
-            end
-            if (slot_word[m][11:4] >= predict_time) begin
-                residual_time[m] <= slot_word[m][11:4] - predict_time;
-            end else begin
-                residual_time[m] <= predict_time - slot_word[m][11:4];
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Seed tail, edge t+5
-    // ------------------------------------------------------------------
-
-    logic [31:0]     tail_hit0;
-    logic [31:0]     tail_hit3;
-    logic [3:0]      tail_index0;
-    logic [3:0]      tail_index3;
-    logic [3:0]      tail_frame;
-    logic [3:0][6:0] tail_bin;
-    logic [1:0]      tail_low_odd;
-
-    always_ff @(posedge gclk) begin
-        if (stage_valid[4]) begin
-            tail_hit0    <= head_hit0;
-            tail_hit3    <= head_hit3;
-            tail_index0  <= head_index0;
-            tail_index3  <= head_index3;
-            tail_frame   <= head_frame;
-            tail_bin     <= window_bin;
-            tail_low_odd <= window_low_odd;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Fine cuts and distance, edges t+6 (slot 0) and t+7 (slot 1)
+    // Fine cuts and distance, edges t+5 (slot 0) and t+6 (slot 1)
     // ------------------------------------------------------------------
 
     logic [7:0] cut_col;
     logic [7:0] cut_row;
     logic [7:0] cut_time;
+    logic       score_slot;
 
-    assign cut_col  = fine_dcol[tail_frame[0]];
-    assign cut_row  = fine_drow[tail_frame[0]];
-    assign cut_time = fine_dtime[tail_frame[0]];
+    assign cut_col    = fine_dcol[predict_parity];
+    assign cut_row    = fine_drow[predict_parity];
+    assign cut_time   = fine_dtime[predict_parity];
+    assign score_slot = stage_valid[5];
 
-    // a passing residual is below 256, so eight bits give the distance
-    logic [3:0]      score_pass;
-    logic [3:0][8:0] score_distance;
-    logic [3:0]      held_pass;
-    logic [3:0][8:0] held_distance;
+    // One subtract per field. The magnitude is kept in ones' complement
+    // with its sign, and the sign is added back in the compare and in
+    // the distance sum. A passing residual is below 256, so the distance
+    // takes its sign from bit 8, which settles before the top bits.
+    logic [3:0][10:0] delta_col;
+    logic [3:0][10:0] delta_row;
+    logic [3:0][8:0]  delta_time;
+    logic [3:0][9:0]  size_col;
+    logic [3:0][9:0]  size_row;
+    logic [3:0][7:0]  size_time;
+    logic [3:0]       pass_next;
+    logic [3:0][8:0]  distance_next;
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            delta_col[m]     = {1'b0, slot_word[m][31:22]} - {1'b0, predict[2*(m/2)]};
+            delta_row[m]     = {1'b0, slot_word[m][21:12]} - {1'b0, predict[2*(m/2)+1]};
+            delta_time[m]    = {1'b0, slot_word[m][11:4]} - {1'b0, predict_time};
+            size_col[m]      = delta_col[m][9:0] ^ {10{delta_col[m][10]}};
+            size_row[m]      = delta_row[m][9:0] ^ {10{delta_row[m][10]}};
+            size_time[m]     = delta_time[m][7:0] ^ {8{delta_time[m][8]}};
+            pass_next[m]     = occupied[2*m + int'(score_slot)]
+                               && {size_col[m], delta_col[m][10]} <= {2'b00, cut_col, 1'b0}
+                               && {size_row[m], delta_row[m][10]} <= {2'b00, cut_row, 1'b0}
+                               && {size_time[m], delta_time[m][8]} <= {cut_time, 1'b0};
+            distance_next[m] = {1'b0, delta_col[m][7:0] ^ {8{delta_col[m][8]}}}
+                               + {1'b0, delta_row[m][7:0] ^ {8{delta_row[m][8]}}}
+                               + {8'd0, delta_col[m][8]} + {8'd0, delta_row[m][8]};
+        end
+    end
+
+    logic [3:0]       score_pass;
+    logic [3:0][8:0]  score_distance;
+    logic [3:0][23:0] score_hit;
 
     always_ff @(posedge gclk) begin
+        score_pass     <= pass_next;
+        score_distance <= distance_next;
         for (int m = 0; m < 4; m++) begin
-            score_pass[m]     <= residual_col[m] <= {2'b00, cut_col}
-                                 && residual_row[m] <= {2'b00, cut_row}
-                                 && residual_time[m] <= cut_time;
-            score_distance[m] <= {1'b0, residual_col[m][7:0]} + {1'b0, residual_row[m][7:0]};
+            score_hit[m] <= {slot_word[m][31:12], slot_word[m][3:0]};
         end
-        held_pass     <= score_pass;
-        held_distance <= score_distance;
     end
 
     // ------------------------------------------------------------------
-    // Choice, edge t+8
+    // Choice, edges t+6 (slot 0) and t+7 (slot 1)
     // ------------------------------------------------------------------
 
-    // candidate c of a plane is macro 2 * plane + c[0], slot c[1]
+    // Each plane keeps its best word so far. Slot 0 meets an empty
+    // entry, and slot 1 meets the winner of slot 0.
+    logic                  choose_slot;
+    logic [1:0]            best_valid;
+    logic [1:0][8:0]       best_distance;
+    logic [1:0][23:0]      best_hit;
+    logic [1:0][7:0]       best_id;
+
+    assign choose_slot = stage_valid[6];
+
     logic [1:0]            found;
-    logic [1:0][3:0]       select;
-    logic [1:0][3:0]       candidate_pass;
-    logic [1:0][3:0][8:0]  candidate_distance;
-    logic [1:0][3:0][31:0] candidate_word;
+    logic [1:0][2:0]       select;
+    logic [1:0][2:0]       candidate_pass;
+    logic [1:0][2:0][10:0] candidate_key;
+    logic [1:0][2:0][23:0] candidate_hit;
+    logic [1:0][2:0][7:0]  candidate_id;
+    logic [1:0][2:0][8:0]  candidate_distance;
 
     always_comb begin
         for (int plane = 0; plane < 2; plane++) begin
             for (int c = 0; c < 2; c++) begin
-                candidate_pass[plane][c]       = held_pass[2*plane+c] && occupied[2*(2*plane+c)];
-                candidate_pass[plane][c+2]     = score_pass[2*plane+c] && occupied[2*(2*plane+c)+1];
-                candidate_distance[plane][c]   = held_distance[2*plane+c];
-                candidate_distance[plane][c+2] = score_distance[2*plane+c];
-                candidate_word[plane][c]       = slot0_word[2*plane+c];
-                candidate_word[plane][c+2]     = slot1_word[2*plane+c];
+                candidate_pass[plane][c]     = score_pass[2*plane+c];
+                candidate_distance[plane][c] = score_distance[2*plane+c];
+                candidate_hit[plane][c]      = score_hit[2*plane+c];
+                candidate_id[plane][c]       = {window_bin[2*plane+c], choose_slot};
+                candidate_key[plane][c]      = {score_distance[2*plane+c],
+                                                window_low_odd[plane] ^ c[0],
+                                                choose_slot};
             end
+            candidate_pass[plane][2]     = best_valid[plane] && choose_slot;
+            candidate_distance[plane][2] = best_distance[plane];
+            candidate_hit[plane][2]      = best_hit[plane];
+            candidate_id[plane][2]       = best_id[plane];
+            candidate_key[plane][2]      = {best_distance[plane],
+                                            window_low_odd[plane] ^ best_id[plane][1],
+                                            1'b0};
         end
     end
 
     for (genvar plane = 0; plane < 2; plane++) begin : g_choice
         hit_choice u_choice (
-            .pass     (candidate_pass[plane]),
-            .distance (candidate_distance[plane]),
-            .low_odd  (tail_low_odd[plane]),
-            .found    (found[plane]),
-            .select   (select[plane])
+            .pass   (candidate_pass[plane]),
+            .key    (candidate_key[plane]),
+            .found  (found[plane]),
+            .select (select[plane])
         );
     end
 
-    // one-hot select, so the words and identities are OR-ed
-    logic [1:0][31:0] chosen_word;
+    // one-hot select, so the fields are OR-ed
+    logic [1:0][8:0]  chosen_distance;
+    logic [1:0][23:0] chosen_hit;
     logic [1:0][7:0]  chosen_id;
 
     always_comb begin
         for (int plane = 0; plane < 2; plane++) begin
-            chosen_word[plane] = '0;
-            chosen_id[plane]   = '0;
-            for (int c = 0; c < 4; c++) begin
-                if (select[plane][c]) begin
-                    chosen_word[plane] = chosen_word[plane] | candidate_word[plane][c];
-                    chosen_id[plane]   = chosen_id[plane] | {tail_bin[2*plane+c%2], c[1]};
-                end
+            chosen_distance[plane] = '0;
+            chosen_hit[plane]      = '0;
+            chosen_id[plane]       = '0;
+            for (int c = 0; c < 3; c++) begin
+                chosen_distance[plane] = chosen_distance[plane] | ({9{select[plane][c]}} & candidate_distance[plane][c]);
+                chosen_hit[plane]      = chosen_hit[plane] | ({24{select[plane][c]}} & candidate_hit[plane][c]);
+                chosen_id[plane]       = chosen_id[plane] | ({8{select[plane][c]}} & candidate_id[plane][c]);
             end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (stage_valid[5] || stage_valid[6]) begin
+            best_valid    <= found;
+            best_distance <= chosen_distance;
+            best_hit      <= chosen_hit;
+            best_id       <= chosen_id;
         end
     end
 
@@ -467,28 +476,36 @@ module search_lane #(
     // Output to the fit unit
     // ------------------------------------------------------------------
 
+    // the outer hits move here at edge t+5, before the next seed's
+    // capture overwrites them
+    logic [23:0] tail_hit0;
+    logic [23:0] tail_hit3;
+
+    always_ff @(posedge gclk) begin
+        if (stage_valid[4]) begin
+            tail_hit0 <= head_hit0;
+            tail_hit3 <= head_hit3;
+            fit_id0   <= head_index0;
+            fit_id3   <= head_index3;
+            fit_frame <= head_frame;
+        end
+    end
+
     // a seed without a passing word on both inner planes is dropped here
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             fit_valid <= 1'b0;
         end else begin
-            fit_valid <= stage_valid[7] && (&found);
+            fit_valid <= stage_valid[6] && (&found);
         end
     end
 
-    always_ff @(posedge gclk) begin
-        if (stage_valid[7]) begin
-            fit_hit0  <= tail_hit0;
-            fit_hit1  <= chosen_word[0];
-            fit_hit2  <= chosen_word[1];
-            fit_hit3  <= tail_hit3;
-            fit_id0   <= tail_index0;
-            fit_id3   <= tail_index3;
-            fit_id1   <= chosen_id[0];
-            fit_id2   <= chosen_id[1];
-            fit_frame <= tail_frame;
-        end
-    end
+    assign fit_hit0 = {tail_hit0[23:4], 8'h00, tail_hit0[3:0]};
+    assign fit_hit1 = {best_hit[0][23:4], 8'h00, best_hit[0][3:0]};
+    assign fit_hit2 = {best_hit[1][23:4], 8'h00, best_hit[1][3:0]};
+    assign fit_hit3 = {tail_hit3[23:4], 8'h00, tail_hit3[3:0]};
+    assign fit_id1  = best_id[0];
+    assign fit_id2  = best_id[1];
 
     assign busy = seed_valid || (|stage_valid) || fit_valid;
 

@@ -44,13 +44,38 @@ module seed_issuer #(
     // Helpers
     // ------------------------------------------------------------------
 
+    // each bit checks all bits below it at once, to keep the depth low
     function automatic logic [15:0] lowest(input logic [15:0] bits);
-        logic [15:0] below;
-        below[0] = 1'b0;
-        for (int k = 1; k < 16; k++) begin
-            below[k] = below[k-1] | bits[k-1];
+        logic [15:0] result;
+        for (int k = 0; k < 16; k++) begin
+            result[k] = bits[k] & ~(|(bits & ((16'd1 << k) - 16'd1)));
         end
-        return bits & ~below;
+        return result;
+    endfunction
+
+    // at least two bits set, from groups of four
+    function automatic logic several(input logic [15:0] bits);
+        logic [3:0] group_any;
+        logic [3:0] group_two;
+        for (int g = 0; g < 4; g++) begin
+            group_any[g] = |bits[4*g +: 4];
+            group_two[g] = (bits[4*g] & (|bits[4*g+1 +: 3]))
+                         | (bits[4*g+1] & (|bits[4*g+2 +: 2]))
+                         | (bits[4*g+2] & bits[4*g+3]);
+        end
+        return (|group_two)
+             | (group_any[0] & (|group_any[3:1]))
+             | (group_any[1] & (|group_any[3:2]))
+             | (group_any[2] & group_any[3]);
+    endfunction
+
+    function automatic logic [15:0] pick(input logic [15:0] onehot, input logic [15:0][15:0] rows);
+        logic [15:0] result;
+        result = 16'd0;
+        for (int i = 0; i < 16; i++) begin
+            result = result | ({16{onehot[i]}} & rows[i]);
+        end
+        return result;
     endfunction
 
     function automatic logic [3:0] encode(input logic [15:0] onehot);
@@ -63,19 +88,20 @@ module seed_issuer #(
     endfunction
 
     // ------------------------------------------------------------------
-    // Pass matrix banks
+    // Write bank
     // ------------------------------------------------------------------
 
     // row i is plane 0 hit i, bit j is plane 3 hit j
     logic [15:0][15:0] write_bank;
     logic [15:0][15:0] write_next;
     logic [15:0]       write_rows;
-    logic [15:0][15:0] walk_bank;
-    logic [15:0][15:0] walk_next;
-    logic [15:0]       rows_left;
-    logic [15:0]       rows_left_next;
-    logic [15:0]       seed_row;
+    logic [15:0]       write_rows_next;
+    logic [15:0]       write_first;
+    logic              row_any;
 
+    assign row_any = |row_vector;
+
+    // rows are tracked apart from the bits to keep the swap path short
     for (genvar i = 0; i < 16; i++) begin : g_row
         for (genvar j = 0; j < 16; j++) begin : g_bit
             assign write_next[i][j] = write_bank[i][j]
@@ -83,29 +109,24 @@ module seed_issuer #(
                                     | (column_valid & (column_index == 4'(j)) & column_vector[i])
                                     | (first_pair_pass & (i == 0) & (j == 0));
         end
-        assign write_rows[i] = |write_next[i];
+        assign write_rows_next[i] = write_rows[i]
+                                  | (row_valid & (row_index == 4'(i)) & row_any)
+                                  | (column_valid & column_vector[i])
+                                  | (first_pair_pass & (i == 0));
     end
 
-    // The walk clears each bit it issues, and the copy at the swap edge
-    // overrides the last clear of the previous frame's window. The first
-    // live row is kept in its own register so that the seed path starts
-    // from a flop.
+    assign write_first = lowest(write_rows_next);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_bank <= '0;
-            walk_bank  <= '0;
-            rows_left  <= 16'd0;
-            seed_row   <= 16'd0;
+            write_rows <= 16'd0;
         end else if (ev_swap) begin
             write_bank <= '0;
-            walk_bank  <= write_next;
-            rows_left  <= write_rows;
-            seed_row   <= lowest(write_rows);
+            write_rows <= 16'd0;
         end else begin
             write_bank <= write_next;
-            walk_bank  <= walk_next;
-            rows_left  <= rows_left_next;
-            seed_row   <= lowest(rows_left_next);
+            write_rows <= write_rows_next;
         end
     end
 
@@ -144,50 +165,84 @@ module seed_issuer #(
     // Walk
     // ------------------------------------------------------------------
 
-    logic [15:0][15:0] row_first;
-    logic [15:0]       row_more;
+    // The read bank stays whole for the window. The current row's unissued
+    // bits and the rows still to come are kept apart, and the next row is
+    // fetched while the current one is still issuing. The first row of a
+    // window is fetched in its first issue cycle, because the matrix is
+    // complete only at the swap edge.
+    logic [15:0][15:0] read_bank;
+    logic [15:0]       rows_left;
+    logic [15:0]       rows_left_next;
+    logic [15:0]       seed_row;
+    logic [15:0]       seed_row_next;
+    logic              row_fresh;
+    logic [15:0]       row_bits;
+    logic [15:0]       row_bits_next;
+    logic [15:0]       current_bits;
     logic [15:0]       seed_column;
-    logic [31:0]       seed_word0;
-    logic [31:0]       seed_word3;
+    logic [15:0]       next_row;
+    logic              row_more;
     logic              found;
     logic              take;
+    logic              row_done;
 
-    // every row's first bit is found in parallel with the row choice
-    for (genvar i = 0; i < 16; i++) begin : g_first
-        assign row_first[i] = lowest(walk_bank[i]);
-        assign row_more[i]  = |(walk_bank[i] & ~row_first[i]);
-    end
-
-    assign found = |rows_left;
-    assign take  = issue & found;
-
-    always_comb begin
-        seed_column = 16'd0;
-        seed_word0  = 32'd0;
-        for (int i = 0; i < 16; i++) begin
-            seed_column = seed_column | ({16{seed_row[i]}} & row_first[i]);
-            seed_word0  = seed_word0 | ({32{seed_row[i]}} & hits0[i]);
-        end
-        seed_word3 = 32'd0;
-        for (int j = 0; j < 16; j++) begin
-            seed_word3 = seed_word3 | ({32{seed_column[j]}} & hits3[j]);
-        end
-    end
+    assign current_bits = row_fresh ? pick(seed_row, read_bank) : row_bits;
+    assign seed_column  = lowest(current_bits);
+    assign row_more     = several(current_bits);
+    assign found        = |current_bits;
+    assign take         = issue & found;
+    assign row_done     = take & ~row_more;
+    assign next_row     = lowest(rows_left);
 
     always_comb begin
-        walk_next      = walk_bank;
         rows_left_next = rows_left;
-        for (int i = 0; i < 16; i++) begin
-            if (take & seed_row[i]) begin
-                walk_next[i]      = walk_bank[i] & ~row_first[i];
-                rows_left_next[i] = row_more[i];
-            end
+        seed_row_next  = seed_row;
+        row_bits_next  = current_bits;
+        if (row_done) begin
+            rows_left_next = rows_left & ~next_row;
+            seed_row_next  = next_row;
+            row_bits_next  = pick(next_row, read_bank);
+        end else if (take) begin
+            row_bits_next  = current_bits & ~seed_column;
+        end
+    end
+
+    // the swap edge starts the closing frame's walk and ends the last one
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bank <= '0;
+            rows_left <= 16'd0;
+            seed_row  <= 16'd0;
+            row_fresh <= 1'b0;
+            row_bits  <= 16'd0;
+        end else if (ev_swap) begin
+            read_bank <= write_next;
+            rows_left <= write_rows_next & ~write_first;
+            seed_row  <= write_first;
+            row_fresh <= 1'b1;
+        end else begin
+            rows_left <= rows_left_next;
+            seed_row  <= seed_row_next;
+            row_fresh <= 1'b0;
+            row_bits  <= row_bits_next;
         end
     end
 
     // ------------------------------------------------------------------
     // Lane registers
     // ------------------------------------------------------------------
+
+    logic [31:0] seed_word0;
+    logic [31:0] seed_word3;
+
+    always_comb begin
+        seed_word0 = 32'd0;
+        seed_word3 = 32'd0;
+        for (int k = 0; k < 16; k++) begin
+            seed_word0 = seed_word0 | ({32{seed_row[k]}} & hits0[k]);
+            seed_word3 = seed_word3 | ({32{seed_column[k]}} & hits3[k]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -199,10 +254,11 @@ module seed_issuer #(
                 seed_valid[l] <= take & (slot == 2'(l));
             end
             seed_issued   <= take;
-            seed_overflow <= window_active & (window_count == 7'd127) & (|rows_left_next);
+            seed_overflow <= window_active & (window_count == 7'd127) & (|row_bits_next);
         end
     end
 
+    // data holds until the lane's next seed
     always_ff @(posedge clk) begin
         for (int l = 0; l < LANES; l++) begin
             if (take && slot == 2'(l)) begin

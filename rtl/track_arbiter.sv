@@ -32,57 +32,63 @@ module track_arbiter #(
     endfunction
 
     // ------------------------------------------------------------------
-    // Candidate pipeline
+    // Candidate select
     // ------------------------------------------------------------------
-    // The candidate is decided four edges after it is presented. The
-    // second register only delays it, so that the compare stage sits right
-    // before the loop stage. The chi-square travels in bits 15:4 of the
-    // track word.
+    // The payload is the track word without its frame and chi-square
+    // fields. Every entry of the table holds the same frame, so the frame
+    // is kept once.
     logic        select_valid;
-    logic [63:0] select_track;
+    logic [47:0] select_payload;
+    logic [11:0] select_chi;
+    logic [3:0]  select_frame;
     logic [23:0] select_ids;
 
     always_comb begin
-        select_valid = |cand_valid;
-        select_track = '0;
-        select_ids   = '0;
+        select_valid   = |cand_valid;
+        select_payload = '0;
+        select_chi     = '0;
+        select_frame   = '0;
+        select_ids     = '0;
         for (int lane = 0; lane < LANES; lane++) begin
             if (cand_valid[lane]) begin
-                select_track = select_track | {cand_track[lane][63:16], cand_chi[lane], cand_track[lane][3:0]};
-                select_ids   = select_ids | {cand_id0[lane], cand_id3[lane], cand_id1[lane], cand_id2[lane]};
+                select_payload = select_payload | {cand_track[lane][59:16], cand_track[lane][3:0]};
+                select_chi     = select_chi | cand_chi[lane];
+                select_frame   = select_frame | cand_track[lane][63:60];
+                select_ids     = select_ids | {cand_id0[lane], cand_id3[lane], cand_id1[lane], cand_id2[lane]};
             end
         end
     end
 
-    logic        in_valid;
-    logic [63:0] in_track;
-    logic [23:0] in_ids;
     logic        compare_valid;
-    logic [63:0] compare_track;
+    logic [47:0] compare_payload;
+    logic [11:0] compare_chi;
+    logic [3:0]  compare_frame;
     logic [23:0] compare_ids;
     logic        loop_valid;
-    logic [63:0] loop_track;
+    logic [47:0] loop_payload;
+    logic [11:0] loop_chi;
+    logic [3:0]  loop_frame;
     logic [23:0] loop_ids;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid      <= 1'b0;
             compare_valid <= 1'b0;
             loop_valid    <= 1'b0;
         end else begin
-            in_valid      <= select_valid;
-            compare_valid <= in_valid;
+            compare_valid <= select_valid;
             loop_valid    <= compare_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        in_track      <= select_track;
-        in_ids        <= select_ids;
-        compare_track <= in_track;
-        compare_ids   <= in_ids;
-        loop_track    <= compare_track;
-        loop_ids      <= compare_ids;
+        compare_payload <= select_payload;
+        compare_chi     <= select_chi;
+        compare_frame   <= select_frame;
+        compare_ids     <= select_ids;
+        loop_payload    <= compare_payload;
+        loop_chi        <= compare_chi;
+        loop_frame      <= compare_frame;
+        loop_ids        <= compare_ids;
     end
 
     // ------------------------------------------------------------------
@@ -90,8 +96,10 @@ module track_arbiter #(
     // ------------------------------------------------------------------
     logic [ENTRIES-1:0]       entry_valid;
     logic [ENTRIES-1:0]       last_write;
-    logic [ENTRIES-1:0][63:0] entry_track;
+    logic [ENTRIES-1:0][47:0] entry_payload;
+    logic [ENTRIES-1:0][11:0] entry_chi;
     logic [ENTRIES-1:0][23:0] entry_ids;
+    logic [3:0]               table_frame;
 
     // ------------------------------------------------------------------
     // Compare stage
@@ -120,13 +128,13 @@ module track_arbiter #(
             match3[entry] = compare_ids[19:16] == entry_ids[entry][19:16];
             match1[entry] = compare_ids[15:8] == entry_ids[entry][15:8];
             match2[entry] = compare_ids[7:0] == entry_ids[entry][7:0];
-            lower[entry]  = compare_track[15:4] < entry_track[entry][15:4];
+            lower[entry]  = compare_chi < entry_chi[entry];
         end
         prior_match0 = compare_ids[23:20] == loop_ids[23:20];
         prior_match3 = compare_ids[19:16] == loop_ids[19:16];
         prior_match1 = compare_ids[15:8] == loop_ids[15:8];
         prior_match2 = compare_ids[7:0] == loop_ids[7:0];
-        prior_lower  = compare_track[15:4] < loop_track[15:4];
+        prior_lower  = compare_chi < loop_chi;
     end
 
     assign share       = match0 | match1 | match2 | match3;
@@ -199,15 +207,19 @@ module track_arbiter #(
 
     // The lowest free entry takes the candidate data even when the
     // candidate is dropped. A free entry is masked in every decision, and
-    // the shorter enable keeps the 88-bit fanout inside the loop budget.
+    // the shorter enable keeps the 84-bit fanout inside the loop budget.
     assign load = {ENTRIES{loop_valid}} & (first_free | ({ENTRIES{~any_stop}} & first_hit));
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
             if (load[entry]) begin
-                entry_track[entry] <= loop_track;
-                entry_ids[entry]   <= loop_ids;
+                entry_payload[entry] <= loop_payload;
+                entry_chi[entry]     <= loop_chi;
+                entry_ids[entry]     <= loop_ids;
             end
+        end
+        if (loop_valid) begin
+            table_frame <= loop_frame;
         end
     end
 
@@ -216,8 +228,13 @@ module track_arbiter #(
     // ------------------------------------------------------------------
     // The output buffer loads the table at the edge that ends the ev_close
     // cycle, the same edge at which the table clears.
-    assign closed_valid  = ev_close;
-    assign closed_tracks = entry_track;
-    assign closed_mask   = entry_valid;
+    always_comb begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+            closed_tracks[entry] = {table_frame, entry_payload[entry][47:4], entry_chi[entry], entry_payload[entry][3:0]};
+        end
+    end
+
+    assign closed_valid = ev_close;
+    assign closed_mask  = entry_valid;
 
 endmodule

@@ -17,32 +17,42 @@ module track_output (
     // ------------------------------------------------------------------
     // Frame buffer
     // ------------------------------------------------------------------
-    logic [15:0][63:0] buffer;
+    // Every track of a closed frame carries the same frame number, so it
+    // is held once.
+    logic [15:0][59:0] buffer;
+    logic [3:0]        buffer_frame;
     logic [15:0]       pending;
     logic              sending;
 
     always_ff @(posedge clk) begin
         if (closed_valid) begin
-            buffer <= closed_tracks;
+            buffer_frame <= closed_tracks[0][63:60];
+            for (int entry = 0; entry < 16; entry++) begin
+                buffer[entry] <= closed_tracks[entry][59:0];
+            end
         end
     end
 
     // ------------------------------------------------------------------
     // Send in entry order
     // ------------------------------------------------------------------
+    logic [3:0]  next_index;
     logic [15:0] next;
-    logic [63:0] next_track;
+    logic [59:0] next_track;
     logic        launch;
 
-    assign next   = pending & (~pending + 1'b1);
-    assign launch = (ev_send | sending) & (|pending);
-
     always_comb begin
-        next_track = '0;
-        for (int entry = 0; entry < 16; entry++) begin
-            next_track = next_track | ({64{next[entry]}} & buffer[entry]);
+        next_index = '0;
+        for (int entry = 15; entry >= 0; entry--) begin
+            if (pending[entry]) begin
+                next_index = 4'(entry);
+            end
         end
     end
+
+    assign next       = pending & (~pending + 1'b1);
+    assign launch     = (ev_send | sending) & (|pending);
+    assign next_track = buffer[next_index];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -58,7 +68,7 @@ module track_output (
             end
             sending     <= launch & ~closed_valid;
             track_valid <= launch;
-            track_data  <= launch ? next_track : '0;
+            track_data  <= launch ? {buffer_frame, next_track} : '0;
         end
     end
 

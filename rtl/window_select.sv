@@ -11,7 +11,6 @@ module window_select (
 
     logic [6:0] bin;
     logic [6:0] low_bin;
-    logic [6:0] high_bin;
 
     assign bin = column[9:3];
 
@@ -24,11 +23,10 @@ module window_select (
         end
     end
 
-    assign high_bin = low_bin + 7'd1;
-
-    // one bin of the pair is even, the other odd
+    // the odd bin of the pair shares the lower bin's half, the even bin
+    // moves up one half when the lower bin is odd
     assign low_odd  = low_bin[0];
-    assign bin_even = low_odd ? high_bin : low_bin;
-    assign bin_odd  = low_odd ? low_bin : high_bin;
+    assign bin_odd  = {low_bin[6:1], 1'b1};
+    assign bin_even = {low_bin[6:1] + {5'd0, low_bin[0]}, 1'b0};
 
 endmodule

@@ -43,7 +43,7 @@ define run
 	fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place timing check check-bad validate early ci clean
+.PHONY: FORCE all synth floorplan pdn place timing check check-bad check-place check-place-bad bench validate early ci ci-targets clean
 
 all: check timing
 
@@ -117,13 +117,38 @@ check-bad: $(OUT)/place.odb
 	    echo "check-bad: the check passed without a design"; exit 1; fi
 	@echo "check-bad: both faults and the missing view were caught"
 
+# The placed design must read both SDCs with no warning, have no
+# unconstrained endpoint, fixed legal macros and every supply pin tied.
+check-place: $(OUT)/place.odb
+	MODE=func  $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_func.log
+	MODE=shift $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_shift.log
+
+# The gate must fail on an SDC with a constraint that matches nothing.
+check-place-bad: $(OUT)/place.odb
+	@mkdir -p $(OUT)/bad
+	BAD_SDC=$(OUT)/bad/unmatched.sdc tclsh tests/check_place/unmatched.tcl
+	@if MODE=func SDC_FILE=$(OUT)/bad/unmatched.sdc $(OPENROAD) flow/check_place.tcl \
+	    > $(LOGS)/check_place_bad.log 2>&1; then \
+	    echo "check-place-bad: the gate passed an unmatched constraint"; exit 1; fi
+	@grep -q 'link9_valid' $(LOGS)/check_place_bad.log || { echo "check-place-bad: fault not named"; exit 1; }
+	@echo "check-place-bad: the unmatched constraint was caught"
+
+# signoff's own checks of the sources, each run in a folder of its own
+bench:
+	signoff run signoff/longbill_tf.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 6
+
 validate:
 	signoff validate signoff/longbill_tf.toml
 
 early: $(OUT)/place.odb
 	signoff run signoff/longbill_tf.toml --early $(OUT)/place.odb
 
-ci: validate check check-bad timing early
+CI_TARGETS := validate bench check-place check-place-bad check check-bad timing early
+
+ci: $(CI_TARGETS)
+
+ci-targets:
+	@echo $(CI_TARGETS)
 
 clean:
 	rm -rf $(OUT)

@@ -66,7 +66,9 @@
       "+test=ring_reset",
       "+test=reset_min",
       "+test=reset_sweep",
-      "+test=sram_stress"
+      "+test=sram_stress",
+      "+test=seed_matrix",
+      "+test=ring_timing"
     ],
     "defines": []
   },

@@ -17,52 +17,83 @@ fixed plan gave the cases in section 3.
 
 The table lists each finding with the test or run that covers it.
 
-===== ====================================== ======== ====================================== ==================================
-Item  Failing case                           Severity Fix                                    Covered by
-===== ====================================== ======== ====================================== ==================================
-DR-1  Tracks on plane 1 bins 40 and 41,      high     Inner identity is {bin[6:0], slot},    Bench run ``test=review``, case
-      slot 0, got the same 7-bit identity            8 bits per inner plane                 on adjacent bins
-      and one was lost
-DR-2  Outer hits on both outer links in the  high     The two same-cycle arrivals are        Bench run ``test=review`` and the
-      same cycle were never paired                   compared and set their bit             sustained workload
-DR-3  A late end-of-frame held ``ready`` low high     ``ready`` stays low only for an        Bench run ``test=markers``
-      until the next marker, so the link             end-of-frame before its marker
-      stayed a frame behind
-DR-4  A cut change judged one frame with     medium   The set in force when a frame opens    Bench run ``test=ring``
-      two cut sets                                   is latched for it, lanes keep two
-DR-5  A gated idle lane stopped the next     medium   Write-bus delay registers and port A   Bench run ``test=review``, sparse
-      frame's SRAM writes                            on the free-running clock              then dense frame
-DR-6  A core reset alone left the core's     medium   The ring owns the cuts and sends them  Bench run ``test=resets``
-      cuts at reset values while the ring            after either reset, from a holding
-      read back others                               register without reset
-DR-7  Spares and utilization measured at     high     Spares about 3.6% inserted and         Project scripts on the floorplan
-      the wrong stage                                measured on the routed design,         and the routed database (not yet
-                                                     utilization defined at the floorplan   run on a routed database)
-DR-8  Macro pin hold and enable setup        medium   Liberty figures at the expected slews, Placed timing of the macro pins at
-      understated                                    a delay cell budgeted on each data     slow and fast (routed reports not
-                                                     and address pin                        yet made)
-===== ====================================== ======== ====================================== ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - DR-1
+     - Tracks on plane 1 bins 40 and 41, slot 0, got the same 7-bit identity and one was lost
+     - high
+     - Inner identity is {bin[6:0], slot}, 8 bits per inner plane
+     - Bench run ``test=overflow``, tracks on bins 40 and 41, slot 0
+   * - DR-2
+     - Outer hits on both outer links in the same cycle were never paired
+     - high
+     - The two same-cycle arrivals are compared and set their bit
+     - Bench runs ``test=overflow`` and ``test=workload``
+   * - DR-3
+     - A late end-of-frame held ``ready`` low until the next marker, so the link stayed a frame behind
+     - high
+     - ``ready`` stays low only for an end-of-frame before its marker
+     - Bench run ``test=link_rules``
+   * - DR-4
+     - A cut change judged one frame with two cut sets
+     - medium
+     - The set in force when a frame opens is latched for it, and the lanes keep two
+     - Bench run ``test=ring_update``
+   * - DR-5
+     - A gated idle lane stopped the next frame's SRAM writes
+     - medium
+     - The write-bus chain and port A are on the free-running clock
+     - Bench run ``test=overflow``, one seed then a dense frame
+   * - DR-6
+     - A core reset alone left the core's cuts at reset values while the ring read back others
+     - medium
+     - The ring owns the cuts and sends them after either reset, from a holding register without reset
+     - Bench runs ``test=core_reset``, ``test=ring_reset`` and ``test=reset_sweep``
+   * - DR-7
+     - Spares and utilization measured at the wrong stage
+     - high
+     - About 3.6% of spares inserted and measured on the routed design, utilization defined at the floorplan
+     - The floorplan check (utilization at the floorplan). The spare share on a routed database is not yet measured, because no routed database exists yet
+   * - DR-8
+     - Macro pin hold and enable setup understated
+     - medium
+     - Liberty figures at the expected slews, a delay cell budgeted on each data and address pin
+     - Placed timing of the macro pins at slow and fast (run r03). Routed reports are not yet made
 
 3. Cases on the fixed plan
 ==========================
 
-The cases below were found by reading the fixed plan. None was run
-before it was entered here.
+The cases below were found by reading the fixed plan. Each was entered
+before its test existed, and each test was then run on the RTL.
 
-===== ====================================== ======== ====================================== ==================================
-Item  Failing case                           Severity Fix or status                          Covered by
-===== ====================================== ======== ====================================== ==================================
-R2-1  A core reset taken while one link      high     After a core reset every link drains   Bench run ``test=resets``, reset
-      still holds part of its frame left             without stalling until the first       with one link behind
-      that link one frame behind for ever            accepted marker, at least 128 edges
-                                                     later, and all links start there with
-                                                     no end-of-frame owed
-R2-2  The 0.5 ns reserve for the close-pair  medium   Per-plane match nets are kept as       Placed timing of the arbiter's
-      rule covered only the decision stage,          separate nets, and the compare stage   compare stage. A trial close-pair
-      while the new gates go into the                is held to the same reserve            ECO on a routed database is not
-      compare stage                                                                         yet made
-R2-3  A hit or end-of-frame on the marker's  medium   Transfers sampled at the marker's      Bench run ``test=markers``, hits
-      own edge had no defined frame                  edge belong to the frame that it       and end-of-frames at edges -1, 0
-                                                     ends, and an end-of-frame there is     and +1
-                                                     on time
-===== ====================================== ======== ====================================== ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - R2-1
+     - A core reset taken while one link still holds part of its frame left that link one frame behind for ever
+     - high
+     - After a core reset every link drains without stalling until the first accepted marker, at least 128 edges later, and all links start there with no end-of-frame owed
+     - Bench run ``test=core_reset``, with link 2 holding 90 transfers at the reset
+   * - R2-2
+     - The 0.5 ns reserve for the close-pair rule covered only the decision stage, while the new gates go into the compare stage
+     - medium
+     - Per-plane match nets are kept as separate nets, and the compare stage is held to the same reserve
+     - Placed timing of the arbiter's compare stage (run r03). A trial close-pair ECO on a routed database is not yet made, so the case stays open
+   * - R2-3
+     - A hit or end-of-frame on the marker's own edge had no defined frame
+     - medium
+     - Transfers sampled at the marker's edge belong to the frame that it ends, and an end-of-frame there is on time
+     - Bench run ``test=link_rules``, hits and end-of-frames at edges -1, 0 and +1

@@ -39,10 +39,12 @@ ring_update       in    1     ring_clk   Write the chain's cut words
 scan_en           in    1     -          Scan shift enable
 test_mode         in    1     -          Scan test, bypasses reset synchronizers
 scan_in           in    9     -          Scan chain inputs, bit 8 is the ring chain
-scan_out          out   9     -          Scan chain outputs, low in function mode
+scan_out          out   9     -          Scan chain outputs, bit 8 is the ring chain
 ================= ===== ===== ========== ===========================================
 
-In functional mode ``scan_en`` and ``test_mode`` are low.
+In functional mode ``scan_en`` and ``test_mode`` are low, and
+``scan_out`` shows the last flip-flop of each chain, which has no
+meaning outside scan.
 
 3. Link and track timing
 ========================
@@ -147,7 +149,7 @@ End-of-frame after its marker                Late: closes the old frame and is c
 Marker less than 128 edges after the last    Ignored and counted in ``markers_ignored``
 Hit into a full bin                          Dropped, counted per plane
 17th outer hit of a plane                    Dropped, counted in ``outer_overflow``
-More than 32 x LANES seeds                   Seeds after the 96th in row order are not issued,
+More than 32 x LANES seeds                   Seeds after the first 32 x LANES in row order are not issued,
                                              the frame counts once in ``seed_overflow``
 Candidate sharing with several entries       Replaces all of them only if its chi-square is
                                              lower than each, and takes the lowest of their

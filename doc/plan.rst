@@ -198,10 +198,10 @@ Edge after marker N       Event
 4                         Read banks switch to frame N (S = 4)
 5 + l + 4k                Lane l loads frame N's seed k (k = 0 to 31)
 issue + 3, issue + 4      Lane's macro reads of slot 0 and slot 1
-issue + 8                 Lane's chosen hits reach its fit unit
-issue + 20                Fit unit's candidate reaches the arbiter
-issue + 24                Candidate decided and written into the table (L = 24)
-157 (S + 129 + L)         Frame N's table moves to the output buffer
+issue + 7                 Lane's chosen hits reach its fit unit
+issue + 15                Fit unit's candidate reaches the arbiter
+issue + 18                Candidate decided and written into the table (L = 18)
+151 (S + 129 + L)         Frame N's table moves to the output buffer
 176 + k                   Output register launches frame N's k-th kept track
 ========================= =====================================================
 
@@ -219,7 +219,7 @@ The seeds of a frame, in row order of the pass matrix, go to lanes 0, 1,
 With every lane's latency L the same, candidates reach the arbiter in
 seed order, at most one a cycle.
 
-At edge 157 the table of frame N moves to the output buffer and clears.
+At edge 151 the table of frame N moves to the output buffer and clears.
 Frame N+1's first candidate can be decided at the same edge, when
 markers are 128 apart, and then meets an empty table.
 
@@ -234,8 +234,11 @@ a receiver that samples on the rising edge sees it at edge 177 + k.
 Each macro holds two frames, selected by the top address bit (the frame
 number's parity). Port A only writes and port B only reads. The inner
 binner's write bus is registered at edge c + 4 for a hit sampled at edge
-c, and lane l delays it by D = l + 1 further registers, clocked by the
-free-running clock. The macro writes at the next edge, c + 6 + l.
+c. The lanes pass it along a chain, one register in each lane, so lane
+l's macros see it after D = l + 1 further registers, clocked by the
+free-running clock. The macro writes at the next edge, c + 6 + l. The
+chain runs from band to band, which keeps every register beside the
+macros that it feeds.
 
 The table below shows that every read of frame N in lane l falls between
 frame N's last write and frame N+2's first write.
@@ -402,7 +405,7 @@ full table therefore changes only by replacement.
 8.2 Close and output
 --------------------
 
-At edge 157 after marker N the kept entries, in entry order, move to the
+At edge 151 after marker N the kept entries, in entry order, move to the
 output buffer, and the table clears. The buffer sends them from edge 176,
 one a cycle, and counts each in ``tracks_sent``.
 
@@ -480,7 +483,10 @@ completes later is in the next frame's set.
 
 After a ring reset the counter image reads zero, and the status word's
 ``drain`` bit low, until the first snapshot after the reset has been
-copied, about six ``ring_clk`` cycles later.
+copied, at the earliest two ``ring_clk`` edges later. During a core reset
+the image keeps the last snapshot from before it. A capture taken at
+least four ``ring_clk`` cycles after the core leaves reset reads only
+counters from after the reset.
 
 9.4 Counters
 ------------
@@ -546,12 +552,31 @@ Full scan uses nine chains: eight in the ``clk`` domain and one in the
 ``ring_clk`` domain, on ``scan_in[8:0]`` and ``scan_out[8:0]`` with
 ``scan_en`` and ``test_mode``. Chain 8 is the ring chain. In shift mode
 both clocks run at 40 ns. The RTL declares the scan ports and drives
-``scan_out`` low; the chains are inserted by the flow.
+``scan_out`` low, and the flow replaces every flip-flop by its scan
+version and stitches the chains by location. No chain ends on the first
+stage of a synchronizer.
 
 Each search lane and each fit unit has its own ``clock_gate``, enabled
 while a seed is in that unit or arriving, with ``scan_en`` on the gate's
-test enable. The write-bus delay registers and the macros' write ports
-stay on the free-running clock.
+test enable. The write-bus chain and the macros' write ports stay on the
+free-running clock. The register ring holds its event-loaded registers
+(chain, cut registers, holding registers, counter image, the core's cut
+copy and the three cut sets) behind nine further gates, which costs less
+than an enable multiplexer on every bit. A gate whose registers have a
+reset value also opens while its domain is in reset.
+
+11.1 Spares
+-----------
+
+Spare gates and spare scan flip-flops are placed after global placement,
+in clusters of at least two gates and one flip-flop, within 40 um of
+every arbiter entry, binner and lane, with several clusters along each
+lane. The arbiter clusters serve the close-pair rule of revision B, and
+those at the inner binners and the ring serve its sticky bin-overflow
+flags. About 3.6% of the placed cell area is inserted so that at least 3%
+remains once the clock tree and the repair buffers have been added. The
+spare flip-flops are on clock leaves and scan chains from revision A on,
+and their inputs are tied.
 
 12. Floorplan
 =============
@@ -575,6 +600,24 @@ North margin                 Register ring, clock entry, clock gate roots
 The outline is a rectangle, 1.5 to 1 from west to east, sized for 52%
 utilization at the floorplan. Utilization is the area of the
 scan-inserted netlist's cells plus the macros over the core area. The
+table below derives the core from the synthesized netlist (section
+12.1 gives the cell count).
+
+=========================================== ==============
+Item                                        Value
+=========================================== ==============
+Logic cells, 12,477 of them flip-flops      1.096 mm2
+Scan flip-flops, 14.5 um2 more each         0.181 mm2
+Twelve macros, 702.83 x 136.97 um           1.155 mm2
+Total at the floorplan                      2.432 mm2
+Core for 52%                                4.677 mm2
+Core at 1.5 to 1                            2650 x 1767 um
+=========================================== ==============
+
+Each lane band is then 549 um high: two macro rows of 137 um, a 40 um
+gap where two bands meet, and a lane channel of about 235 um between the
+macro pins. The west strip is 600 um wide, because the front end holds
+about half of the logic, and the east strip 420 um. The
 link pins are on the west edge from plane 0 (north) to plane 3 (south),
 with ``frame_mark`` in the middle. The track pins are on the east edge.
 Clocks, resets, ring, scan and ``test_mode`` pins are on the north edge.
@@ -583,6 +626,34 @@ The power grid uses Metal1 rails, horizontal Metal5 straps that cross the
 macros' Metal4 supply pins, and vertical TopMetal1 straps, which are the
 block's supply pins. TopMetal2 is left to the chip. Signals route on
 Metal1 to Metal5. The static drop limit is 3% on each rail.
+
+12.1 Size
+---------
+
+The table gives the synthesized netlist by unit, with ABC's buffers and
+tie cells left out, from the slow library.
+
+==================================== ======== ======== ===========
+Unit                                 Cells    Flops    Area (um2)
+==================================== ======== ======== ===========
+Outer binners (``u_outer``)          11,635   2,228    214,975
+Inner binners, each                  5,679    876      102,488
+Seed issuer                          3,945    829      71,209
+Search lane, each                    3,377    668      61,265
+Fit unit, each                       1,989    369      35,496
+Arbiter                              4,675    1,594    119,260
+Output buffer                        2,612    1,046    81,623
+Register ring                        2,730    1,580    91,818
+Links, frame timer, resets, top     712      337      21,362
+Total, three lanes                   53,765   12,477   1,095,505
+==================================== ======== ======== ===========
+
+A lane with its fit unit adds 5,368 cells, so two lanes would give
+48,397 cells and four 59,133. The part that does not scale with the
+lanes is already 37,661 cells, above the 33,000 planned, so no lane
+count reaches the plan's estimate. Three lanes are kept: they give the
+twelve macros of the statement of work, 96 seeds a frame, and a seed
+every four cycles in each lane.
 
 13. Timing
 ==========

@@ -33,6 +33,12 @@ CUT_SETTLE      = 90
 SNAPSHOT_AGE    = 14
 COUNTER_SLACK   = 8
 
+# ring cycles from the core leaving reset to its first snapshot in the image
+RESET_SNAPSHOT  = 4
+
+# ring edges after a ring reset at which the counter image still reads zero
+IMAGE_CLEAR     = 2
+
 COUNTER_NAMES = [
     "frames", "markers_ignored", "hits_accepted", "hits_late",
     "eof_late", "discarded", "outer_overflow", "bin_overflow_p1",
@@ -639,7 +645,11 @@ class Model:
             start = int(edge - SNAPSHOT_AGE * ring_edges_core) - COUNTER_SLACK
             for a, left in self.reset_intervals:
                 if a <= edge and left >= start:
-                    start = min(start, int(a - SNAPSHOT_AGE * ring_edges_core) - COUNTER_SLACK)
+                    if edge - a > SNAPSHOT_AGE * ring_edges_core \
+                            and edge >= left + RESET_SNAPSHOT * ring_edges_core:
+                        start = left
+                    else:
+                        start = min(start, int(a - SNAPSHOT_AGE * ring_edges_core) - COUNTER_SLACK)
             recent_ring_reset = any(first - 1 <= r <= last + 20 for first, last, _, _ in spans)
             stop = edge + COUNTER_SLACK
             samples = [self.counters_at(x) for x in range(max(start, 0), stop + 1)]
@@ -647,6 +657,12 @@ class Model:
             high = [max(s[i] for s in samples) for i in range(16)]
             if recent_ring_reset:
                 low = [0] * 16
+            # The snapshot request crosses a synchronizer that leaves reset
+            # with the ring domain, so a capture at the first two edges at
+            # which the ring acts again still reads the cleared image.
+            image_clear = any(last < r <= last + IMAGE_CLEAR for _, last, _, _ in spans)
+            if image_clear:
+                high = [0] * 16
 
             status = (LANES << 4) | (REVISION << 8)
             mask = 0xFFFFFFFF
@@ -659,7 +675,7 @@ class Model:
             window_drain = [self.in_drain(x) for x in range(max(start, 0), stop + 1)]
             if all(window_drain) and not recent_ring_reset:
                 status |= 2
-            elif any(window_drain) or recent_ring_reset:
+            elif (any(window_drain) or recent_ring_reset) and not image_clear:
                 mask &= ~2
             if self._cut_busy_possible(edge, r, spans):
                 mask &= ~4

@@ -37,14 +37,15 @@ module inner_binner #(
     // Stage registers
     // ------------------------------------------------------------------
 
-    logic        stage1_valid;
-    logic [1:0]  stage1_bank3;
-    logic        stage1_parity;
-    logic [31:0] stage1_hit;
-    logic        stage2_valid;
-    logic [1:0]  stage2_bank3;
-    logic        stage2_parity;
-    logic [31:0] stage2_hit;
+    logic         stage1_valid;
+    logic [1:0]   stage1_bank3;
+    logic         stage1_parity;
+    logic [31:0]  stage1_hit;
+    logic         stage2_valid;
+    logic [2:0]   stage2_bank;
+    logic         stage2_parity;
+    logic [31:0]  stage2_hit;
+    logic [127:0] stage2_bin;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -56,11 +57,13 @@ module inner_binner #(
         end
     end
 
+    // bank and bin are decoded a stage ahead of the slot lookup
     always_ff @(posedge clk) begin
         stage1_bank3  <= in_bank3;
         stage1_parity <= in_parity;
         stage1_hit    <= hit_data;
-        stage2_bank3  <= stage1_bank3;
+        stage2_bank   <= 3'(1) << stage1_bank3;
+        stage2_bin    <= 128'(1) << stage1_hit[31:25];
         stage2_parity <= stage1_parity;
         stage2_hit    <= stage1_hit;
     end
@@ -80,17 +83,26 @@ module inner_binner #(
 
     // Slots are looked up and set in the same cycle, so a hit always sees
     // the one written just before it and no bypass is needed.
-    assign bin          = stage2_hit[31:25];
-    assign bank_bits    = occupancy[stage2_bank3];
-    assign bin_occupied = bank_bits[bin];
-    assign slot         = bin_occupied[0];
-    assign accept       = stage2_valid & ~(&bin_occupied);
+    assign bin = stage2_hit[31:25];
+
+    always_comb begin
+        bin_occupied = 2'b00;
+        for (int n = 0; n < 128; n++) begin
+            bank_bits[n] = ({2{stage2_bank[0]}} & occupancy[0][n])
+                         | ({2{stage2_bank[1]}} & occupancy[1][n])
+                         | ({2{stage2_bank[2]}} & occupancy[2][n]);
+            bin_occupied = bin_occupied | ({2{stage2_bin[n]}} & bank_bits[n]);
+        end
+    end
+
+    assign slot   = bin_occupied[0];
+    assign accept = stage2_valid & ~(&bin_occupied);
 
     // the cleared bank never holds the hit written at the same edge
     for (genvar b = 0; b < 3; b++) begin : g_bank
         for (genvar n = 0; n < 128; n++) begin : g_bin
-            assign occupancy_set[b][n][0] = accept & (stage2_bank3 == 2'(b)) & (bin == 7'(n)) & ~slot;
-            assign occupancy_set[b][n][1] = accept & (stage2_bank3 == 2'(b)) & (bin == 7'(n)) & slot;
+            assign occupancy_set[b][n][0] = accept & stage2_bank[b] & stage2_bin[n] & ~slot;
+            assign occupancy_set[b][n][1] = accept & stage2_bank[b] & stage2_bin[n] & slot;
         end
         assign occupancy_keep[b] = {256{~(ev_open & (in_bank3 == 2'(b)))}};
     end

@@ -10,16 +10,17 @@ module longbill_tf_tb;
     // Sizes
     // ==================================================================
 
-    localparam int LINK_ITEMS   = 16384;
-    localparam int MARK_ITEMS   = 4096;
-    localparam int RESET_ITEMS  = 256;
-    localparam int READY_ITEMS  = 65536;
-    localparam int TRACK_ITEMS  = 8192;
-    localparam int RING_OPS     = 128;
-    localparam int RING_BITS    = 384;
-    localparam int READ_WORDS   = 56;
-    localparam int WATCHDOG     = 4000;
-    localparam int END_OF_LIST  = 32'hFFFF_FFFF;
+    localparam int  LINK_ITEMS     = 16384;
+    localparam int  MARK_ITEMS     = 4096;
+    localparam int  RESET_ITEMS    = 256;
+    localparam int  READY_ITEMS    = 65536;
+    localparam int  TRACK_ITEMS    = 8192;
+    localparam int  RING_OPS       = 128;
+    localparam int  RING_BITS      = 384;
+    localparam int  READ_WORDS     = 56;
+    localparam int  WATCHDOG       = 4000;
+    localparam int  END_OF_LIST    = 32'hFFFF_FFFF;
+    localparam real RING_SO_SETTLE = 2.0;
 
     // ==================================================================
     // Clocks and run options
@@ -515,6 +516,15 @@ module longbill_tf_tb;
                 ring_shift  = op[36];
                 op_index++;
             end
+        end
+    end
+
+    // ring reset asserts asynchronously, so ring_so falls without a ring edge
+    always @(negedge ring_rst_n) begin
+        #(RING_SO_SETTLE);
+        if (loaded && ring_rst_n === 1'b0 && ring_so !== 1'b0) begin
+            report($sformatf("ring_so high %0.1f ns after ring reset asserted %s",
+                             RING_SO_SETTLE, "(specification sections 9.1 and 10)"));
         end
     end
 

@@ -73,8 +73,14 @@ $(OUT)/pdn.odb: $(OUT)/pdn.stamp
 $(OUT)/place.stamp: $(OUT)/pdn.odb FORCE
 	$(call stamp,$@,$< flow/place.tcl flow/spares.tcl flow/scan.tcl flow/corners.tcl constraints/func.sdc)
 
-$(OUT)/place.odb: $(OUT)/place.stamp
+$(OUT)/place_global.odb: $(OUT)/place.stamp
 	$(call run,place,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/place.tcl)
+
+$(OUT)/repair.stamp: $(OUT)/place_global.odb FORCE
+	$(call stamp,$@,$< flow/repair.tcl flow/corners.tcl constraints/func.sdc)
+
+$(OUT)/place.odb: $(OUT)/repair.stamp
+	$(call run,repair,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/repair.tcl)
 
 $(OUT)/timing.stamp: $(OUT)/place.odb FORCE
 	$(call stamp,$@,$< flow/timing.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# place.tcl    Placement, spare cells and scan chains
+# place.tcl    Global placement, spare cells and scan chains
 # ------------------------------------------------------------------
 
 set out_dir $::env(OUT_DIR)
@@ -49,19 +49,4 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan.tcl
 
-# ------------------------------------------------------------------
-# Electrical repair and legal placement
-# ------------------------------------------------------------------
-
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-
-detailed_placement
-check_placement -verbose
-
-# the spare gates were connected before they became dont_touch
-suppress_message ODB 383
-global_connect
-
-write_db $out_dir/place.odb
-write_verilog $out_dir/place.v
+write_db $out_dir/place_global.odb

@@ -42,10 +42,12 @@ module inner_binner #(
     logic         stage1_parity;
     logic [31:0]  stage1_hit;
     logic         stage2_valid;
+    logic [1:0]   stage2_bank3;
     logic [2:0]   stage2_bank;
     logic         stage2_parity;
     logic [31:0]  stage2_hit;
     logic [127:0] stage2_bin;
+    logic [1:0]   stage2_looked;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -57,17 +59,6 @@ module inner_binner #(
         end
     end
 
-    // bank and bin are decoded a stage ahead of the slot lookup
-    always_ff @(posedge clk) begin
-        stage1_bank3  <= in_bank3;
-        stage1_parity <= in_parity;
-        stage1_hit    <= hit_data;
-        stage2_bank   <= 3'(1) << stage1_bank3;
-        stage2_bin    <= 128'(1) << stage1_hit[31:25];
-        stage2_parity <= stage1_parity;
-        stage2_hit    <= stage1_hit;
-    end
-
     // ------------------------------------------------------------------
     // Occupancy banks
     // ------------------------------------------------------------------
@@ -75,28 +66,38 @@ module inner_binner #(
     logic [2:0][127:0][1:0] occupancy;
     logic [2:0][127:0][1:0] occupancy_set;
     logic [2:0][127:0][1:0] occupancy_keep;
-    logic [127:0][1:0]      bank_bits;
     logic [6:0]             bin;
+    logic [1:0]             looked;
+    logic                   follows;
     logic [1:0]             bin_occupied;
     logic                   slot;
     logic                   accept;
+    logic                   cleared;
 
-    // Slots are looked up and set in the same cycle, so a hit always sees
-    // the one written just before it and no bypass is needed.
-    assign bin = stage2_hit[31:25];
+    // The slot pair is read a stage early, from the bank as it stands
+    // before the hit ahead writes it. When that hit goes into the same
+    // bin of the same bank, its slot is added here, and a bank cleared at
+    // the same edge reads empty.
+    assign looked  = occupancy[stage1_bank3][stage1_hit[31:25]];
+    assign follows = accept & (stage2_bank3 == stage1_bank3) & (stage2_hit[31:25] == stage1_hit[31:25]);
+    assign cleared = ev_open & (in_bank3 == stage1_bank3);
 
-    always_comb begin
-        bin_occupied = 2'b00;
-        for (int n = 0; n < 128; n++) begin
-            bank_bits[n] = ({2{stage2_bank[0]}} & occupancy[0][n])
-                         | ({2{stage2_bank[1]}} & occupancy[1][n])
-                         | ({2{stage2_bank[2]}} & occupancy[2][n]);
-            bin_occupied = bin_occupied | ({2{stage2_bin[n]}} & bank_bits[n]);
-        end
+    always_ff @(posedge clk) begin
+        stage1_bank3  <= in_bank3;
+        stage1_parity <= in_parity;
+        stage1_hit    <= hit_data;
+        stage2_bank3  <= stage1_bank3;
+        stage2_bank   <= 3'(1) << stage1_bank3;
+        stage2_bin    <= 128'(1) << stage1_hit[31:25];
+        stage2_parity <= stage1_parity;
+        stage2_hit    <= stage1_hit;
+        stage2_looked <= cleared ? 2'b00 : looked | (follows ? {slot, ~slot} : 2'b00);
     end
 
-    assign slot   = bin_occupied[0];
-    assign accept = stage2_valid & ~(&bin_occupied);
+    assign bin          = stage2_hit[31:25];
+    assign bin_occupied = stage2_looked;
+    assign slot         = bin_occupied[0];
+    assign accept       = stage2_valid & ~(&bin_occupied);
 
     // the cleared bank never holds the hit written at the same edge
     for (genvar b = 0; b < 3; b++) begin : g_bank

@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------
+# repair.tcl    Electrical and setup repair, legal placement
+# ------------------------------------------------------------------
+
+set out_dir $::env(OUT_DIR)
+set threads $::env(THREADS)
+source [file dirname [info script]]/corners.tcl
+read_db $out_dir/place_global.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set_thread_count $threads
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+# ------------------------------------------------------------------
+# Electrical repair and legal placement
+# ------------------------------------------------------------------
+
+# The fanout limit of 8 turns every wide enable and the reset into
+# buffer trees across the die. Left free, repair takes the weakest
+# buffer-like cell (buf_1, or a delay cell), which gave trees of about
+# 1 ns a level, so those are barred while the trees are built.
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+set_dont_use $weak_buffers
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Setup repair of the worst paths before the tree. The spare cells are
+# dont_touch and stay as placed.
+repair_timing -setup -setup_margin 0.1 -repair_tns 0 -max_passes 20
+unset_dont_use $weak_buffers
+
+detailed_placement
+check_placement -verbose
+
+# the spare gates were connected before they became dont_touch
+suppress_message ODB 383
+global_connect
+
+write_db $out_dir/place.odb
+write_verilog $out_dir/place.v

@@ -1,0 +1,41 @@
+=====================
+Longbill-TF run table
+=====================
+
+Each row is one run of the flow on the full-size design. Slack figures
+are from the flow's own placed timing (``make timing``: estimated
+parasitics, ideal clocks, slow corner for setup, fast corner for hold,
+func mode). No run has reached routing yet, so overflow and DRC counts
+are not measured. A record of each run that decided something is in
+this folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Logic area (mm2)
+   * - r01
+     - 0709739
+     - global placement, failed (GPL-0301)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 1.846
+   * - r02
+     - 8c50712
+     - placement
+     - -13.839
+     - -21,559
+     - -0.245
+     - not run
+     - not run
+     - 1.096

@@ -1,0 +1,83 @@
+# Longbill-TF
+
+Longbill-TF is a four-plane track finder with shared-hit ambiguity
+resolution, the core of the trigger ASIC for an electron-ion collider's
+low-Q2 tagger. Hits from four pixel planes arrive on four valid/ready
+links; outer-plane hits are paired into seeds, three search lanes follow
+each seed through the two inner planes held in twelve two-port SRAMs, a
+fit unit per lane computes a straight-line least-squares fit in both
+views, and an arbiter keeps up to 16 tracks per frame that share no hit.
+Each frame's tracks leave exactly 176 cycles after its end marker. The
+block is one flat hard macro, `longbill_tf`, in IHP SG13G2 at 7.0 ns.
+
+![Placed layout](doc/layout_placed.png)
+
+The picture is the placed design of run r03 (commit named in the table
+below): the twelve macros in three lane bands, the front end in the west
+strip, the fit units, arbiter and output buffer in the east strip.
+
+**Status: not signed off.** The design is placed; clock tree, routing,
+GDS and the full sign-off run are not made yet.
+
+## Targets and measured results
+
+| Target | Specification | Measured | Commit, run |
+|---|---|---|---|
+| Core clock, slow corner | 7.0 ns | placed WNS see r03 (estimated parasitics, ideal clocks) | r03 |
+| Frame spacing | 128 cycles at most | 128 | 8c50712, `signoff --only bench`, FIGURE frame_cycles |
+| Seed rate | 4 cycles a seed at most | 4 | 8c50712, FIGURE seed_cycles |
+| Output latency | 176 cycles exactly | 176 | 8c50712, FIGURE latency_cycles |
+| Size | about 33,000 cells, limit 66,000 | 53,765 logic cells, 12,477 flip-flops | 8c50712, r02 |
+| Utilization at the floorplan | 52% | see r03 | r03, `make check` |
+| Outline | 1.5 to 1 | 2650 x 1767 um core | r03 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 | f67179e, `signoff --only mutants` |
+| Hold at the fast corner | met | not met at placement, no hold repair yet | r03 |
+| Static IR drop | 3% per rail | not run | |
+| Spares | 3% of routed cell area | inserted at placement, not measured on a routed design | |
+| DRC, LVS, antennas | clean | not run | |
+| Revision B | metal-only, equivalent | not started | |
+
+## Building
+
+The flow needs the machine's tools: Yosys with `read_slang`, OpenROAD,
+OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK in
+`$PDK_ROOT` and OpenROAD-flow-scripts' platform files in `$FLOW_HOME`.
+Sign-off is the installed `signoff` command, which the project requires
+and does not copy.
+
+| Command | Result |
+|---|---|
+| `make synth` | `build/longbill_tf/synth.v` and the cell report by unit |
+| `make place` | floorplan, power grid, scan, spares, placement and repair |
+| `make timing` | placed timing of both modes at both corners |
+| `make check` | floorplan, pin, macro, layer and scan targets |
+| `make ci` | the test command (below) |
+
+Each stage reruns only when the content of its inputs changes.
+`build/` may be a link to a cache folder.
+
+## Test command
+
+    make ci
+
+This runs `signoff run signoff/longbill_tf.toml --only
+lock,design,bench,mutants`, the flow through placement, the placed-design
+gate (`flow/check_place.tcl`: SDC names, unconstrained endpoints,
+macros, supplies) and its bad-input test, the floorplan check and its
+bad-input test, the placed timing report and `signoff run --early` on
+the placed database. `.ci/run` calls the same targets one by one.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking testbench |
+| `model/` | reference model and the case generator |
+| `tests/cases/` | generated bench inputs and expected outputs |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table and run records |

@@ -128,13 +128,15 @@ check-bad: $(OUT)/place.odb
 check-place: $(OUT)/place.odb
 	MODE=func  $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_func.log
 	MODE=shift $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_shift.log
+	@! grep -E '\[(WARNING|ERROR) (STA|ORD|ODB)' $(LOGS)/check_place_func.log $(LOGS)/check_place_shift.log
 
 # The gate must fail on an SDC with a constraint that matches nothing.
 check-place-bad: $(OUT)/place.odb
 	@mkdir -p $(OUT)/bad
 	BAD_SDC=$(OUT)/bad/unmatched.sdc tclsh tests/check_place/unmatched.tcl
 	@if MODE=func SDC_FILE=$(OUT)/bad/unmatched.sdc $(OPENROAD) flow/check_place.tcl \
-	    > $(LOGS)/check_place_bad.log 2>&1; then \
+	    > $(LOGS)/check_place_bad.log 2>&1 && \
+	    ! grep -qE '\[(WARNING|ERROR) (STA|ORD|ODB)' $(LOGS)/check_place_bad.log; then \
 	    echo "check-place-bad: the gate passed an unmatched constraint"; exit 1; fi
 	@grep -q 'link9_valid' $(LOGS)/check_place_bad.log || { echo "check-place-bad: fault not named"; exit 1; }
 	@echo "check-place-bad: the unmatched constraint was caught"

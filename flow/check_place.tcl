@@ -18,15 +18,11 @@ proc fail {message} {
 # ------------------------------------------------------------------
 
 # A name in the SDC that matches nothing is only a warning in the
-# timer, so every warning while the file is read counts as a failure.
+# timer. The make target fails on any warning in this log, because the
+# file must be read at the top level for at_mean_arrival to work.
 set mode $::env(MODE)
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$mode.sdc"}]
-with_output_to_variable read_text { read_sdc $sdc_file }
-foreach line [split $read_text \n] {
-    if {[regexp {WARNING|ERROR} $line]} {
-        fail "$mode.sdc: $line"
-    }
-}
+read_sdc $sdc_file
 with_output_to_variable check_text {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }

@@ -8,6 +8,16 @@ proc pin_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
+# the flop whose Q drives a net, as stitched
+proc driver_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "scan: net [$net getName] has no driver"
+}
+
 proc move_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     $iterm disconnect
@@ -86,13 +96,14 @@ if {[dict size $chains] != 9} {
 
 # A chain must not end on a synchronizer's first stage, whose output
 # would then reach a port. Such a flop is moved one place up the chain.
+# The chain is traced back from its port through the SCD pins, since
+# the stitching order need not follow the order of the scan records.
 dict for {index chain} $chains {
-    lassign $chain clock insts
-    set last [lindex $insts end]
-    if {![string match {*.stage1$*} [$last getName]]} continue
-    set before [lindex $insts end-1]
-    set earlier [lindex $insts end-2]
     set port [$block findBTerm "scan_out\[$index\]"]
+    set last [driver_flop [$port getNet]]
+    if {![string match {*.stage1$*} [$last getName]]} continue
+    set before  [driver_flop [pin_net $last SCD]]
+    set earlier [driver_flop [pin_net $before SCD]]
     set earlier_net [pin_net $earlier Q]
     set before_net  [pin_net $before Q]
     set last_net    [pin_net $last Q]

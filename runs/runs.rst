@@ -39,3 +39,12 @@ this folder under the run's name.
      - not run
      - not run
      - 1.096
+   * - r03
+     - ed53fd4
+     - placement
+     - -2.867
+     - -159.7
+     - -0.171
+     - not run
+     - not run
+     - 1.294 (scan-inserted, at the floorplan)

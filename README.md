@@ -12,28 +12,32 @@ block is one flat hard macro, `longbill_tf`, in IHP SG13G2 at 7.0 ns.
 
 ![Placed layout](doc/layout_placed.png)
 
-The picture is the placed design of run r03 (commit named in the table
-below): the twelve macros in three lane bands, the front end in the west
-strip, the fit units, arbiter and output buffer in the east strip.
+The picture is the placed design of run r03 (commit ed53fd4): the
+twelve macros in three lane bands, the front end in the west strip, the
+fit units, arbiter and output buffer in the east strip.
 
-**Status: not signed off.** The design is placed; clock tree, routing,
-GDS and the full sign-off run are not made yet.
+**Status: not signed off.** The design is placed and misses 7.0 ns at
+placement by 2.9 ns. Clock tree, routing, GDS and the full sign-off run
+are not made yet; `signoff/pending` lists every open check. Three lanes
+are used, although the plan's sizing rule (the lane count nearest
+33,000 cells) would pick two; run record r02 gives the counts and the reason.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner | 7.0 ns | placed WNS see r03 (estimated parasitics, ideal clocks) | r03 |
+| Core clock, slow corner | 7.0 ns | not met: placed WNS -2.867 ns, TNS -160 ns (placement parasitics, ideal clocks) | ed53fd4, r03 |
 | Frame spacing | 128 cycles at most | 128 | 8c50712, `signoff --only bench`, FIGURE frame_cycles |
 | Seed rate | 4 cycles a seed at most | 4 | 8c50712, FIGURE seed_cycles |
 | Output latency | 176 cycles exactly | 176 | 8c50712, FIGURE latency_cycles |
-| Size | about 33,000 cells, limit 66,000 | 53,765 logic cells, 12,477 flip-flops | 8c50712, r02 |
-| Utilization at the floorplan | 52% | see r03 | r03, `make check` |
-| Outline | 1.5 to 1 | 2650 x 1767 um core | r03 |
+| Size | about 33,000 cells, limit 66,000 | 54,243 logic cells, 12,743 flip-flops | ed53fd4, `make synth` |
+| Utilization at the floorplan | 52% | 52.4% | ed53fd4, r03, `make check` |
+| Outline | 1.5 to 1 | 2650 x 1767 um core | ed53fd4, r03 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 | f67179e, `signoff --only mutants` |
-| Hold at the fast corner | met | not met at placement, no hold repair yet | r03 |
+| Arbiter reserve for revision B | 0.5 ns | compare stage 2.330 ns, decision stage 0.129 ns (short) | ed53fd4, r03 |
+| Hold at the fast corner | met | -0.171 ns at placement, no hold repair yet | ed53fd4, r03 |
 | Static IR drop | 3% per rail | not run | |
-| Spares | 3% of routed cell area | inserted at placement, not measured on a routed design | |
+| Spares | 3% of routed cell area | 3.79% of placed area after repair, 512 clusters; not measured on a routed design | r03, `make check` |
 | DRC, LVS, antennas | clean | not run | |
 | Revision B | metal-only, equivalent | not started | |
 

@@ -18,6 +18,7 @@ module inner_binner #(
     input  logic                  ev_open,
 
     // lane occupancy reads, {odd slot 1, odd slot 0, even slot 1, even slot 0}
+    input  logic [LANES-1:0]      occ_request,
     input  logic [LANES-1:0][1:0] occ_bank,
     input  logic [LANES-1:0][6:0] occ_bin_even,
     input  logic [LANES-1:0][6:0] occ_bin_odd,
@@ -116,12 +117,18 @@ module inner_binner #(
         end
     end
 
+    // each lane's answer is held until its next request
     for (genvar l = 0; l < LANES; l++) begin : g_lane
         logic [127:0][1:0] lane_bits;
 
-        assign lane_bits        = occupancy[occ_bank[l]];
-        assign occ_bits[l][1:0] = lane_bits[{occ_bin_even[l][6:1], 1'b0}];
-        assign occ_bits[l][3:2] = lane_bits[{occ_bin_odd[l][6:1], 1'b1}];
+        assign lane_bits = occupancy[occ_bank[l]];
+
+        always_ff @(posedge clk) begin
+            if (occ_request[l]) begin
+                occ_bits[l][1:0] <= lane_bits[{occ_bin_even[l][6:1], 1'b0}];
+                occ_bits[l][3:2] <= lane_bits[{occ_bin_odd[l][6:1], 1'b1}];
+            end
+        end
     end
 
     // ------------------------------------------------------------------

@@ -110,6 +110,7 @@ module longbill_tf #(
     logic                   outer_overflow0;
     logic                   outer_overflow3;
 
+    logic [LANES-1:0]       occ_request;
     logic [LANES-1:0][1:0]  occ_bank;
     logic [LANES-1:0][6:0]  p1_occ_bin_even;
     logic [LANES-1:0][6:0]  p1_occ_bin_odd;
@@ -270,6 +271,7 @@ module longbill_tf #(
         .in_bank3     (in_bank3),
         .in_parity    (in_parity),
         .ev_open      (ev_open),
+        .occ_request  (occ_request),
         .occ_bank     (occ_bank),
         .occ_bin_even (p1_occ_bin_even),
         .occ_bin_odd  (p1_occ_bin_odd),
@@ -291,6 +293,7 @@ module longbill_tf #(
         .in_bank3     (in_bank3),
         .in_parity    (in_parity),
         .ev_open      (ev_open),
+        .occ_request  (occ_request),
         .occ_bank     (occ_bank),
         .occ_bin_even (p2_occ_bin_even),
         .occ_bin_odd  (p2_occ_bin_odd),
@@ -390,6 +393,7 @@ module longbill_tf #(
             .p2_chain_odd     (p2_bus_odd[l+1]),
             .p2_chain_address (p2_bus_address[l+1]),
             .p2_chain_data    (p2_bus_data[l+1]),
+            .occ_request      (occ_request[l]),
             .occ_bank         (occ_bank[l]),
             .p1_occ_bin_even  (p1_occ_bin_even[l]),
             .p1_occ_bin_odd   (p1_occ_bin_odd[l]),

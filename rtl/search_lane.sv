@@ -39,6 +39,7 @@ module search_lane #(
     output logic [7:0]      p2_chain_address,
     output logic [31:0]     p2_chain_data,
 
+    output logic            occ_request,
     output logic [1:0]      occ_bank,
     output logic [6:0]      p1_occ_bin_even,
     output logic [6:0]      p1_occ_bin_odd,
@@ -310,20 +311,20 @@ module search_lane #(
     // Occupancy lookup, edge t+4
     // ------------------------------------------------------------------
 
+    assign occ_request     = stage_valid[3];
     assign occ_bank        = head_bank3;
     assign p1_occ_bin_even = window_bin[0];
     assign p1_occ_bin_odd  = window_bin[1];
     assign p2_occ_bin_even = window_bin[2];
     assign p2_occ_bin_odd  = window_bin[3];
 
-    // bit 2m + s is macro m, slot s
+    // The inner binners register the answer at edge t+4 beside their
+    // banks, so that the request and the answer each get a cycle of wire
+    // between the west strip and the lane band. Bit 2m + s is macro m,
+    // slot s.
     logic [7:0] occupied;
 
-    always_ff @(posedge gclk) begin
-        if (stage_valid[3]) begin
-            occupied <= {p2_occ, p1_occ};
-        end
-    end
+    assign occupied = {p2_occ, p1_occ};
 
     // ------------------------------------------------------------------
     // Read data capture, edges t+4 (slot 0) and t+5 (slot 1)

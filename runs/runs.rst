@@ -48,3 +48,12 @@ this folder under the run's name.
      - not run
      - not run
      - 1.294 (scan-inserted, at the floorplan)
+   * - r04
+     - 49eece4
+     - placement
+     - -2.900
+     - -171.0
+     - -0.174
+     - not run
+     - not run
+     - 1.294 (scan-inserted, at the floorplan)

@@ -17,7 +17,7 @@ twelve macros in three lane bands, the front end in the west strip, the
 fit units, arbiter and output buffer in the east strip.
 
 **Status: not signed off.** The design is placed and misses 7.0 ns at
-placement by 2.9 ns. Clock tree, routing, GDS and the full sign-off run
+placement by 2.9 ns (run r04). Clock tree, routing, GDS and the full sign-off run
 are not made yet; `signoff/pending` lists every open check. Three lanes
 are used, although the plan's sizing rule (the lane count nearest
 33,000 cells) would pick two; run record r02 gives the counts and the reason.
@@ -26,7 +26,7 @@ are used, although the plan's sizing rule (the lane count nearest
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner | 7.0 ns | not met: placed WNS -2.867 ns, TNS -160 ns (placement parasitics, ideal clocks) | ed53fd4, r03 |
+| Core clock, slow corner | 7.0 ns | not met: placed WNS -2.900 ns, TNS -171 ns (placement parasitics, ideal clocks) | 49eece4, r04 |
 | Frame spacing | 128 cycles at most | 128 | 8c50712, `signoff --only bench`, FIGURE frame_cycles |
 | Seed rate | 4 cycles a seed at most | 4 | 8c50712, FIGURE seed_cycles |
 | Output latency | 176 cycles exactly | 176 | 8c50712, FIGURE latency_cycles |
@@ -34,8 +34,8 @@ are used, although the plan's sizing rule (the lane count nearest
 | Utilization at the floorplan | 52% | 52.4% | ed53fd4, r03, `make check` |
 | Outline | 1.5 to 1 | 2650 x 1767 um core | ed53fd4, r03 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 | f67179e, `signoff --only mutants` |
-| Arbiter reserve for revision B | 0.5 ns | compare stage 2.330 ns, decision stage 0.129 ns (short) | ed53fd4, r03 |
-| Hold at the fast corner | met | -0.171 ns at placement, no hold repair yet | ed53fd4, r03 |
+| Arbiter reserve for revision B | 0.5 ns | compare stage 1.455 ns, decision stage 0.046 ns (short) | 49eece4, r04 |
+| Hold at the fast corner | met | -0.174 ns at placement, no hold repair yet | 49eece4, r04 |
 | Static IR drop | 3% per rail | not run | |
 | Spares | 3% of routed cell area | 3.79% of placed area after repair, 512 clusters; not measured on a routed design | r03, `make check` |
 | DRC, LVS, antennas | clean | not run | |

@@ -143,7 +143,7 @@ check-place-bad: $(OUT)/place.odb
 
 # signoff's own checks of the sources, each run in a folder of its own
 bench:
-	signoff run signoff/longbill_tf.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 6
+	signoff run signoff/longbill_tf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
 
 validate:
 	signoff validate signoff/longbill_tf.toml

@@ -253,6 +253,7 @@ class Stimulus:
     core_resets: list                        # (assert cycle, release cycle)
     ring_resets: list = field(default_factory=list)
     ring_ops:    list = field(default_factory=list)
+    test_mode:   list = field(default_factory=list)   # (raise cycle, lower cycle)
     end_cycle:   int = 0
     period_ns:   float = CORE_PERIOD_NS
 
@@ -296,11 +297,24 @@ class Model:
         self.reset_intervals = []            # (assert cycle, first edge out of reset)
         self.ambiguous_frames = []
 
-    # core reset: assert in cycle a, release in cycle b, core leaves reset at b + 2
+    def _bypassed(self, release, settle):
+        """Whether test_mode takes a reset released in this cycle past its
+        synchronizer. test_mode must hold its level from the release for
+        the settle cycles that the synchronizer would take."""
+        for high, low in self.stimulus.test_mode:
+            if high < release and low > release + settle:
+                return True
+            if release <= high <= release + settle or release <= low <= release + settle:
+                raise ValueError(f"test_mode changes within {settle} cycles of the reset "
+                                 f"release in cycle {release}")
+        return False
+
+    # core reset: assert in cycle a, release in cycle b, core leaves reset at
+    # b + 2, or at b itself with test_mode high
     def _reset_windows(self):
         windows = []
         for a, b in self.stimulus.core_resets:
-            windows.append((a, b + 2))
+            windows.append((a, b if self._bypassed(b, 3) else b + 2))
         return sorted(windows)
 
     def run(self):
@@ -319,7 +333,9 @@ class Model:
         for a, b in self.stimulus.ring_resets:
             first = ring_edge_after(a * self.period)
             release = ring_edge_after(b * self.period)
-            spans.append((first, release + 1, a, b))
+            settle = int(3 * RING_PERIOD_NS / self.period) + 1
+            last = release - 1 if self._bypassed(b, settle) else release + 1
+            spans.append((first, last, a, b))
         return spans
 
     def _ring_in_reset(self, r, spans):

@@ -121,6 +121,7 @@ class Case:
         self.marks = []
         self.core_resets = [(0, INITIAL_RELEASE)]
         self.ring_resets = [(0, INITIAL_RELEASE)]
+        self.test_modes = []
         self.ring_ops = []
         self.ring_writes = []
         self.figure_marks = []
@@ -169,6 +170,16 @@ class Case:
         release = lm.ring_edge_after((assert_cycle + length) * lm.CORE_PERIOD_NS)
         return release + 2
 
+    def resets_in_test_mode(self, assert_cycle, length=RESET_CYCLES):
+        """Both resets, released while test_mode bypasses their synchronizers.
+        Returns the edge at which the core leaves reset and the first ring
+        edge at which the ring acts again."""
+        release = assert_cycle + length
+        self.core_resets.append((assert_cycle, release))
+        self.ring_resets.append((assert_cycle, release))
+        self.test_modes.append((assert_cycle + 10, release + 40))
+        return release, lm.ring_edge_after(release * lm.CORE_PERIOD_NS)
+
     def _ring_op(self, op):
         if op.start < self.ring_next:
             raise ValueError(f"{self.name}: ring program overlaps at ring edge {op.start}")
@@ -193,7 +204,8 @@ class Case:
             link.sort(key=lambda item: item[0])
         stimulus = lm.Stimulus(links=self.links, marks=self.marks,
                                core_resets=self.core_resets, ring_resets=self.ring_resets,
-                               ring_ops=self.ring_ops, end_cycle=end_cycle)
+                               ring_ops=self.ring_ops, test_mode=self.test_modes,
+                               end_cycle=end_cycle)
         self.model = lm.Model(stimulus).run()
         if self.model.ambiguous_frames:
             raise ValueError(f"{self.name}: frames {self.model.ambiguous_frames} depend on "
@@ -206,7 +218,7 @@ class Case:
     def check_limits(self):
         model = self.model
         sizes = {"link": max(len(link) for link in self.links), "marks": len(self.marks),
-                 "resets": len(self.core_resets) + len(self.ring_resets),
+                 "resets": len(self.core_resets) + len(self.ring_resets) + len(self.test_modes),
                  "ready": len(model.ready_changes()), "tracks": len(model.tracks),
                  "ring_ops": len(self.ring_ops), "reads": len(model.ring_reads)}
         for name, size in sizes.items():
@@ -237,6 +249,7 @@ class Case:
         dump("marks.hex", lines)
 
         resets = [(1, a, b) for a, b in self.core_resets] + [(2, a, b) for a, b in self.ring_resets]
+        resets += [(3, a, b) for a, b in self.test_modes]
         resets.sort(key=lambda item: (item[1], item[0]))
         lines = [f"{kind:02x}{a:08x}{b:08x}" for kind, a, b in resets]
         lines.append("00ffffffffffffffff")
@@ -834,6 +847,22 @@ def case_reset_min():
             edge = left + 128 + rng.randint(0, 9)
             case.mark(edge)
             edge = traffic(case, edge, 2, maker=robust_frame)
+
+    # both resets released in test mode, 10 to 40 ns before a ring edge
+    edge = traffic_until(case, edge, core_edge_of_ring(case.ring_next) + 128, robust_frame)
+    reset_at = edge + rng.randint(5, 120)
+    while not 10.0 <= ring_edge_phase(reset_at + RESET_CYCLES) <= 40.0:
+        reset_at += 1
+    left, free = case.resets_in_test_mode(reset_at)
+    case.ring_read(free)
+    for link in range(4):
+        for _ in range(rng.randint(0, 12)):
+            case.hit(link, reset_at - 10, random_hit(rng))
+        case.hit(link, left + 1, random_hit(rng))
+    case.mark(left + 127)
+    edge = left + 128
+    case.mark(edge)
+    edge = traffic(case, edge, 2, maker=robust_frame)
     end = read_ring_at_end(case, edge + 200)
     case.run(end)
     return case

@@ -71,6 +71,7 @@ module longbill_tf_tb;
 
     logic        rst_n;
     logic        ring_rst_n;
+    logic        test_mode;
     logic [3:0]  link_valid;
     logic [31:0] link_data [4];
     logic [3:0]  link_eof;
@@ -115,7 +116,7 @@ module longbill_tf_tb;
         .ring_capture (ring_capture),
         .ring_update  (ring_update),
         .scan_en      (1'b0),
-        .test_mode    (1'b0),
+        .test_mode    (test_mode),
         .scan_in      (9'h000),
         .scan_out     (scan_out)
     );
@@ -241,24 +242,28 @@ module longbill_tf_tb;
         return 1'b0;
     endfunction
 
+    // kind 1 is rst_n, 2 ring_rst_n, 3 test_mode (raised, then lowered)
     task automatic apply_resets(input int now);
+        logic [7:0] kind;
+
         for (int k = 0; k < RESET_ITEMS; k++) begin
-            if (reset_item[k][71:64] == 8'h00) begin
+            kind = reset_item[k][71:64];
+            if (kind == 8'h00) begin
                 break;
             end
             if (int'(reset_item[k][63:32]) == now) begin
-                if (reset_item[k][71:64] == 8'h01) begin
-                    rst_n = 1'b0;
-                end else begin
-                    ring_rst_n = 1'b0;
-                end
+                case (kind)
+                    8'h01:   rst_n      = 1'b0;
+                    8'h02:   ring_rst_n = 1'b0;
+                    default: test_mode  = 1'b1;
+                endcase
             end
             if (int'(reset_item[k][31:0]) == now) begin
-                if (reset_item[k][71:64] == 8'h01) begin
-                    rst_n = 1'b1;
-                end else begin
-                    ring_rst_n = 1'b1;
-                end
+                case (kind)
+                    8'h01:   rst_n      = 1'b1;
+                    8'h02:   ring_rst_n = 1'b1;
+                    default: test_mode  = 1'b0;
+                endcase
             end
         end
     endtask
@@ -340,6 +345,7 @@ module longbill_tf_tb;
     initial begin
         rst_n        = 1'b0;
         ring_rst_n   = 1'b0;
+        test_mode    = 1'b0;
         link_valid   = 4'h0;
         link_eof     = 4'h0;
         frame_mark   = 1'b0;

@@ -33,6 +33,7 @@ are used, although the plan's sizing rule (the lane count nearest
 | Size | about 33,000 cells, limit 66,000 | 54,243 logic cells, 12,743 flip-flops | ed53fd4, `make synth` |
 | Utilization at the floorplan | 52% | 52.4% | ed53fd4, r03, `make check` |
 | Outline | 1.5 to 1 | 2650 x 1767 um core | ed53fd4, r03 |
+| Line and branch coverage | 90% each | 100%, 100% (778 lines, 214 branches) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 | f67179e, `signoff --only mutants` |
 | Arbiter reserve for revision B | 0.5 ns | compare stage 1.455 ns, decision stage 0.046 ns (short) | 49eece4, r04 |
 | Hold at the fast corner | met | -0.174 ns at placement, no hold repair yet | 49eece4, r04 |
@@ -65,7 +66,7 @@ Each stage reruns only when the content of its inputs changes.
     make ci
 
 This runs `signoff run signoff/longbill_tf.toml --only
-lock,design,bench,mutants`, the flow through placement, the placed-design
+lock,design,bench,coverage,mutants`, the flow through placement, the placed-design
 gate (`flow/check_place.tcl`: SDC names, unconstrained endpoints,
 macros, supplies) and its bad-input test, the floorplan check and its
 bad-input test, the placed timing report and `signoff run --early` on

@@ -329,10 +329,10 @@ One window bin is even and one odd. Bin b lives in the macro
 {frame parity, b[6:1], slot}. The lane reads slot 0 and then slot 1 of
 both window bins of both inner planes, and the occupancy bits of the four
 positions of each plane tell which words hold hits of this frame. The
-inner binner answers a lane's occupancy request from a register beside
-its banks, loaded at the same edge as the lane's slot 1 read, so the
-request and the answer each have a cycle to cross between the west strip
-and the lane band.
+lane sends its registered window bins to the inner binners with its
+slot 1 read. Each binner registers the request on arrival and the answer
+one edge later, so the wire each way and the bank select each have a
+cycle. The answer joins the words at the choice (section 6.3).
 
 6.3 Fine cuts and choice
 ------------------------

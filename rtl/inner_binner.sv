@@ -117,16 +117,38 @@ module inner_binner #(
         end
     end
 
-    // each lane's answer is held until its next request
+    // The request is registered here at edge t+4, after its cycle of wire
+    // from the lane band, and the answer at edge t+5. Each answer is held
+    // until the lane's next request.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
+        logic              request;
+        logic [1:0]        request_bank;
+        logic [5:0]        request_pair_even;
+        logic [5:0]        request_pair_odd;
         logic [127:0][1:0] lane_bits;
 
-        assign lane_bits = occupancy[occ_bank[l]];
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                request <= 1'b0;
+            end else begin
+                request <= occ_request[l];
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (occ_request[l]) begin
-                occ_bits[l][1:0] <= lane_bits[{occ_bin_even[l][6:1], 1'b0}];
-                occ_bits[l][3:2] <= lane_bits[{occ_bin_odd[l][6:1], 1'b1}];
+                request_bank      <= occ_bank[l];
+                request_pair_even <= occ_bin_even[l][6:1];
+                request_pair_odd  <= occ_bin_odd[l][6:1];
+            end
+        end
+
+        assign lane_bits = occupancy[request_bank];
+
+        always_ff @(posedge clk) begin
+            if (request) begin
+                occ_bits[l][1:0] <= lane_bits[{request_pair_even, 1'b0}];
+                occ_bits[l][3:2] <= lane_bits[{request_pair_odd, 1'b1}];
             end
         end
     end

@@ -217,26 +217,28 @@ module search_lane #(
         end
     end
 
-    // The slot 0 window comes from the prediction sums, the later uses
-    // from the prediction register, so no window register is needed.
+    // The window is registered beside the prediction, so the slot 1
+    // address and the occupancy request start from flops.
     logic [3:0][6:0] first_bin;
-    logic [3:0][6:0] window_bin;
-    logic [1:0]      window_low_odd;
+    logic [1:0]      first_low_odd;
 
     for (genvar plane = 0; plane < 2; plane++) begin : g_window
         window_select u_first (
             .column   (predict_next[2*plane]),
             .bin_even (first_bin[2*plane]),
             .bin_odd  (first_bin[2*plane+1]),
-            .low_odd  ()
+            .low_odd  (first_low_odd[plane])
         );
+    end
 
-        window_select u_window (
-            .column   (predict[2*plane]),
-            .bin_even (window_bin[2*plane]),
-            .bin_odd  (window_bin[2*plane+1]),
-            .low_odd  (window_low_odd[plane])
-        );
+    logic [3:0][6:0] window_bin;
+    logic [1:0]      window_low_odd;
+
+    always_ff @(posedge gclk) begin
+        if (stage_valid[2]) begin
+            window_bin     <= first_bin;
+            window_low_odd <= first_low_odd;
+        end
     end
 
     // slot 1 is read at edge t+4
@@ -308,7 +310,7 @@ module search_lane #(
     );
 
     // ------------------------------------------------------------------
-    // Occupancy lookup, edge t+4
+    // Occupancy lookup, edges t+4 and t+5
     // ------------------------------------------------------------------
 
     assign occ_request     = stage_valid[3];
@@ -318,10 +320,10 @@ module search_lane #(
     assign p2_occ_bin_even = window_bin[2];
     assign p2_occ_bin_odd  = window_bin[3];
 
-    // The inner binners register the answer at edge t+4 beside their
-    // banks, so that the request and the answer each get a cycle of wire
-    // between the west strip and the lane band. Bit 2m + s is macro m,
-    // slot s.
+    // The inner binners register the request at edge t+4 and the answer
+    // at edge t+5, so the wire each way and the bank select each get a
+    // cycle. The answer therefore joins at the choice, not at the cuts.
+    // Bit 2m + s is macro m, slot s.
     logic [7:0] occupied;
 
     assign occupied = {p2_occ, p1_occ};
@@ -344,12 +346,10 @@ module search_lane #(
     logic [7:0] cut_col;
     logic [7:0] cut_row;
     logic [7:0] cut_time;
-    logic       score_slot;
 
-    assign cut_col    = fine_dcol[predict_parity];
-    assign cut_row    = fine_drow[predict_parity];
-    assign cut_time   = fine_dtime[predict_parity];
-    assign score_slot = stage_valid[5];
+    assign cut_col  = fine_dcol[predict_parity];
+    assign cut_row  = fine_drow[predict_parity];
+    assign cut_time = fine_dtime[predict_parity];
 
     // One subtract per field. The magnitude is kept in ones' complement
     // with its sign, and the sign is added back in the compare and in
@@ -372,8 +372,7 @@ module search_lane #(
             size_col[m]      = delta_col[m][9:0] ^ {10{delta_col[m][10]}};
             size_row[m]      = delta_row[m][9:0] ^ {10{delta_row[m][10]}};
             size_time[m]     = delta_time[m][7:0] ^ {8{delta_time[m][8]}};
-            pass_next[m]     = occupied[2*m + int'(score_slot)]
-                               && {size_col[m], delta_col[m][10]} <= {2'b00, cut_col, 1'b0}
+            pass_next[m]     = {size_col[m], delta_col[m][10]} <= {2'b00, cut_col, 1'b0}
                                && {size_row[m], delta_row[m][10]} <= {2'b00, cut_row, 1'b0}
                                && {size_time[m], delta_time[m][8]} <= {cut_time, 1'b0};
             distance_next[m] = {1'b0, delta_col[m][7:0] ^ {8{delta_col[m][8]}}}
@@ -419,7 +418,7 @@ module search_lane #(
     always_comb begin
         for (int plane = 0; plane < 2; plane++) begin
             for (int c = 0; c < 2; c++) begin
-                candidate_pass[plane][c]     = score_pass[2*plane+c];
+                candidate_pass[plane][c]     = score_pass[2*plane+c] && occupied[2*(2*plane+c) + int'(choose_slot)];
                 candidate_distance[plane][c] = score_distance[2*plane+c];
                 candidate_hit[plane][c]      = score_hit[2*plane+c];
                 candidate_id[plane][c]       = {window_bin[2*plane+c], choose_slot};

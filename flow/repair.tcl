@@ -9,6 +9,11 @@ read_db $out_dir/place_global.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
+# The function mode holds scan_en and test_mode by case analysis, and
+# repair skips a constant net, which left the 12,700 scan enable pins on
+# one unbuffered net. Freed here, both get their buffer trees.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 set_thread_count $threads
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 

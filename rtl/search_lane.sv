@@ -241,6 +241,24 @@ module search_lane #(
         end
     end
 
+    // The slot 0 read skips the window select. The lower bin of the window
+    // is (pc - 4) / 8 and the upper one (pc + 4) / 8, so each macro's pair
+    // index comes from a sum of its own, clamped where it wraps at the
+    // plane's edges.
+    logic [1:0][9:0] below_next;
+    logic [1:0][9:0] above_next;
+    logic [3:0][5:0] first_pair;
+
+    assign below_next[0] = head_hit0[23:14] + third[0] + 10'd679;
+    assign above_next[0] = head_hit0[23:14] + third[0] + 10'd687;
+    assign below_next[1] = head_hit3[23:14] + ~third[0] + 10'd338;
+    assign above_next[1] = head_hit3[23:14] + ~third[0] + 10'd346;
+
+    for (genvar plane = 0; plane < 2; plane++) begin : g_pair
+        assign first_pair[2*plane]   = (above_next[plane][9:2] == 8'd0) ? 6'd63 : above_next[plane][9:4];
+        assign first_pair[2*plane+1] = (&below_next[plane][9:2]) ? 6'd0 : below_next[plane][9:4];
+    end
+
     // slot 1 is read at edge t+4
     logic            read_enable;
     logic            read_half;
@@ -254,7 +272,7 @@ module search_lane #(
             if (stage_valid[3]) begin
                 read_address[m] = {read_half, window_bin[m][6:1], 1'b1};
             end else begin
-                read_address[m] = {read_half, first_bin[m][6:1], 1'b0};
+                read_address[m] = {read_half, first_pair[m], 1'b0};
             end
         end
     end

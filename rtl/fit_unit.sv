@@ -204,16 +204,24 @@ module fit_unit (
     // ------------------------------------------------------------------
     // The cut is applied to the numerator, floor(n / 20) <= cut being
     // floor(n / 4) <= 5 cut + 4, so that it does not wait for the divider.
+    // The limit is formed with the candidate register's first fields.
     logic [11:0] cut;
     logic [14:0] cut_limit;
+    logic        cut_open;
     logic        chi_over;
 
-    assign cut       = chi_cut[cand_track[60]];
-    assign cut_limit = 15'(cut) + 15'({cut, 2'b00}) + 15'd4;
+    assign cut = chi_cut[tag_frame[0]];
+
+    always_ff @(posedge gclk) begin
+        if (stage_valid[4]) begin
+            cut_limit <= 15'(cut) + 15'({cut, 2'b00}) + 15'd4;
+            cut_open  <= &cut;
+        end
+    end
 
     always_ff @(posedge gclk) begin
         chi_over <= numerator_over;
-        chi_pass <= numerator_over ? (&cut) : (numerator[16:2] <= cut_limit);
+        chi_pass <= numerator_over ? cut_open : (numerator[16:2] <= cut_limit);
     end
 
     // ------------------------------------------------------------------

@@ -125,7 +125,8 @@ module inner_binner #(
         logic [1:0]        request_bank;
         logic [5:0]        request_pair_even;
         logic [5:0]        request_pair_odd;
-        logic [127:0][1:0] lane_bits;
+        logic [2:0][1:0]   even_bits;
+        logic [2:0][1:0]   odd_bits;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -143,12 +144,16 @@ module inner_binner #(
             end
         end
 
-        assign lane_bits = occupancy[request_bank];
+        // the pairs are selected in every bank, and the bank last
+        for (genvar b = 0; b < 3; b++) begin : g_bank_pair
+            assign even_bits[b] = occupancy[b][{request_pair_even, 1'b0}];
+            assign odd_bits[b]  = occupancy[b][{request_pair_odd, 1'b1}];
+        end
 
         always_ff @(posedge clk) begin
             if (request) begin
-                occ_bits[l][1:0] <= lane_bits[{request_pair_even, 1'b0}];
-                occ_bits[l][3:2] <= lane_bits[{request_pair_odd, 1'b1}];
+                occ_bits[l][1:0] <= even_bits[request_bank];
+                occ_bits[l][3:2] <= odd_bits[request_bank];
             end
         end
     end

@@ -207,13 +207,19 @@ module search_lane #(
 
     logic [3:0][9:0] predict;
     logic [7:0]      predict_time;
-    logic            predict_parity;
+    logic [7:0]      cut_col;
+    logic [7:0]      cut_row;
+    logic [7:0]      cut_time;
 
+    // A lane set changes only at edge 4 of a marker of its parity, two
+    // frames apart, so the seed's cuts can be taken here for its stay.
     always_ff @(posedge gclk) begin
         if (stage_valid[2]) begin
             predict        <= predict_next;
             predict_time   <= head_time;
-            predict_parity <= head_frame[0];
+            cut_col        <= fine_dcol[head_frame[0]];
+            cut_row        <= fine_drow[head_frame[0]];
+            cut_time       <= fine_dtime[head_frame[0]];
         end
     end
 
@@ -360,14 +366,6 @@ module search_lane #(
     // ------------------------------------------------------------------
     // Fine cuts and distance, edges t+5 (slot 0) and t+6 (slot 1)
     // ------------------------------------------------------------------
-
-    logic [7:0] cut_col;
-    logic [7:0] cut_row;
-    logic [7:0] cut_time;
-
-    assign cut_col  = fine_dcol[predict_parity];
-    assign cut_row  = fine_drow[predict_parity];
-    assign cut_time = fine_dtime[predict_parity];
 
     // One subtract per field. The magnitude is kept in ones' complement
     // with its sign, and the sign is added back in the compare and in

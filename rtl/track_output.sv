@@ -36,36 +36,42 @@ module track_output (
     // ------------------------------------------------------------------
     // Send in entry order
     // ------------------------------------------------------------------
-    logic [3:0]  next_index;
+    // The lowest pending entry is kept one-hot in a register of its own,
+    // so the track select is one AND-OR level after flops.
     logic [15:0] next;
+    logic [15:0] pending_next;
     logic [59:0] next_track;
     logic        launch;
 
+    assign launch = (ev_send | sending) & (|pending);
+
     always_comb begin
-        next_index = '0;
-        for (int entry = 15; entry >= 0; entry--) begin
-            if (pending[entry]) begin
-                next_index = 4'(entry);
-            end
+        if (closed_valid) begin
+            pending_next = closed_mask;
+        end else if (launch) begin
+            pending_next = pending & ~next;
+        end else begin
+            pending_next = pending;
         end
     end
 
-    assign next       = pending & (~pending + 1'b1);
-    assign launch     = (ev_send | sending) & (|pending);
-    assign next_track = buffer[next_index];
+    always_comb begin
+        next_track = '0;
+        for (int entry = 0; entry < 16; entry++) begin
+            next_track = next_track | ({60{next[entry]}} & buffer[entry]);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending     <= '0;
+            next        <= '0;
             sending     <= 1'b0;
             track_valid <= 1'b0;
             track_data  <= '0;
         end else begin
-            if (closed_valid) begin
-                pending <= closed_mask;
-            end else if (launch) begin
-                pending <= pending & ~next;
-            end
+            pending     <= pending_next;
+            next        <= pending_next & (~pending_next + 1'b1);
             sending     <= launch & ~closed_valid;
             track_valid <= launch;
             track_data  <= launch ? {buffer_frame, next_track} : '0;

@@ -141,6 +141,172 @@ check-place-bad: $(OUT)/place.odb
 	@grep -q 'link9_valid' $(LOGS)/check_place_bad.log || { echo "check-place-bad: fault not named"; exit 1; }
 	@echo "check-place-bad: the unmatched constraint was caught"
 
+# ------------------------------------------------------------------
+# Own checks, beside the sign-off run
+# ------------------------------------------------------------------
+
+# Each reads the final views by default. A view that is missing makes
+# its check fail, so point the variables at placement views to try a
+# check early (make spares SPARES_ODB=build/longbill_tf/place.odb).
+OWN            := $(OUT)/own
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+SCAN_NETLIST   ?= $(OUT)/final.v
+SCAN_ODB       ?= $(OUT)/final.odb
+RESET_NETLISTS ?= $(OUT)/synth.v $(OUT)/final.v
+SPARES_ODB     ?= $(OUT)/final.odb
+FLOORPLAN_ODB  ?= $(OUT)/floorplan.odb
+FINAL_ODB      ?= $(OUT)/final.odb
+SKEW_ODB       ?= $(OUT)/final.odb
+TM2_GDS        ?= $(OUT)/final.gds
+
+OWN_SECONDS    := 1800
+
+OWN_CHECKS     := scan-shift reset-x spares utilization clock-skew tm2
+OWN_CHECKS_BAD := scan-shift-bad reset-x-bad spares-bad utilization-bad clock-skew-bad tm2-bad
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+
+# a missing tool must fail with a line of its own, not a shell message
+define need
+	@command -v $(1) > /dev/null || { echo "$@: FAIL $(1) is not installed"; exit 1; }
+endef
+
+# one run with a time limit and a log, for the checks in Tcl
+define timed
+	$(1) 2>&1 | tee $(2); status=$${PIPESTATUS[0]}; \
+	[ $$status -ne 124 ] || echo "$@: FAIL timed out after $(OWN_SECONDS) s"; exit $$status
+endef
+
+own-checks: $(OWN_CHECKS)
+
+own-checks-bad: $(OWN_CHECKS_BAD)
+
+scan-shift:
+	$(call need,python3)
+	@mkdir -p $(OWN)/scan_shift
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --odb $(SCAN_ODB) --out $(OWN)/scan_shift \
+	    2>&1 | tee $(OWN)/scan_shift.log
+
+# Two scan inputs swapped must show as a chain that does not shift
+# through, and a missing netlist must fail too.
+scan-shift-bad:
+	@mkdir -p $(OWN)/scan_shift_bad
+	python3 tests/scan_shift/break_chain.py $(SCAN_NETLIST) $(OWN)/scan_shift_bad/broken.v
+	@if python3 scripts/scan_shift.py --netlist $(OWN)/scan_shift_bad/broken.v --odb $(SCAN_ODB) \
+	    --out $(OWN)/scan_shift_bad > $(OWN)/scan_shift_bad.log 2>&1; then \
+	    echo "scan-shift-bad: the check passed a broken chain"; exit 1; fi
+	@grep -q 'bits checked, [1-9][0-9]* wrong' $(OWN)/scan_shift_bad.log || \
+	    { echo "scan-shift-bad: the simulation did not show the fault"; exit 1; }
+	@if python3 scripts/scan_shift.py --netlist $(OWN)/missing.v --odb $(SCAN_ODB) \
+	    --out $(OWN)/scan_shift_bad > $(OWN)/scan_shift_missing.log 2>&1; then \
+	    echo "scan-shift-bad: the check passed without a netlist"; exit 1; fi
+	@grep FAIL $(OWN)/scan_shift_bad.log $(OWN)/scan_shift_missing.log
+	@echo "scan-shift-bad: the broken chain and the missing netlist were caught"
+
+reset-x:
+	$(call need,python3)
+	@mkdir -p $(OWN)
+	@status=0; for netlist in $(RESET_NETLISTS); do \
+	    name=$$(basename $$netlist .v); mkdir -p $(OWN)/reset_x_$$name; \
+	    python3 scripts/reset_x.py --netlist $$netlist --out $(OWN)/reset_x_$$name \
+	        2>&1 | tee $(OWN)/reset_x_$$name.log || status=1; \
+	done; exit $$status
+
+# The marker spacing counter without its reset must leave an output at X.
+reset-x-bad:
+	@mkdir -p $(OWN)/reset_x_bad
+	python3 tests/reset_x/break_reset.py $(OUT)/synth.v $(OWN)/reset_x_bad/unreset.v
+	@if python3 scripts/reset_x.py --netlist $(OWN)/reset_x_bad/unreset.v --out $(OWN)/reset_x_bad \
+	    > $(OWN)/reset_x_bad.log 2>&1; then \
+	    echo "reset-x-bad: the check passed a flop without reset"; exit 1; fi
+	@grep -q 'unknown at' $(OWN)/reset_x_bad.log || { echo "reset-x-bad: no unknown output reported"; exit 1; }
+	@grep FAIL $(OWN)/reset_x_bad.log
+	@echo "reset-x-bad: the unreset flop was caught"
+
+spares:
+	$(call need,openroad)
+	@mkdir -p $(OWN)
+	$(call timed,SPARES_ODB=$(SPARES_ODB) timeout $(OWN_SECONDS) $(OPENROAD) scripts/check_spares.tcl,$(OWN)/spares.log)
+
+# Spares taken away from an arbiter entry and a spare flop off the
+# clock tree must both be named.
+spares-bad:
+	@mkdir -p $(OWN)/bad
+	SPARES_ODB=$(SPARES_ODB) BAD_ODB=$(OWN)/bad/spares.odb \
+	    $(OPENROAD) tests/spares/break_spares.tcl > $(OWN)/spares_break.log 2>&1
+	@if SPARES_ODB=$(OWN)/bad/spares.odb $(OPENROAD) scripts/check_spares.tcl > $(OWN)/spares_bad.log 2>&1; then \
+	    echo "spares-bad: the check passed a broken layout"; exit 1; fi
+	@grep -q 'FAIL arbiter entry 5 ' $(OWN)/spares_bad.log || { echo "spares-bad: bare arbiter entry not reported"; exit 1; }
+	@grep -q 'not from the clock tree' $(OWN)/spares_bad.log || { echo "spares-bad: unclocked spare flop not reported"; exit 1; }
+	@grep FAIL $(OWN)/spares_bad.log
+	@echo "spares-bad: both faults were caught"
+
+utilization:
+	$(call need,openroad)
+	@mkdir -p $(OWN)
+	$(call timed,FLOORPLAN_ODB=$(FLOORPLAN_ODB) FINAL_ODB=$(FINAL_ODB) \
+	    timeout $(OWN_SECONDS) $(OPENROAD) scripts/check_utilization.tcl,$(OWN)/utilization.log)
+
+# A floorplan grown by 10,000 buffers must miss 52% +- 3, and a missing
+# final database must fail.
+utilization-bad:
+	@mkdir -p $(OWN)/bad
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) BAD_ODB=$(OWN)/bad/floorplan.odb \
+	    $(OPENROAD) tests/utilization/break_floorplan.tcl > $(OWN)/utilization_break.log 2>&1
+	@if FLOORPLAN_ODB=$(OWN)/bad/floorplan.odb FINAL_ODB=$(FLOORPLAN_ODB) \
+	    $(OPENROAD) scripts/check_utilization.tcl > $(OWN)/utilization_bad.log 2>&1; then \
+	    echo "utilization-bad: the check passed an overfull floorplan"; exit 1; fi
+	@grep -q 'FAIL floorplan .*outside' $(OWN)/utilization_bad.log || { echo "utilization-bad: figure not reported"; exit 1; }
+	@if FLOORPLAN_ODB=$(FLOORPLAN_ODB) FINAL_ODB=$(OWN)/bad/missing.odb \
+	    $(OPENROAD) scripts/check_utilization.tcl > $(OWN)/utilization_missing.log 2>&1; then \
+	    echo "utilization-bad: the check passed without a final database"; exit 1; fi
+	@grep FAIL $(OWN)/utilization_bad.log $(OWN)/utilization_missing.log
+	@echo "utilization-bad: the overfull floorplan and the missing database were caught"
+
+# each corner in a session of its own, and both are run
+clock-skew:
+	$(call need,openroad)
+	@mkdir -p $(OWN)/clock_skew
+	@status=0; for corner in slow fast; do \
+	    SKEW_ODB=$(SKEW_ODB) CORNER=$$corner REPORT_DIR=$(OWN)/clock_skew \
+	        timeout $(OWN_SECONDS) $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $(OWN)/clock_skew_$$corner.log; \
+	    code=$${PIPESTATUS[0]}; \
+	    [ $$code -ne 124 ] || echo "clock-skew: FAIL $$corner corner timed out after $(OWN_SECONDS) s"; \
+	    [ $$code -eq 0 ] || status=1; \
+	done; exit $$status
+
+# The frame_mark pin register clocked through two delay cells must be
+# reported beyond the limit.
+clock-skew-bad:
+	@mkdir -p $(OWN)/clock_skew_bad
+	SKEW_ODB=$(SKEW_ODB) BAD_ODB=$(OWN)/clock_skew_bad/late.odb \
+	    $(OPENROAD) tests/clock_skew/delay_clock.tcl > $(OWN)/clock_skew_break.log 2>&1
+	@if SKEW_ODB=$(OWN)/clock_skew_bad/late.odb CORNER=slow REPORT_DIR=$(OWN)/clock_skew_bad \
+	    $(OPENROAD) scripts/clock_skew.tcl > $(OWN)/clock_skew_bad.log 2>&1; then \
+	    echo "clock-skew-bad: the check passed a late port register"; exit 1; fi
+	@awk '/mark_pin/ && ($$3 > 0.21 || $$3 < -0.21) {found = 1} END {exit !found}' \
+	    $(OWN)/clock_skew_bad/clock_skew_slow.rpt || { echo "clock-skew-bad: late register not reported"; exit 1; }
+	@grep FAIL $(OWN)/clock_skew_bad.log
+	@echo "clock-skew-bad: the late port register was caught"
+
+tm2:
+	$(call need,python3)
+	@mkdir -p $(OWN)
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "tm2: FAIL PYTHON_EXE is not set"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/check_tm2.py $(TM2_GDS) 2>&1 | tee $(OWN)/tm2.log
+
+# Two wide TopMetal2 bars 3 um apart must fail both parts.
+tm2-bad:
+	@mkdir -p $(OWN)/bad
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "tm2-bad: FAIL PYTHON_EXE is not set"; exit 1; }
+	$(PYTHON_KLAYOUT) tests/tm2/make_gds.py $(OWN)/bad/tm2_bars.gds --case bad
+	@if $(PYTHON_KLAYOUT) scripts/check_tm2.py $(OWN)/bad/tm2_bars.gds > $(OWN)/tm2_bad.log 2>&1; then \
+	    echo "tm2-bad: the check passed two bars on TopMetal2"; exit 1; fi
+	@grep -q 'draws 2 shapes on TopMetal2' $(OWN)/tm2_bad.log || { echo "tm2-bad: own shapes not reported"; exit 1; }
+	@grep -q 'FAIL TM2.bR 3.00 um' $(OWN)/tm2_bad.log || { echo "tm2-bad: spacing not reported"; exit 1; }
+	@grep FAIL $(OWN)/tm2_bad.log
+	@echo "tm2-bad: both parts failed on the bars"
+
 # signoff's own checks of the sources, each run in a folder of its own
 bench:
 	signoff run signoff/longbill_tf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6

@@ -134,6 +134,20 @@ if {$ring_index != 8} {
         $eight_port disconnect
         $ring_port connect $eight_net
         $eight_port connect $ring_net
+
+        # The written netlist joins pins to ports by net name, so a net
+        # named after its old port takes the name of its new one.
+        set ring_name  [$ring_net getName]
+        set eight_name [$eight_net getName]
+        if {$ring_name eq [$ring_port getName]} {
+            $ring_net rename "${ring_name}_moved"
+        }
+        if {$eight_name eq [$eight_port getName]} {
+            $eight_net rename [$ring_port getName]
+        }
+        if {$ring_name eq [$ring_port getName]} {
+            $ring_net rename [$eight_port getName]
+        }
     }
     puts "scan: ring chain moved from ports $ring_index to 8"
 }

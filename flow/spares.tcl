@@ -16,6 +16,9 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A unit's reference point is its cell nearest the centroid of its
+# cells. The centroid itself can fall on a macro that the unit wraps,
+# and legalizing then pushed a cluster there 47 to 69 um away.
 proc centre {insts} {
     set x 0.0
     set y 0.0
@@ -25,7 +28,19 @@ proc centre {insts} {
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
     }
     set count [llength $insts]
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set nearest {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set cell_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set cell_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set distance [expr {hypot($cell_x - $x, $cell_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $cell_x $cell_y]
+        }
+    }
+    return [lrange $nearest 1 2]
 }
 
 proc on_rows {block x y} {

@@ -53,6 +53,8 @@ proc area_of {block box} {
     return [expr {[microns $block [$box dx]] * [microns $block [$box dy]]}]
 }
 
+source [file dirname [info script]]/spare_survey.tcl
+
 proc plain_name {object} {
     return [string map {\\ {}} [$object getName]]
 }
@@ -312,42 +314,24 @@ for {set bit 0} {$bit < 9} {incr bit} {
 # Spares
 # ------------------------------------------------------------------
 
-set spare_area 0.0
-set placed_area 0.0
-set clusters {}
-foreach inst [$placed getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set area [expr {[microns $placed [$master getWidth]] * [microns $placed [$master getHeight]]}]
-    set placed_area [expr {$placed_area + $area}]
-    if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
-        set spare_area [expr {$spare_area + $area}]
-        dict lappend clusters $index $inst
-    }
-}
-set share [expr {$placed_area > 0 ? 100.0 * $spare_area / $placed_area : 0.0}]
+set census   [survey_spares $placed]
+set clusters [dict get $census clusters]
+set share    [expr {100.0 * [dict get $census spare_area] / max(1.0, [dict get $census cell_area])}]
 set short 0
 set centres {}
 dict for {index insts} $clusters {
     set gates 0
     set flops 0
-    set x 0.0
-    set y 0.0
     foreach inst $insts {
-        set type [[$inst getMaster] getName]
-        if {[string match sg13g2_sdf* $type]} {
-            incr flops
-        } elseif {![string match sg13g2_tie* $type]} {
-            incr gates
+        switch [survey_kind $inst] {
+            flop {incr flops}
+            gate {incr gates}
         }
-        set box [$inst getBBox]
-        set x [expr {$x + [microns $placed [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-        set y [expr {$y + [microns $placed [expr {([$box yMin] + [$box yMax]) / 2}]]}]
     }
     if {$gates < 2 || $flops < 1} {
         incr short
     }
-    lappend centres [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+    lappend centres [survey_centre $placed $insts]
 }
 if {$share < $spare_share || $short > 0} {
     fail [format "spares %.2f%% of the placed area in %d clusters, %d short of two gates and a scan flop" \
@@ -356,23 +340,12 @@ if {$share < $spare_share || $short > 0} {
     pass [format "spares %.2f%% of the placed area in %d clusters" $share [dict size $clusters]]
 }
 
-# each arbiter entry, at the gates driving its match nets
-set entries {}
-foreach net [$placed getNets] {
-    if {![regexp {^u_arbiter\.match[0-3]\[(\d+)\]$} [plain_name $net] -> entry]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            dict lappend entries $entry [list [microns $placed [$box xMin]] [microns $placed [$box yMin]]]
-        }
-    }
-}
+set entries [survey_entries $placed]
 if {[dict size $entries] != 16} {
     fail "found [dict size $entries] arbiter entries, expected 16"
 }
-dict for {entry points} $entries {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+dict for {entry point} $entries {
+    lassign $point x y
     set nearest 1e9
     foreach centre $centres {
         lassign $centre cx cy

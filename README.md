@@ -56,6 +56,7 @@ and does not copy.
 | `make place` | floorplan, power grid, scan, spares, placement and repair |
 | `make timing` | placed timing of both modes at both corners |
 | `make check` | floorplan, pin, macro, layer and scan targets |
+| `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew, TopMetal2 |
 | `make ci` | the test command (below) |
 
 Each stage reruns only when the content of its inputs changes.

@@ -57,3 +57,30 @@ this folder under the run's name.
      - not run
      - not run
      - 1.294 (scan-inserted, at the floorplan)
+   * - r05
+     - 95cb2e9
+     - placement
+     - -1.589
+     - -46.6
+     - -0.190
+     - not run
+     - not run
+     - 1.117 (synthesis)
+   * - r06
+     - 12df41c, synthesis of 5794f15
+     - placement
+     - -2.322
+     - -58.6
+     - -0.199
+     - not run
+     - not run
+     - 1.187 (synthesis)
+   * - r07
+     - 00c0b2d
+     - placement
+     - -0.926
+     - -28.9
+     - -0.194
+     - not run
+     - not run
+     - 1.380 (scan-inserted, at the floorplan)

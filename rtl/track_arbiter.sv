@@ -156,33 +156,29 @@ module track_arbiter #(
     // Loop stage
     // ------------------------------------------------------------------
     // An entry written by the previous decision takes the candidate pair
-    // result in place of its stale compare. At ev_close the candidate
-    // meets an empty table.
-    logic [ENTRIES-1:0] open;
+    // result in place of its stale compare.
     logic [ENTRIES-1:0] hit;
     logic [ENTRIES-1:0] stop;
-    logic [ENTRIES-1:0] free;
     logic [ENTRIES-1:0] first_free;
     logic [ENTRIES-1:0] first_hit;
-    logic [ENTRIES-1:0] write;
-    logic [ENTRIES-1:0] clear;
-    logic [ENTRIES-1:0] load;
     logic               any_hit;
     logic               any_stop;
     logic               place;
     logic               replace;
-
-    assign open = entry_valid & {ENTRIES{~ev_close}};
+    logic [ENTRIES-1:0] write;
+    logic [ENTRIES-1:0] clear;
+    logic [ENTRIES-1:0] kept;
+    logic [ENTRIES-1:0] load;
+    logic [ENTRIES-1:0] close_write;
 
     always_comb begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            hit[entry]  = open[entry] & (last_write[entry] ? loop_prior_share : loop_share[entry]);
-            stop[entry] = open[entry] & (last_write[entry] ? loop_prior_block : loop_block[entry]);
+            hit[entry]  = entry_valid[entry] & (last_write[entry] ? loop_prior_share : loop_share[entry]);
+            stop[entry] = entry_valid[entry] & (last_write[entry] ? loop_prior_block : loop_block[entry]);
         end
     end
 
-    assign free       = ~open;
-    assign first_free = lowest(free);
+    assign first_free = lowest(~entry_valid);
     assign first_hit  = lowest(hit);
     assign any_hit    = |hit;
     assign any_stop   = |stop;
@@ -190,6 +186,19 @@ module track_arbiter #(
     assign replace    = loop_valid & any_hit & ~any_stop;
     assign write      = ({ENTRIES{place}} & first_free) | ({ENTRIES{replace}} & first_hit);
     assign clear      = {ENTRIES{replace}} & hit;
+    assign kept       = (entry_valid & ~clear) | write;
+
+    // The lowest free entry takes the candidate data even when the
+    // candidate is dropped. A free entry is masked in every decision, and
+    // the shorter enable keeps the 84-bit fanout inside the loop budget.
+    assign load = {ENTRIES{loop_valid}} & (first_free | ({ENTRIES{~any_stop}} & first_hit));
+
+    // Empty table at ev_close
+    // At ev_close the candidate meets an empty table and takes entry 0.
+    // The decision above is taken on the table as it stands, and ev_close
+    // selects the empty-table result only at the end, because it arrives
+    // late through the output buffer's load tree.
+    assign close_write = {{(ENTRIES-1){1'b0}}, loop_valid};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -198,21 +207,20 @@ module track_arbiter #(
             tracks_lost     <= 1'b0;
             tracks_replaced <= 1'b0;
         end else begin
-            entry_valid     <= (open & ~clear) | write;
-            last_write      <= write;
-            tracks_lost     <= loop_valid & any_hit & any_stop;
-            tracks_replaced <= replace;
+            entry_valid     <= ev_close ? close_write : kept;
+            last_write      <= ev_close ? close_write : write;
+            tracks_lost     <= ~ev_close & loop_valid & any_hit & any_stop;
+            tracks_replaced <= ~ev_close & replace;
         end
     end
 
-    // The lowest free entry takes the candidate data even when the
-    // candidate is dropped. A free entry is masked in every decision, and
-    // the shorter enable keeps the 84-bit fanout inside the loop budget.
-    assign load = {ENTRIES{loop_valid}} & (first_free | ({ENTRIES{~any_stop}} & first_hit));
+    logic [ENTRIES-1:0] table_load;
+
+    assign table_load = ev_close ? close_write : load;
 
     always_ff @(posedge clk) begin
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (load[entry]) begin
+            if (table_load[entry]) begin
                 entry_payload[entry] <= loop_payload;
                 entry_chi[entry]     <= loop_chi;
                 entry_ids[entry]     <= loop_ids;

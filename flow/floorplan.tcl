@@ -21,14 +21,14 @@ remove_buffers
 # Outline
 # ------------------------------------------------------------------
 
-# Core 2650 x 1767 um, 1.5 to 1, in whole sites (0.48 um) and rows
-# (3.78 um). The scan-inserted netlist (1.277 mm2) and the twelve
+# Core 2710 x 1807 um, 1.5 to 1, in whole sites (0.48 um) and rows
+# (3.78 um). The scan-inserted netlist (1.39 mm2) and the twelve
 # macros (1.155 mm2) fill 52% of it. The die leaves a 10 um ring for
 # the pins and their wires.
 set site_width  0.48
 set row_height  3.78
-set core_width  [expr {round(2650.0 / $site_width) * $site_width}]
-set core_height [expr {floor(1767.0 / $row_height) * $row_height}]
+set core_width  [expr {round(2710.0 / $site_width) * $site_width}]
+set core_height [expr {floor(1807.0 / $row_height) * $row_height}]
 set core_x      [expr {21 * $site_width}]
 set core_y      [expr {3 * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_x}]
@@ -48,7 +48,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 # lane channel, and its plane 2 macros below (MX, pins up). Bands are
 # stacked from lane 0 at the north, under the north margin. Bands meet
 # back to back, where the macros have no pins.
-set west_strip   600.0
+set west_strip   660.0
 set east_strip   420.0
 set north_margin 120.0
 set band_gap      40.0

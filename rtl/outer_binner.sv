@@ -74,6 +74,75 @@ module outer_binner (
     end
 
     // ------------------------------------------------------------------
+    // Seed windows of the incoming hits
+    // ------------------------------------------------------------------
+
+    // Each window is registered one edge ahead of its compare, under the
+    // cuts of that earlier cycle. The cuts change only at the edge that
+    // ends stage2_end, where the held count restarts at zero, so a stale
+    // window never meets a held hit. The incoming and same-edge pairs can
+    // meet one, so they register their distances instead and compare them
+    // with the cuts of their own cycle.
+    function automatic logic [9:0] lower(input logic [9:0] centre, input logic [9:0] limit);
+        logic [10:0] difference;
+        difference = {1'b0, centre} - {1'b0, limit};
+        return difference[10] ? 10'd0 : difference[9:0];
+    endfunction
+
+    function automatic logic [9:0] upper(input logic [9:0] centre, input logic [9:0] limit,
+                                         input logic [9:0] top);
+        logic [10:0] total;
+        total = {1'b0, centre} + {1'b0, limit};
+        return (total > {1'b0, top}) ? top : total[9:0];
+    endfunction
+
+    logic [1:0][9:0]        column_low;
+    logic [1:0][9:0]        column_high;
+    logic [1:0][9:0]        row_low;
+    logic [1:0][9:0]        row_high;
+    logic [1:0][7:0]        time_low;
+    logic [1:0][7:0]        time_high;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            column_low[s]  <= lower(link_hit[s][31:22], seed_dcol);
+            column_high[s] <= upper(link_hit[s][31:22], seed_dcol, 10'd1023);
+            row_low[s]     <= lower(link_hit[s][21:12], seed_drow);
+            row_high[s]    <= upper(link_hit[s][21:12], seed_drow, 10'd1023);
+            time_low[s]    <= 8'(lower({2'b00, link_hit[s][11:4]}, {2'b00, seed_dtime}));
+            time_high[s]   <= 8'(upper({2'b00, link_hit[s][11:4]}, {2'b00, seed_dtime}, 10'd255));
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Distances of the incoming and same-edge pairs
+    // ------------------------------------------------------------------
+
+    function automatic logic [9:0] distance(input logic [9:0] first, input logic [9:0] second);
+        return (first >= second) ? first - second : second - first;
+    endfunction
+
+    // side s against the other side's next stage 2 hit, and the two
+    // hits entering stage 1 together
+    logic [1:0][9:0]        incoming_column;
+    logic [1:0][9:0]        incoming_row;
+    logic [1:0][7:0]        incoming_time;
+    logic [9:0]             same_column;
+    logic [9:0]             same_row;
+    logic [7:0]             same_time;
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            incoming_column[s] <= distance(link_hit[s][31:22], stage1_hit[1-s][31:22]);
+            incoming_row[s]    <= distance(link_hit[s][21:12], stage1_hit[1-s][21:12]);
+            incoming_time[s]   <= 8'(distance({2'b00, link_hit[s][11:4]}, {2'b00, stage1_hit[1-s][11:4]}));
+        end
+        same_column <= distance(link_hit[0][31:22], link_hit[1][31:22]);
+        same_row    <= distance(link_hit[0][21:12], link_hit[1][21:12]);
+        same_time   <= 8'(distance({2'b00, link_hit[0][11:4]}, {2'b00, link_hit[1][11:4]}));
+    end
+
+    // ------------------------------------------------------------------
     // Seed compare
     // ------------------------------------------------------------------
 
@@ -96,6 +165,15 @@ module outer_binner (
         row_ok    = near(first[21:12], second[21:12], drow);
         time_ok   = near({2'b00, first[11:4]}, {2'b00, second[11:4]}, {2'b00, dtime});
         return column_ok & row_ok & time_ok;
+    endfunction
+
+    function automatic logic in_window(input logic [31:4] word,
+                                       input logic [9:0] column_min, input logic [9:0] column_max,
+                                       input logic [9:0] row_min, input logic [9:0] row_max,
+                                       input logic [7:0] time_min, input logic [7:0] time_max);
+        return (word[31:22] >= column_min) & (word[31:22] <= column_max)
+             & (word[21:12] >= row_min) & (word[21:12] <= row_max)
+             & (word[11:4] >= time_min) & (word[11:4] <= time_max);
     endfunction
 
     // ------------------------------------------------------------------
@@ -163,13 +241,16 @@ module outer_binner (
         // follows keeps the compare out of the pass matrix write path.
         for (genvar k = 0; k < 16; k++) begin : g_held
             assign held_pass[k] = (held_count[OTHER] > 5'(k)) & ~stage2_end
-                                & seed_match(stage1_hit[s][31:4], held_hits[OTHER][k][31:4],
-                                             seed_dcol, seed_drow, seed_dtime);
+                                & in_window(held_hits[OTHER][k][31:4],
+                                            column_low[s], column_high[s],
+                                            row_low[s], row_high[s],
+                                            time_low[s], time_high[s]);
         end
 
         assign incoming_pass   = keep[OTHER] & ~stage2_end
-                               & seed_match(stage1_hit[s][31:4], stage2_hit[OTHER][31:4],
-                                            seed_dcol, seed_drow, seed_dtime);
+                               & (incoming_column[s] <= seed_dcol)
+                               & (incoming_row[s] <= seed_drow)
+                               & (incoming_time[s] <= seed_dtime);
         assign incoming_vector = 16'(incoming_pass) << held_count[OTHER][3:0];
 
         if (s == 0) begin : g_same
@@ -196,8 +277,9 @@ module outer_binner (
 
     assign partner_keep  = stage1_valid[1] & ~next_count[1][4];
     assign same_pass     = partner_keep & ~stage2_end
-                         & seed_match(stage1_hit[0][31:4], stage1_hit[1][31:4],
-                                      seed_dcol, seed_drow, seed_dtime);
+                         & (same_column <= seed_dcol)
+                         & (same_row <= seed_drow)
+                         & (same_time <= seed_dtime);
     assign same_vector   = 16'(same_pass) << next_count[1][3:0];
 
     assign row_valid     = keep[0];

@@ -162,48 +162,78 @@ module seed_issuer #(
     end
 
     // ------------------------------------------------------------------
+    // First row of a window
+    // ------------------------------------------------------------------
+
+    // The first row's bits are loaded at the swap edge, before the matrix
+    // is finished. The swap cycle can only add the newest row (row write)
+    // and the newest column (column write), both above every index held,
+    // so the first row is the lowest held row, unless the column write
+    // reaches a row below it, and the newest column is the only bit the
+    // swap cycle can add to a held row.
+    logic [15:0] held_first;
+    logic [15:0] held_below;
+    logic [15:0] column_rows;
+    logic [15:0] newest_column;
+    logic [15:0] first_bits;
+
+    assign held_first    = lowest(write_rows);
+    assign column_rows   = {16{column_valid}} & column_vector;
+    assign newest_column = 16'd1 << column_index;
+
+    for (genvar i = 0; i < 16; i++) begin : g_below
+        assign held_below[i] = ~(|write_rows[i:0]);
+    end
+
+    always_comb begin
+        if (|(column_rows & held_below)) begin
+            first_bits = newest_column;
+        end else if (|write_rows) begin
+            first_bits = pick(held_first, write_bank)
+                       | ({16{|(column_rows & held_first)}} & newest_column);
+        end else begin
+            first_bits = {16{row_valid}} & row_vector;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Walk
     // ------------------------------------------------------------------
 
-    // The read bank stays whole for the window. The current row's unissued
-    // bits and the rows still to come are kept apart, and the next row is
-    // fetched while the current one is still issuing. The first row of a
-    // window is fetched in its first issue cycle, because the matrix is
-    // complete only at the swap edge.
+    // The read bank stays whole for the window. row_bits keeps the current
+    // row's unissued bits and rows_left the rows still to come, and the
+    // next row is fetched as the current one issues its last seed.
     logic [15:0][15:0] read_bank;
     logic [15:0]       rows_left;
     logic [15:0]       rows_left_next;
     logic [15:0]       seed_row;
     logic [15:0]       seed_row_next;
-    logic              row_fresh;
     logic [15:0]       row_bits;
     logic [15:0]       row_bits_next;
-    logic [15:0]       current_bits;
     logic [15:0]       seed_column;
     logic [15:0]       next_row;
+    logic              pending;
+    logic              pending_next;
     logic              row_more;
-    logic              found;
     logic              take;
-    logic              row_done;
 
-    assign current_bits = row_fresh ? pick(seed_row, read_bank) : row_bits;
-    assign seed_column  = lowest(current_bits);
-    assign row_more     = several(current_bits);
-    assign found        = |current_bits;
-    assign take         = issue & found;
-    assign row_done     = take & ~row_more;
-    assign next_row     = lowest(rows_left);
+    assign seed_column = lowest(row_bits);
+    assign row_more    = several(row_bits);
+    assign take        = issue & pending;
+    assign next_row    = lowest(rows_left);
 
     always_comb begin
         rows_left_next = rows_left;
         seed_row_next  = seed_row;
-        row_bits_next  = current_bits;
-        if (row_done) begin
+        row_bits_next  = row_bits;
+        pending_next   = pending;
+        if (take && row_more) begin
+            row_bits_next  = row_bits & ~seed_column;
+        end else if (take) begin
             rows_left_next = rows_left & ~next_row;
             seed_row_next  = next_row;
             row_bits_next  = pick(next_row, read_bank);
-        end else if (take) begin
-            row_bits_next  = current_bits & ~seed_column;
+            pending_next   = |rows_left;
         end
     end
 
@@ -213,18 +243,19 @@ module seed_issuer #(
             read_bank <= '0;
             rows_left <= 16'd0;
             seed_row  <= 16'd0;
-            row_fresh <= 1'b0;
             row_bits  <= 16'd0;
+            pending   <= 1'b0;
         end else if (ev_swap) begin
             read_bank <= write_next;
             rows_left <= write_rows_next & ~write_first;
             seed_row  <= write_first;
-            row_fresh <= 1'b1;
+            row_bits  <= first_bits;
+            pending   <= |write_rows_next;
         end else begin
             rows_left <= rows_left_next;
             seed_row  <= seed_row_next;
-            row_fresh <= 1'b0;
             row_bits  <= row_bits_next;
+            pending   <= pending_next;
         end
     end
 
@@ -254,7 +285,7 @@ module seed_issuer #(
                 seed_valid[l] <= take & (slot == 2'(l));
             end
             seed_issued   <= take;
-            seed_overflow <= window_active & (window_count == 7'd127) & (|row_bits_next);
+            seed_overflow <= window_active & (window_count == 7'd127) & pending_next;
         end
     end
 

@@ -17,7 +17,7 @@ module frame_timer #(
     output logic       ev_swap,
     output logic [3:0] ev_frame,
     output logic [1:0] ev_bank3,
-    output logic       ev_close,
+    output logic       ev_close_ahead,
     output logic       ev_send,
     output logic       frame_closed,
     output logic       marker_ignored
@@ -28,8 +28,10 @@ module frame_timer #(
     // ------------------------------------------------------------------
 
     // The timers count 1 in cycle 1 of a closing marker, and each event
-    // is registered once more before it loads at its edge.
-    localparam logic [7:0] CLOSE_TICK = 8'(CLOSE_EDGE - 2);
+    // is registered once more before it loads at its edge. The close goes
+    // out one edge early, because the arbiter in the east strip registers
+    // it again beside its table.
+    localparam logic [7:0] CLOSE_TICK = 8'(CLOSE_EDGE - 3);
     localparam logic [7:0] SEND_TICK  = 8'd174;
 
     logic       mark_pin;
@@ -172,11 +174,11 @@ module frame_timer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ev_close <= 1'b0;
-            ev_send  <= 1'b0;
+            ev_close_ahead <= 1'b0;
+            ev_send        <= 1'b0;
         end else begin
-            ev_close <= close_tick;
-            ev_send  <= send_tick;
+            ev_close_ahead <= close_tick;
+            ev_send        <= send_tick;
         end
     end
 

@@ -85,7 +85,7 @@ module longbill_tf #(
     logic                   ev_swap;
     logic [3:0]             ev_frame;
     logic [1:0]             ev_bank3;
-    logic                   ev_close;
+    logic                   ev_close_ahead;
     logic                   ev_send;
     logic                   frame_closed;
     logic                   marker_ignored;
@@ -223,7 +223,7 @@ module longbill_tf #(
         .ev_swap        (ev_swap),
         .ev_frame       (ev_frame),
         .ev_bank3       (ev_bank3),
-        .ev_close       (ev_close),
+        .ev_close_ahead (ev_close_ahead),
         .ev_send        (ev_send),
         .frame_closed   (frame_closed),
         .marker_ignored (marker_ignored)
@@ -462,7 +462,7 @@ module longbill_tf #(
         .cand_id1        (cand_id1),
         .cand_id2        (cand_id2),
         .cand_chi        (cand_chi),
-        .ev_close        (ev_close),
+        .ev_close_ahead  (ev_close_ahead),
         .closed_valid    (closed_valid),
         .closed_tracks   (closed_tracks),
         .closed_mask     (closed_mask),

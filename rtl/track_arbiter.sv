@@ -14,7 +14,7 @@ module track_arbiter #(
     input  logic [LANES-1:0][7:0]  cand_id1,
     input  logic [LANES-1:0][7:0]  cand_id2,
     input  logic [LANES-1:0][11:0] cand_chi,
-    input  logic                   ev_close,
+    input  logic                   ev_close_ahead,
     output logic                   closed_valid,
     output logic [15:0][63:0]      closed_tracks,
     output logic [15:0]            closed_mask,
@@ -23,6 +23,17 @@ module track_arbiter #(
 );
 
     localparam int ENTRIES = 16;
+
+    // close, registered here one edge after the frame timer's
+    logic ev_close;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ev_close <= 1'b0;
+        end else begin
+            ev_close <= ev_close_ahead;
+        end
+    end
 
     // lowest set bit
     function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);

@@ -1,21 +1,23 @@
 # ------------------------------------------------------------------
-# Makefile    Longbill-TF flow through placement
+# Makefile    Longbill-TF flow from RTL to GDS and views
 # ------------------------------------------------------------------
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-DESIGN_JSON ?= design.json
-OUT         ?= build/longbill_tf
-THREADS     ?= 4
-OPENROAD    := openroad -no_init -threads $(THREADS) -exit
-YOSYS       := yosys -c
-LOGS        := $(OUT)/logs
+DESIGN_JSON   ?= design.json
+OUT           ?= build/longbill_tf
+THREADS       ?= 4
+ROUTE_THREADS ?= 8
+OPENROAD      := openroad -no_init -threads $(THREADS) -exit
+YOSYS         := yosys -c
+LOGS          := $(OUT)/logs
 
-export OUT_DIR     = $(OUT)
+export OUT_DIR = $(OUT)
 export DESIGN_JSON
 export THREADS
-export TMPDIR      = /tmp
+export ROUTE_THREADS
+export TMPDIR  = /tmp
 
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
@@ -43,7 +45,7 @@ define run
 	fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place timing check check-bad check-place check-place-bad bench validate early ci ci-targets clean
+.PHONY: FORCE all synth floorplan pdn place cts groute route final views timing check check-bad check-place check-place-bad bench validate early signoff ci ci-targets clean
 
 all: check timing
 
@@ -82,6 +84,51 @@ $(OUT)/repair.stamp: $(OUT)/place_global.odb FORCE
 $(OUT)/place.odb: $(OUT)/repair.stamp
 	$(call run,repair,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/repair.tcl)
 
+$(OUT)/cts.stamp: $(OUT)/place.odb FORCE
+	$(call stamp,$@,$< flow/cts.tcl flow/corners.tcl constraints/func.sdc)
+
+$(OUT)/cts.odb: $(OUT)/cts.stamp
+	$(call run,cts,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/cts.tcl)
+
+$(OUT)/groute.stamp: $(OUT)/cts.odb FORCE
+	$(call stamp,$@,$< flow/groute.tcl flow/corners.tcl constraints/func.sdc)
+
+$(OUT)/groute.odb: $(OUT)/groute.stamp
+	$(call run,groute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/groute.tcl)
+
+# detailed routing alone runs on ROUTE_THREADS
+$(OUT)/route.stamp: $(OUT)/groute.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl flow/corners.tcl)
+
+$(OUT)/route.odb: $(OUT)/route.stamp
+	$(call run,route,openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
+
+$(OUT)/final.stamp: $(OUT)/route.odb FORCE
+	$(call stamp,$@,$< flow/final.tcl flow/stream_gds.py flow/corners.tcl)
+
+$(OUT)/final.odb: $(OUT)/final.stamp
+	$(call run,final,$(OPENROAD) flow/final.tcl)
+
+$(OUT)/final.gds: $(OUT)/final.odb
+	$(call run,gds,klayout -b -r flow/stream_gds.py -rd def_file=$(OUT)/final.def -rd gds_file=$@)
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# one session a corner, and the shift constraints on the slow SPEF
+$(OUT)/views.stamp: $(OUT)/final.odb FORCE
+	$(call stamp,$@,$< flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+
+$(OUT)/views/longbill_tf_slow.lib: $(OUT)/views.stamp
+	$(call run,views_slow,CORNER=slow MODE=func $(OPENROAD) flow/views.tcl)
+
+$(OUT)/views/longbill_tf_fast.lib: $(OUT)/views.stamp
+	$(call run,views_fast,CORNER=fast MODE=func $(OPENROAD) flow/views.tcl)
+
+$(OUT)/views/longbill_tf_shift.sdc: $(OUT)/views/longbill_tf_slow.lib
+	$(call run,views_shift,CORNER=slow MODE=shift $(OPENROAD) flow/views.tcl)
+
 $(OUT)/timing.stamp: $(OUT)/place.odb FORCE
 	$(call stamp,$@,$< flow/timing.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc)
 
@@ -95,6 +142,11 @@ synth:     $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 pdn:       $(OUT)/pdn.odb
 place:     $(OUT)/place.odb
+cts:       $(OUT)/cts.odb
+groute:    $(OUT)/groute.odb
+route:     $(OUT)/route.odb
+final:     $(OUT)/final.odb $(OUT)/final.gds
+views:     $(OUT)/views/longbill_tf_slow.lib $(OUT)/views/longbill_tf_fast.lib $(OUT)/views/longbill_tf_shift.sdc
 timing:    $(OUT)/place_timing_func.rpt $(OUT)/place_timing_shift.rpt
 	@head -5 $(OUT)/place_timing_func.rpt
 	@head -5 $(OUT)/place_timing_shift.rpt
@@ -316,6 +368,23 @@ validate:
 
 early: $(OUT)/place.odb
 	signoff run signoff/longbill_tf.toml --early $(OUT)/place.odb
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# A clean build of every stage, the whole sign-off run, then the
+# project's own checks and their bad-input tests. Every check runs even
+# when an earlier one fails, and any failure fails the target.
+SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad $(OWN_CHECKS_BAD)
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) final views
+	status=0; \
+	signoff run signoff/longbill_tf.toml --out build/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	exit $$status
 
 CI_TARGETS := validate bench check-place check-place-bad check check-bad timing early
 

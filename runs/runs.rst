@@ -3,11 +3,12 @@ Longbill-TF run table
 =====================
 
 Each row is one run of the flow on the full-size design. Slack figures
-are from the flow's own placed timing (``make timing``: estimated
-parasitics, ideal clocks, slow corner for setup, fast corner for hold,
-func mode). No run has reached routing yet, so overflow and DRC counts
-are not measured. A record of each run that decided something is in
-this folder under the run's name.
+are from the flow's own timing with estimated placement parasitics,
+slow corner for setup, fast corner for hold, func mode. A run that ends
+at placement gives ``make timing`` with ideal clocks, and one that
+reaches the clock tree gives that stage's report with propagated
+clocks. A record of each run that
+decided something is in this folder under the run's name.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +85,12 @@ this folder under the run's name.
      - not run
      - not run
      - 1.380 (scan-inserted, at the floorplan)
+   * - r08
+     - 12df41c
+     - clock tree; global routing failed (GRT-0116)
+     - -2.703
+     - -193.9
+     - 0.072
+     - 2,837 (Metal2 and Metal3 at 0.3)
+     - 44,552 after two iterations, by hand on a congested route
+     - 1.294 (scan-inserted, at the floorplan)

@@ -1,0 +1,289 @@
+# ------------------------------------------------------------------
+# cts.tcl    Clock trees, early macro clocks, post-tree repair
+# ------------------------------------------------------------------
+
+set out_dir $::env(OUT_DIR)
+set threads $::env(THREADS)
+set sdc_file $::env(SDC_FILE)
+source [file dirname [info script]]/corners.tcl
+read_db $out_dir/place.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+set_thread_count $threads
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# the spare gates were connected before they became dont_touch
+suppress_message ODB 383
+
+# ------------------------------------------------------------------
+# Macro clock pins off the tree
+# ------------------------------------------------------------------
+
+# The builder would give the twelve macros a branch balanced with the
+# registers. Their clock pins are taken off the net now and hung on an
+# earlier point of the finished tree below.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $clock_net} {
+            error "cts: [$inst getName]/$pin is not on clk"
+        }
+        $iterm disconnect
+        lappend macro_clock_pins $iterm
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
+
+# ------------------------------------------------------------------
+# Clock tree synthesis
+# ------------------------------------------------------------------
+
+# Leaves of 8 sinks at most, since the Liberty fanout limit of 8 holds
+# on clock nets too. The default non-default rule is left off, because
+# repair after the tree then stops with ODB-0445.
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -sink_clustering_enable \
+    -sink_clustering_size         8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers     100 \
+    -apply_ndr none \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Early macro clocks
+# ------------------------------------------------------------------
+
+# Each macro gets its own buffer beside its clock pins, fed from the
+# tree net whose driver arrives closest to the mean register arrival
+# less the wanted advance, the buffer's delay and the wire to it.
+# Slow-corner late arrivals are compared throughout.
+set macro_advance      0.45
+set macro_buffer       sg13g2_buf_4
+set macro_buffer_delay 0.20
+set wire_delay         0.00025
+set reach              700.0
+
+proc register_arrivals {clock property} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram} continue
+        lappend times [get_property $pin $property]
+    }
+    return $times
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set register_mean [mean [register_arrivals clk arrival_max_rise]]
+set wanted        [expr {$register_mean - $macro_advance - $macro_buffer_delay}]
+puts [format "cts: clk register mean %.3f ns, macro buffer inputs wanted at %.3f ns" $register_mean $wanted]
+
+# Tree nets of the free-running clk, traced back through buffers to
+# the port net. A net behind a clock gate is no choice, because port A
+# must keep clocking while its lane is gated.
+proc free_running {net root} {
+    while {$net ne $root} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set tree_nets {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    if {[llength [$net getITerms]] > 8} continue
+    if {![free_running $net $clock_net]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    lappend tree_nets [list $net [get_property [get_pins $name] arrival_max_rise] {*}[centre [$driver getBBox]]]
+    set loads([$net getName]) [expr {[llength [$net getITerms]] - 1}]
+}
+puts "cts: [llength $tree_nets] clk tree nets with room for a load"
+
+set macro_buffers {}
+set index 0
+foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
+    lassign [centre [[$inst findITerm A_CLK] getBBox]] pin_x pin_y
+    set best ""
+    set best_cost 1e9
+    foreach candidate $tree_nets {
+        lassign $candidate net arrival x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $reach || $loads([$net getName]) >= 8} continue
+        set cost [expr {abs($arrival + $wire_delay * $distance - $wanted) + 0.0001 * $distance}]
+        if {$cost < $best_cost} {
+            set best $candidate
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no clk tree net within $reach um of [$inst getName]"
+    }
+    set net [lindex $best 0]
+    incr loads([$net getName])
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] macro_clock_buffer_$index]
+    set macro_net [odb::dbNet_create $block macro_clock_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $macro_net
+    [$inst findITerm A_CLK] connect $macro_net
+    [$inst findITerm B_CLK] connect $macro_net
+    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer
+    puts [format "cts: %-40s on %-28s driver at %.3f ns" [$inst getName] [$net getName] [lindex $best 1]]
+    incr index
+}
+
+# supplies of the new buffers
+global_connect
+detailed_placement
+foreach buffer $macro_buffers {
+    $buffer setDoNotTouch 1
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------
+
+# port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# The lane, fit-unit and ring clock gates must come through the tree.
+# They are not made dont_touch, since repair then can't buffer their
+# enables (RSZ-3006). Being dont_use, they are never resized either.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        incr gates
+    }
+}
+if {$gates != 15} {
+    error "cts: $gates clock gates drive a tree, expected 15"
+}
+
+# ------------------------------------------------------------------
+# Tree reports
+# ------------------------------------------------------------------
+
+set report [open $out_dir/cts_tree.rpt w]
+puts $report [format "%-9s %-6s %7s %10s %10s %10s %10s" clock corner sinks min_ns mean_ns max_ns skew_ns]
+foreach clock {clk ring_clk} {
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+        set times [register_arrivals $clock $property]
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $report [format "%-9s %-6s %7d %10.3f %10.3f %10.3f %10.3f" \
+            $clock $corner [llength $times] $low [mean $times] $high [expr {$high - $low}]]
+        if {$clock eq "clk"} {
+            set register_means($corner) [mean $times]
+        }
+    }
+}
+
+puts $report ""
+puts $report [format "%-42s %-6s %10s %10s" macro_pin corner arrival_ns advance_ns]
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    foreach iterm $macro_clock_pins {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set arrival [get_property [get_pins $name] $property]
+        puts $report [format "%-42s %-6s %10.3f %10.3f" $name $corner $arrival [expr {$register_means($corner) - $arrival}]]
+    }
+}
+
+# spare flops on leaf nets, never on the root
+set spares_off_leaf 0
+foreach inst [$block getInsts] {
+    if {![string match spare_*_sdfrbpq_1 [$inst getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+        incr spares_off_leaf
+    }
+}
+puts $report ""
+puts $report "spare flops on the clk root net: $spares_off_leaf"
+close $report
+report_cts -out_file $out_dir/cts_builder.rpt
+report_clock_skew -setup >> $out_dir/cts_builder.rpt
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Both modes hold scan_en and test_mode constant, so repair would leave
+# their nets unbuffered (scan_en reaches every scan flop). Their case
+# analysis is lifted while the electrical repair builds the trees. The
+# weakest buffers are barred for the same reason as at placement.
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+set_dont_use $weak_buffers
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Setup repair is bounded in passes, because the worst paths miss by
+# more than sizing and buffering can recover.
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
+
+# A delay cell is budgeted on each macro data and address pin.
+unset_dont_use $weak_buffers
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations -max_buffer_percent 5
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------
+# Timing reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $out_dir/cts_timing.rpt
+set channel [open $report w]
+puts $channel [format "%-6s %-6s %10s %12s" corner check wns_ns tns_ns]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach check {max min} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+        puts $channel [format "%-6s %-6s %10.3f %12.3f" $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+}
+close $channel
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+write_db $out_dir/cts.odb

@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------
+# groute.tcl    Tracks, macro antenna diodes and global routing
+# ------------------------------------------------------------------
+
+set out_dir $::env(OUT_DIR)
+set threads $::env(THREADS)
+source [file dirname [info script]]/corners.tcl
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set_thread_count $threads
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+suppress_message ODB 383
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------
+
+# The platform's tracks miss the cell grid. Metal1 to Metal5 get the
+# site width across and a ninth of the row height upward.
+foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        odb::dbTrackGrid_destroy $grid
+    }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# ------------------------------------------------------------------
+# Macro antenna diodes
+# ------------------------------------------------------------------
+
+# The macros' abstracts hide their gates from the antenna checker, so
+# a diode goes beside every macro input that a logic cell drives and
+# beside every gate that a macro output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc add_diode {block master net box index} {
+    set diode [odb::dbInst_create $block $master macro_diode_$index]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+}
+
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {$tied} continue
+            add_diode $block $diode_master $net [$iterm getBBox] $diodes
+            incr diodes
+        } elseif {[$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                if {$other eq $iterm || ![$other isInputSignal]} continue
+                add_diode $block $diode_master $net [[$other getInst] getBBox] $diodes
+                incr diodes
+            }
+        }
+    }
+}
+puts "groute: $diodes antenna diodes at the macros"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------
+
+# Signals stay on Metal2 to Metal5. Metal1 is left to the cell pins and
+# rails, and TopMetal1 and TopMetal2 to the grid and the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
+
+repair_antennas sg13g2_antennanp -iterations 3
+check_placement -verbose
+check_antennas -report_file $out_dir/groute_antennas.rpt
+
+# ------------------------------------------------------------------
+# Timing on global routes
+# ------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set channel [open $out_dir/groute_timing.rpt w]
+puts $channel [format "%-6s %-6s %10s %12s" corner check wns_ns tns_ns]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach check {max min} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $check]]
+        puts $channel [format "%-6s %-6s %10.3f %12.3f" $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+}
+close $channel
+
+write_db $out_dir/groute.odb

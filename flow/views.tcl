@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------
+# views.tcl    Hand-off views of one corner and mode
+# ------------------------------------------------------------------
+
+set out_dir   $::env(OUT_DIR)
+set corner    $::env(CORNER)
+set mode      $::env(MODE)
+set views_dir $out_dir/views
+file mkdir $views_dir
+
+# ------------------------------------------------------------------
+# One corner only
+# ------------------------------------------------------------------
+
+# With both corners in one session the fast model takes the slow
+# clock-to-output delays, so each corner is written on its own.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram     RM_IHPSG13_2P_256x32_c2_bm_bist
+set rcx_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+
+switch $corner {
+    slow {
+        set cell_lib sg13g2_stdcell_slow_1p08V_125C
+        set sram_lib ${sram}_slow_1p08V_125C
+        set rc       max
+    }
+    fast {
+        set cell_lib sg13g2_stdcell_fast_1p32V_m40C
+        set sram_lib ${sram}_fast_1p32V_m55C
+        set rc       min
+    }
+    default {
+        error "views: unknown corner $corner"
+    }
+}
+read_liberty $platform/lib/$cell_lib.lib
+read_liberty $sram_dir/lib/$sram_lib.lib
+read_db $out_dir/final.odb
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database, which is
+# therefore never written here.
+set spef $views_dir/longbill_tf_$corner.spef
+if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rcx_dir/ihp-sg13g2.$rc.magic.rules
+    write_spef $spef
+}
+read_spef $spef
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# constraints as resolved on the slow corner's arrivals
+if {$corner eq "slow"} {
+    write_sdc -no_timestamp $views_dir/longbill_tf_$mode.sdc
+}
+
+if {$mode eq "func"} {
+    # the model adds the source latency, which belongs to the chip
+    set_clock_latency -source 0 [all_clocks]
+    write_timing_model -library_name longbill_tf_$corner $views_dir/longbill_tf_$corner.lib
+}
+
+if {$mode eq "func" && $corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/longbill_tf.lef
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views_dir/longbill_tf.v
+}

@@ -17,8 +17,10 @@ twelve macros in three lane bands, the front end in the west strip, the
 fit units, arbiter and output buffer in the east strip.
 
 **Status: not signed off.** The design is placed and misses 7.0 ns at
-placement by 2.9 ns (run r04). Clock tree, routing, GDS and the full sign-off run
-are not made yet; `signoff/pending` lists every open check. Three lanes
+placement by 2.9 ns (run r04). The clock tree is built and hold is met
+after it, but global routing overflows on this floorplan, because the
+macro rows leave too little room for vertical wires (run r08). The full
+sign-off run is not made yet; `signoff/pending` lists every open check. Three lanes
 are used, although the plan's sizing rule (the lane count nearest
 33,000 cells) would pick two; run record r02 gives the counts and the reason.
 
@@ -36,7 +38,7 @@ are used, although the plan's sizing rule (the lane count nearest
 | Line and branch coverage | 90% each | 100%, 100% (778 lines, 214 branches) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 | f67179e, `signoff --only mutants` |
 | Arbiter reserve for revision B | 0.5 ns | compare stage 1.455 ns, decision stage 0.046 ns (short) | 49eece4, r04 |
-| Hold at the fast corner | met | -0.174 ns at placement, no hold repair yet | 49eece4, r04 |
+| Hold at the fast corner | met | +0.072 ns after the clock tree (placement parasitics) | 12df41c, r08 |
 | Static IR drop | 3% per rail | not run | |
 | Spares | 3% of routed cell area | 3.79% of placed area after repair, 512 clusters; not measured on a routed design | r03, `make check` |
 | DRC, LVS, antennas | clean | not run | |
@@ -55,6 +57,12 @@ and does not copy.
 | `make synth` | `build/longbill_tf/synth.v` and the cell report by unit |
 | `make place` | floorplan, power grid, scan, spares, placement and repair |
 | `make timing` | placed timing of both modes at both corners |
+| `make cts` | clock trees, early macro clocks, repair after the tree |
+| `make groute` | tracks, macro antenna diodes and global routing |
+| `make route` | filler cells and detailed routing (`ROUTE_THREADS`, 8) |
+| `make final` | final database, netlist, DEF and GDS |
+| `make views` | abstract LEF, Liberty and SPEF for each corner, SDC for each mode |
+| `make signoff` | clean build, the own checks (`OWN_CHECKS`) and the full sign-off run |
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew, TopMetal2 |
 | `make ci` | the test command (below) |

@@ -27,7 +27,7 @@ link0_valid       in    1     clk        Plane 0 transfer offered
 link0_data        in    32    clk        Plane 0 hit word
 link0_eof         in    1     clk        Plane 0 end-of-frame (no hit)
 link0_ready       out   1     clk        Plane 0 transfer accepted at next edge
-link1_* to link3_*                       As link0, for planes 1 to 3
+link1_* to 3_*    -     -     clk        As link0, for planes 1 to 3
 frame_mark        in    1     clk        Frame marker, sampled as a level
 track_valid       out   1     clk        Track word present
 track_data        out   64    clk        Track word, zero when not valid
@@ -75,22 +75,22 @@ The chain holds twelve 32-bit words, word 0 nearest ``ring_so``. Bit b
 of word w is shifted out after 32 w + b shifts following a capture. The
 table lists the words.
 
-==== ========== ====== ==================================================
-Word Name       Access Contents
-==== ========== ====== ==================================================
-0    CUT_SEED   RW     Seed cuts
-1    CUT_FINE   RW     Fine cuts
-2    CUT_CHI    RW     Chi-square cut
-3    STATUS     RO     Block status
-4    COUNT_0_1  RO     Counter 0 in bits 15:0, counter 1 in bits 31:16
-5    COUNT_2_3  RO     Counters 2 and 3
-6    COUNT_4_5  RO     Counters 4 and 5
-7    COUNT_6_7  RO     Counters 6 and 7
-8    COUNT_8_9  RO     Counters 8 and 9
-9    COUNT_10_11 RO    Counters 10 and 11
-10   COUNT_12_13 RO    Counters 12 and 13
-11   COUNT_14_15 RO    Counters 14 and 15
-==== ========== ====== ==================================================
+==== =========== ====== ==================================================
+Word Name        Access Contents
+==== =========== ====== ==================================================
+0    CUT_SEED    RW     Seed cuts
+1    CUT_FINE    RW     Fine cuts
+2    CUT_CHI     RW     Chi-square cut
+3    STATUS      RO     Block status
+4    COUNT_0_1   RO     Counter 0 in bits 15:0, counter 1 in bits 31:16
+5    COUNT_2_3   RO     Counters 2 and 3
+6    COUNT_4_5   RO     Counters 4 and 5
+7    COUNT_6_7   RO     Counters 6 and 7
+8    COUNT_8_9   RO     Counters 8 and 9
+9    COUNT_10_11 RO     Counters 10 and 11
+10   COUNT_12_13 RO     Counters 12 and 13
+11   COUNT_14_15 RO     Counters 14 and 15
+==== =========== ====== ==================================================
 
 RW words are written by an update and read back by a capture. Their
 reserved bits are registers, written and read back like the fields, and
@@ -149,13 +149,14 @@ End-of-frame after its marker                Late: closes the old frame and is c
 Marker less than 128 edges after the last    Ignored and counted in ``markers_ignored``
 Hit into a full bin                          Dropped, counted per plane
 17th outer hit of a plane                    Dropped, counted in ``outer_overflow``
-More than 32 x LANES seeds                   Seeds after the first 32 x LANES in row order are not issued,
-                                             the frame counts once in ``seed_overflow``
+More than 32 x LANES seeds                   Seeds after the first 32 x LANES in row order are
+                                             not issued, and the frame counts once in
+                                             ``seed_overflow``
 Candidate sharing with several entries       Replaces all of them only if its chi-square is
                                              lower than each, and takes the lowest of their
                                              entries; otherwise dropped
 Candidate with equal chi-square              Dropped, the older track is kept
-Candidate meeting a full table              Decided by the share rule alone, since it
+Candidate meeting a full table               Decided by the share rule alone, since it
                                              always shares a plane 0 hit with an entry
 Two candidates sharing a hit, in a row       The second meets the table as the first left it
 Frame N+1's first candidate at frame N's     Decided against an empty table

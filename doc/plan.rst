@@ -610,18 +610,20 @@ table below derives the core from the synthesized netlist (section
 =========================================== ==============
 Item                                        Value
 =========================================== ==============
-Logic cells, 12,477 of them flip-flops      1.096 mm2
-Scan flip-flops, 14.5 um2 more each         0.181 mm2
+Logic cells, 13,230 of them flip-flops      1.193 mm2
+Scan flip-flops, 14.5 um2 more each         0.192 mm2
 Twelve macros, 702.83 x 136.97 um           1.155 mm2
-Total at the floorplan                      2.432 mm2
-Core for 52%                                4.677 mm2
-Core at 1.5 to 1                            2650 x 1767 um
+Total at the floorplan                      2.540 mm2
+Core for 52%                                4.884 mm2
+Core at 1.5 to 1                            2710 x 1807 um
 =========================================== ==============
 
-Each lane band is then 549 um high: two macro rows of 137 um, a 40 um
-gap where two bands meet, and a lane channel of about 235 um between the
-macro pins. The west strip is 600 um wide, because the front end holds
-about half of the logic, and the east strip 420 um. The
+Each lane band is then 562 um high: two macro rows of 137 um, a 40 um
+gap where two bands meet, and a lane channel of about 248 um between the
+macro pins. The two macros of a row are 40 um apart. Rows are cut 20 um
+around every macro, so both kinds of gap carry wires and no cells. The
+west strip is 660 um wide, because the front end holds about half of
+the logic, and the east strip 420 um. The
 link pins are on the west edge from plane 0 (north) to plane 3 (south),
 with ``frame_mark`` in the middle. The track pins are on the east edge.
 Clocks, resets, ring, scan and ``test_mode`` pins are on the north edge.
@@ -640,24 +642,27 @@ tie cells left out, from the slow library.
 ==================================== ======== ======== ===========
 Unit                                 Cells    Flops    Area (um2)
 ==================================== ======== ======== ===========
-Outer binners (``u_outer``)          11,635   2,228    214,975
-Inner binners, each                  5,679    876      102,488
-Seed issuer                          3,945    829      71,209
-Search lane, each                    3,377    668      61,265
-Fit unit, each                       1,989    369      35,496
-Arbiter                              4,675    1,594    119,260
-Output buffer                        2,612    1,046    81,623
-Register ring                        2,730    1,580    91,818
-Links, frame timer, resets, top     712      337      21,362
-Total, three lanes                   53,765   12,477   1,095,505
+Outer binners (``u_outer``)          15,890   2,424    237,191
+Inner binners, each                  8,840    1,066    117,576
+Seed issuer                          4,900    813      76,330
+Search lane, each                    4,294    711      68,066
+Fit unit, each                       2,477    385      38,628
+Arbiter                              7,193    1,595    127,394
+Output buffer                        3,521    1,061    80,739
+Register ring                        2,929    1,580    93,168
+Links, frame timer, resets, top      1,102    337      22,459
+Lane and fit clock gates             6        0        185
+Total, three lanes                   73,534   13,230   1,192,696
 ==================================== ======== ======== ===========
 
-A lane with its fit unit adds 5,368 cells, so two lanes would give
-48,397 cells and four 59,133. The part that does not scale with the
-lanes is already 37,661 cells, above the 33,000 planned, so no lane
-count reaches the plan's estimate. Three lanes are kept: they give the
-twelve macros of the statement of work, 96 seeds a frame, and a seed
-every four cycles in each lane.
+A lane with its fit unit and their clock gates adds 6,773 cells, so
+two lanes would give 66,761 cells and four 80,307. The part that does
+not scale with the lanes is 53,215 cells, above the 33,000 planned, so
+no lane count reaches the plan's estimate. Three lanes are kept: they
+give the twelve macros of the statement of work, 96 seeds a frame, and
+a seed every four cycles in each lane. Synthesis maps with the flow's
+delay-oriented area-recovery script, which gave 38% more cells and 7%
+more area than ABC's default script and closed placement (run r06).
 
 13. Timing
 ==========
@@ -666,14 +671,14 @@ The core clock is 7.0 ns at the slow corner (1.08 V, 125 C), with hold
 also checked at the fast corner. Setup uncertainty is 3% of each period
 and hold uncertainty 50 ps, with 5% derates.
 
-============================== ==============================================
-Path                           Budget outside the block
-============================== ==============================================
-``link*`` inputs, ``ready``    2.8 ns, registered at the pins
-``frame_mark``                 3.8 ns, registered at the pin
+================================ ==============================================
+Path                             Budget outside the block
+================================ ==============================================
+``link*`` inputs, ``ready``      2.8 ns, registered at the pins
+``frame_mark``                   3.8 ns, registered at the pin
 ``track_valid``, ``track_data``  3.2 ns, from registers at the east edge
-``ring_*``                     22.5 ns each way at 50 ns
-============================== ==============================================
+``ring_*``                       22.5 ns each way at 50 ns
+================================ ==============================================
 
 The macro's clock-to-DOUT delay is 5.32 ns at the slow corner, so its
 read data goes straight into flip-flops beside the pins.

@@ -53,7 +53,7 @@ set east_strip   420.0
 set north_margin 120.0
 set band_gap      40.0
 set macro_gap     40.0
-set halo          10.0
+set halo          20.0
 
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
@@ -107,7 +107,12 @@ foreach inst $macros {
     puts [format "%-36s %-2s %9.2f %9.2f" $name $orient $x $y]
 }
 
-# no rows under the macros or within their halo
+# No rows under the macros or within their halo. A halo of half the
+# 40 um gaps leaves the gaps between back-to-back macros and between
+# the two macros of a row free of cells. A cell there can reach its
+# nets only along the gap or over a macro, which blocks Metal2 to
+# Metal4, and the global routes of the r04 placement overflowed most
+# around those gaps.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # ------------------------------------------------------------------

@@ -10,7 +10,7 @@ set target_utilization 52.0
 set utilization_window  3.0
 set core_target         {2710.0 1807.0}
 set core_window         0.01
-set macro_halo         10.0
+set macro_halo         20.0
 set spare_share         3.6
 set spare_reach        40.0
 set top_signal_layer   Metal5

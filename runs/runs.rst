@@ -94,3 +94,12 @@ decided something is in this folder under the run's name.
      - 2,837 (Metal2 and Metal3 at 0.3)
      - 44,552 after two iterations, by hand on a congested route
      - 1.294 (scan-inserted, at the floorplan)
+   * - r09
+     - 7cd3d7d
+     - placement
+     - -0.166
+     - -0.27
+     - -0.175
+     - not run
+     - not run
+     - 1.385 (scan-inserted, at the floorplan)

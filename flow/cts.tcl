@@ -257,6 +257,18 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # more than sizing and buffering can recover.
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
 
+# The arbiter's decision stage keeps 0.5 ns of setup slack for revision
+# B's close-pair rule (specification, section 8). Its endpoints are
+# repaired once more against a limit 0.7 ns inside the period, which is
+# taken off again, so the reserve comes from sizing and not from the
+# sign-off constraints. Placed, the stage kept 0.16 ns behind a weak
+# gate that the repair above had no reason to size.
+set decision_pins [get_pins -of_objects [get_cells {u_arbiter.entry_* u_arbiter.closed_* u_arbiter.last_write*}] \
+    -filter "direction == input && name == D"]
+set_max_delay 6.3 -to $decision_pins
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
+unset_path_exceptions -to $decision_pins
+
 # A delay cell is budgeted on each macro data and address pin.
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations -max_buffer_percent 5

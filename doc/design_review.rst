@@ -60,12 +60,12 @@ The table lists each finding with the test or run that covers it.
      - Spares and utilization measured at the wrong stage
      - high
      - About 3.6% of spares inserted and measured on the routed design, utilization defined at the floorplan
-     - The floorplan check (utilization at the floorplan). The spare share on a routed database is not yet measured, because no routed database exists yet
+     - ``make utilization`` and ``make spares`` (run r09: 51.9% at the floorplan, spares 3.68% of the placed cells with all 46 sites served). The routed figures are in run r10
    * - DR-8
      - Macro pin hold and enable setup understated
      - medium
      - Liberty figures at the expected slews, a delay cell budgeted on each data and address pin
-     - Placed timing of the macro pins at slow and fast (run r03). Routed reports are not yet made
+     - Placed timing of the macro pins at slow and fast (run r03), and hold after the tree with repair at both corners (run r10, hold met with placement parasitics). Routed and extracted figures are in run r10
 
 3. Cases on the fixed plan
 ==========================

@@ -1,0 +1,321 @@
+================================================
+Longbill-TF track finder: integration notes
+================================================
+
+1. Design
+=========
+
+``longbill_tf`` is one flat hard block in IHP SG13G2. The trigger ASIC
+carries two instances of the same cell, one for each tagger station, and
+each instance has its own clock, reset, ring and scan pins.
+The block holds twelve two-port SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist)
+and runs on one supply pair, VDD and VSS. The function, the frame
+schedule and the ring are given in the Longbill-TF specification, and
+every port and ring field in the Longbill-TF interface.
+
+2. Views
+========
+
+The hand-off views are built by two make targets. ``make final`` takes
+the design through the clock tree and routing, and ``make views`` writes
+the abstract, timing and parasitic views from the routed design, each
+corner in a session of its own. The layout and database land in
+``build/longbill_tf/`` and the views in ``build/longbill_tf/views/``,
+under the names in the table below.
+
+=============================== ============ ==============================
+View                            Target       File
+=============================== ============ ==============================
+Layout                          final        ``final.gds``
+Routed database                 final        ``final.odb``
+Abstract                        views        ``longbill_tf.lef``
+Liberty, slow (1.08 V, 125 C)   views        ``longbill_tf_slow.lib``
+Liberty, fast (1.32 V, -40 C)   views        ``longbill_tf_fast.lib``
+Netlist                         views        ``longbill_tf.v``
+Parasitics, by corner           views        ``longbill_tf_slow.spef``,
+                                             ``longbill_tf_fast.spef``
+Constraints, function mode      views        ``longbill_tf_func.sdc``
+Constraints, shift mode         views        ``longbill_tf_shift.sdc``
+=============================== ============ ==============================
+
+The SDC views are written by the timer after the clock tree, so the
+port delays of section 6 appear there resolved against the tree's mean
+clock arrival.
+
+3. Outline and pins
+===================
+
+3.1 Outline
+-----------
+
+The outline is a rectangle with its origin at the south-west corner.
+Its sizes are listed below.
+
+======================= ==================================
+Item                    Value
+======================= ==================================
+Die                     2730.24 x 1829.52 um (4.995 mm2)
+Core                    2710.08 x 1806.84 um
+Core offset             10.08 um west and east,
+                        11.34 um south and north
+Site and row            0.48 um, 3.78 um
+======================= ==================================
+
+The ring of about 10 um outside the core holds the pins and their
+wires. The placement of the units and macros inside is given in the
+specification, section 12.
+
+3.2 Pins
+--------
+
+Hits enter on the west edge and tracks leave on the east edge. Pins
+on the west and east edges are on Metal3 and those on the north edge on
+Metal2. Pins are at least 2 um apart, and 20 um is kept free at each
+corner. The table gives each group's edge and the positions of its first and
+last pin, with y measured from the south edge of the die, from the
+floorplan of run r09.
+
+============================================ ======= ================================
+Group                                        Edge    Pins between
+============================================ ======= ================================
+``link0_*``                                  west    y = 1391.0 and 1472.6 um
+``link1_*``                                  west    y = 954.2 and 1035.8 um
+``frame_mark``                               west    y = 915.8 um
+``link2_*``                                  west    y = 812.6 and 894.2 um
+``link3_*``                                  west    y = 373.4 and 455.0 um
+``track_valid``, ``track_data``              east    y = 872.6 and 1026.2 um
+Clocks, resets, test, scan and ring          north   whole edge
+============================================ ======= ================================
+
+Each group is placed as an ordered block. Within a link group the pins
+run from south to north as ``valid``, ``eof``, ``ready``, then ``data``
+from bit 31 to bit 0. The track group runs from south to north as
+``track_valid``, then ``track_data`` from bit 63 to bit 0. The north
+group runs from west to east in the order below:
+
+* ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+* ``scan_in[8]`` to ``scan_in[0]``, ``scan_out[8]`` to ``scan_out[0]``,
+* ``ring_clk``, ``ring_rst_n``, ``ring_si``, ``ring_so``, ``ring_shift``,
+  ``ring_capture``, ``ring_update``.
+
+The LEF view gives the exact position of every pin.
+
+3.3 Layers
+----------
+
+The layers are shared between the block and the chip as listed below.
+
+======================= ==============================================
+Layer                   Use over the block
+======================= ==============================================
+Metal1 to Metal5        Block signals, rails and macro straps
+TopMetal1               Block supply straps, which are its supply pins
+TopMetal2               Free for the chip
+======================= ==============================================
+
+The chip must place no wire of its own inside the outline below
+TopMetal2.
+
+4. Power
+========
+
+The supply pins are vertical TopMetal1 straps across the core height.
+Inside the block they reach Metal1 rails on every row and, over the
+macros, horizontal Metal5 straps that cross the macros' Metal4 supply
+pins. The macros' ``VDD!`` and ``VDDARRAY!`` pins are tied to VDD and
+their ``VSS!`` pins to VSS, so the block has no second supply. The
+straps are described below.
+
+======================= ==============================================
+Item                    Value
+======================= ==============================================
+Layer                   TopMetal1, vertical
+Width                   3.2 um
+Pitch of each net       100.8 um
+First VSS strap         centred 25.2 um east of the core's west edge
+VDD straps              50.4 um east of each VSS strap
+Full-height straps      27 VSS, 26 VDD
+Short straps            One VDD and one VSS in the gap between the two
+                        macro columns of each of the six macro rows
+======================= ==============================================
+
+The chip connects by horizontal TopMetal2 straps over the block, with a
+TopVia2 at every crossing of a block strap of the same net.
+
+The static IR drop limit is 3% of the supply on each rail. The block's
+share is checked with its TopMetal1 pins taken as ideal sources. In the
+chip the drop of its own grid, from the pads to those pins, adds to the
+block's. The split of the 3% between the chip's grid and the block's
+must therefore be agreed before the chip's TopMetal2 pitch over the
+block is fixed. The block's own drop is in the README's table of
+results.
+
+5. Clocks and resets
+====================
+
+5.1 Clocks
+----------
+
+Both clocks enter on the north edge. They are asynchronous to each
+other in both modes, and the block crosses between them through
+synchronizers, so the chip may take them from unrelated sources. The
+clocks are constrained as in the table below.
+
+=========== ======== ============ ======================= ======================
+Clock       Mode     Period (ns)  Setup uncertainty (ns)  Hold uncertainty (ns)
+=========== ======== ============ ======================= ======================
+clk         func     7.0          0.21                    0.05
+ring_clk    func     50.0         1.50                    0.05
+clk         shift    40.0         1.20                    0.05
+ring_clk    shift    40.0         1.20                    0.05
+=========== ======== ============ ======================= ======================
+
+Setup uncertainty is 3% of each period, and the derates are 5% early
+and late on cells and nets. Paths between the two domains are bounded
+to 7.0 ns in function mode and 40.0 ns in shift mode, with no hold
+check. Every budget in section 6 counts from the mean clock arrival at
+the block's registers, not from the clock pin. The chip's clock tree
+must therefore drive ``clk`` early by the block's insertion delay, which
+is known only once the block's clock tree is built.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core (``clk``) domain and ``ring_rst_n`` the ring
+domain. Both are active low, asserted asynchronously and released
+through a two-flop synchronizer in their own domain. Each must be held
+low for at least 200 ns with both clocks running, as derived in the
+specification, section 10. Because any low pulse asserts a reset at
+once, the chip must drive both reset pins free of glitches. The path
+from each reset pin to its synchronizer is bounded to 7.0 ns in function
+mode and has no hold check.
+
+After ``rst_n`` is released, the links stay not ready until the core
+leaves reset and then drain until the first accepted marker, which
+comes at least 128 ``clk`` edges later. After ``ring_rst_n`` is
+released, the ring ignores its commands for two ``ring_clk`` edges.
+
+5.3 Test controls
+-----------------
+
+``test_mode`` and ``scan_en`` are static in each mode and are not timed.
+Both must be held low in function mode. In shift mode both are high.
+``scan_en`` then selects the scan input of every flip-flop and opens every
+clock gate, and ``test_mode`` takes both resets past their
+synchronizers, so each reset pin reaches its domain's flip-flops
+directly. The tester holds both resets high through a shift. Only the
+function and shift modes are constrained.
+
+6. Port timing
+==============
+
+The budgets are the part of each period used outside the block,
+counted from the mean arrival of the port's clock at the block's
+registers. The minimum of 0.0 ns on every port means that hold is met
+with no delay outside the block. Every input, the clocks included, is
+taken as driven by an sg13g2_buf_4, and every output as loaded by 10 fF (about 35 um of
+wire and the receiver's buffer and pin register). An output that must
+travel farther needs a chip buffer near the pin.
+
+The function mode budgets are listed below.
+
+===================================== ========== =========== ============ ======================
+Ports                                 Clock      Input (ns)  Output (ns)  Neighbour
+===================================== ========== =========== ============ ======================
+``link*_valid``, ``link*_data``,      clk        2.8                      Link receivers,
+``link*_eof``                                                             beside the block
+``link*_ready``                       clk                    2.8          Link receivers
+``frame_mark``                        clk        3.8                      Timing block, across
+                                                                          the die
+``track_valid``, ``track_data``       clk                    3.2          Serializer
+``scan_in[7:0]``, ``scan_out[7:0]``   clk        2.8         2.8          Chip scan access
+``ring_si``, ``ring_shift``,          ring_clk   22.5                     Ring master
+``ring_capture``, ``ring_update``,
+``scan_in[8]``
+``ring_so``, ``scan_out[8]``          ring_clk               22.5         Ring master
+===================================== ========== =========== ============ ======================
+
+The shift mode budgets are listed below. A quarter of the 40 ns period
+is left to the tester on each side of the chain pins, and the other
+ports keep at least their function mode budgets.
+
+===================================== ========== =========== ============
+Ports                                 Clock      Input (ns)  Output (ns)
+===================================== ========== =========== ============
+``scan_in[7:0]``, ``scan_out[7:0]``   clk        10.0        10.0
+``scan_in[8]``, ``scan_out[8]``       ring_clk   10.0        10.0
+``link*`` inputs, ``frame_mark``      clk        3.8
+``link*_ready``, ``track_*``          clk                    3.2
+``ring_si``, ``ring_shift``,          ring_clk   22.5
+``ring_capture``, ``ring_update``
+``ring_so``                           ring_clk               22.5
+===================================== ========== =========== ============
+
+In shift mode the path from each reset pin to its domain's flip-flops is
+bounded to 40.0 ns and has no hold check.
+
+7. Scan
+=======
+
+The block has full scan on nine chains. Every flip-flop is a scan
+flip-flop, the spares included, and the chains are stitched at
+placement by location, so their order changes with each layout. The chains are described below.
+
+=========== =============================== =========== ==================
+Chain       Ports                           Clock       Length
+=========== =============================== =========== ==================
+0 to 7      ``scan_in[7:0]``,               clk         One eighth of the
+            ``scan_out[7:0]``                           core flip-flops at
+                                                        most, rounded up
+8           ``scan_in[8]``, ``scan_out[8]`` ring_clk    Every ring flip-flop
+=========== =============================== =========== ==================
+
+Both clocks shift at 40 ns (25 MHz). No chain ends on the first stage
+of a synchronizer. In function mode ``scan_out`` shows the last
+flip-flop of each chain, which has no meaning outside scan. The SRAMs'
+BIST ports are tied off inside the block, so the macros have no test
+access from the chip.
+
+8. Register ring
+================
+
+The chip's ring master reaches the cuts, the status word and the
+counters of each instance through a 384-bit shift chain in the
+``ring_clk`` domain. The commands are ``ring_capture``, ``ring_update``
+and ``ring_shift``, in that order of priority. A read is a capture
+followed by 384 shifts, with chain bit 0 on ``ring_so``. A write is 384
+shifts followed by an update. While the ring domain is in reset, every
+command is ignored and ``ring_so`` is low.
+
+The budgets of section 6 take a register in the ring master at each
+ring pin, so the two instances are not chained pin to pin. The ring
+map, the cut reset values and the status fields are given in the
+Longbill-TF interface, section 4, and the commands and crossings in the
+specification, section 9. The status word's revision field reads 0xA
+on revision A.
+
+9. Revisions
+============
+
+Revision B is a metal-only respin that changes the arbiter's share rule
+(specification, section 8.3) and adds sticky bin-overflow flags. It is
+built from the spare cells placed in revision A. Each spare cluster
+holds five gates (nand2, nor2, a21oi, o21ai, inv), one scan flip-flop
+on a clock leaf and a scan chain, and their tie cells. The clusters lie
+within 40 um of every arbiter entry, binner and lane, and fill about
+3.6% of the placed cell area.
+
+Revision B keeps the outline, the pins and the supply straps of
+revision A. The chip must be planned so that its revision A and
+revision B GDS views have identical base layers (the device layers and
+contacts below Metal1). Each instance therefore keeps its position and
+orientation, and the chip's own cells and its fill on the base layers
+are frozen at revision A. Both instances are the same cell, so revision
+B changes both.
+
+10. Open items
+==============
+
+The block is not signed off. The table of targets and measured results
+in the repository's README and the sign-off pending list give every
+open item with its figure and the run that measured it.

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -37,6 +38,9 @@ ODD_CUTS   = lm.Cuts(seed_dcol=35, seed_drow=60, seed_dtime=4,
 WIDE_CUTS  = lm.Cuts(seed_dcol=1023, seed_drow=1023, seed_dtime=255,
                      fine_dcol=255, fine_drow=255, fine_dtime=255, chi_cut=4095,
                      reserved=(0xF, 0xFF, 0xFFFFF))
+BENT_CUTS  = lm.Cuts(seed_dcol=48, seed_drow=48, seed_dtime=6,
+                     fine_dcol=12, fine_drow=255, fine_dtime=3, chi_cut=4095,
+                     reserved=(0x6, 0x99, 0x3C3C3))
 
 
 def ring_edge_at_or_after(core_edge):
@@ -440,12 +444,17 @@ def case_link_rules():
     case.mark(close)
     m = close
 
-    # link 1 sends its eof early and waits with extra hits queued
+    # link 0 sends the eof it still owes between markers, which puts it
+    # back in step, then every link ends the frame early and waits with
+    # hits queued
     close = m + 128
     content = tracks_frame(rng, 5, fake=2)
-    case.send_frame(content, m + 2, close, eof_offset=(0, -30, 0, 0))
-    case.hit(1, close - 29, random_hit(rng))
-    case.hit(1, close - 20, random_hit(rng))
+    early = (-12, -30, -5, -21)
+    case.send_frame(content, m + 2, close, eof_offset=early)
+    case.eof(0, close - 40)
+    for link in range(4):
+        case.hit(link, close + early[link] + 1, random_hit(rng))
+        case.hit(link, close - 3, random_hit(rng))
     case.mark(close)
     m = close
 
@@ -460,6 +469,15 @@ def case_link_rules():
         case.send_frame(tracks_frame(rng, 6, fake=4), m + 2, close)
         case.mark(close)
         m = close
+
+    # every link waits for the marker, each for a different time
+    close = m + 128
+    early = (-9, -4, -17, -2)
+    case.send_frame(tracks_frame(rng, 6, fake=4), m + 2, close, eof_offset=early)
+    for link in range(4):
+        case.hit(link, close + early[link] + 1, random_hit(rng))
+    case.mark(close)
+    m = close
     end = read_ring_at_end(case, m + 200)
     case.run(end)
     return case
@@ -661,7 +679,7 @@ def case_ring_update():
     # capture with update and shift high acts alone and reads the reset cuts
     case.ring_read(ring_edge_at_or_after(m + 20), capture_update=True, capture_shift=True)
     plan = [(TIGHT_CUTS, True), (LOOSE_CUTS, False), (ODD_CUTS, False), (WIDE_CUTS, False),
-            (lm.RESET_CUTS, False)]
+            (BENT_CUTS, False), (lm.RESET_CUTS, False)]
     k = 1
     for cuts, update_shift in plan:
         # the update lands 30 edges after a marker, far from every cut latch
@@ -672,12 +690,25 @@ def case_ring_update():
         if update_shift:
             # the chain must hold the written words, unshifted
             case.ring_peek(update + 3)
+        if cuts is BENT_CUTS:
+            ladder_open = m + 128 * (k + 1)
         k += 2
     last = core_edge_of_ring(case.ring_next) + 128 * 3
-    edge = traffic(case, m, (last - m) // 128 + 1, maker=sensitive_frame)
+    frames = (last - m) // 128 + 1
+
+    # the first frames under the bent cuts carry the chi-square ladder
+    before = (ladder_open - m) // 128
+    edge = traffic(case, m, before, maker=sensitive_frame)
+    for chis in CHI_LADDER:
+        close = edge + 128
+        case.send_frame(ladder_frame(case.rng, chis), edge + 2, close)
+        case.mark(close)
+        edge = close
+    edge = traffic(case, edge, frames - before - len(CHI_LADDER), maker=sensitive_frame)
     end = read_ring_at_end(case, edge + 200)
     case.run(end)
     check_update_margins(case)
+    check_ladder(case, ladder_open)
     return case
 
 
@@ -690,6 +721,89 @@ def check_update_margins(case):
             if start - 2 <= latch <= settle:
                 raise ValueError(f"{case.name}: cut latch at {latch} inside transfer "
                                  f"{start}..{settle}")
+
+
+# ------------------------------------------------------------------
+# Chi-square ladder
+# ------------------------------------------------------------------
+
+# chi-square of table entries 0 to 15, one frame each, so that every
+# entry sends every chi-square bit both set and clear
+CHI_LADDER = [
+    [4095] * 16,
+    [0xAAA if entry % 2 == 0 else 0x555 for entry in range(16)],
+    [0x555 if entry % 2 == 0 else 0xAAA for entry in range(16)],
+    [512 + 97 * entry for entry in range(16)],
+]
+
+
+def bent_track(outer0, outer3, chi):
+    """Four hit words from two outer hits, with the inner hits moved off
+    the prediction so that the fit gives exactly chi. Rows take the large
+    moves, which only the bent cuts' row cut of 255 lets through, and
+    columns stay within the window of the prediction."""
+    (_, pr1), (_, pr2), _ = lm.predict(outer0, outer3)
+    r0 = lm.hit_fields(outer0)[1]
+    r3 = lm.hit_fields(outer3)[1]
+    if chi == 4095:
+        # abs(q) >= 128 takes the fit's early saturation
+        move = 70 if pr1 < 512 else -70
+        return seed_track(outer0, outer3, (0, move, 0, move))
+    row_q = r0 - pr1 - pr2 + r3
+    row_c = -r0 + 3 * pr1 - 3 * pr2 + r3
+    steps = sorted(range(-3, 4), key=abs)
+    for column1 in steps:
+        for column2 in steps:
+            words = seed_track(outer0, outer3, (column1, 0, column2, 0))
+            _, _, q, c = lm.fit_view(*[lm.hit_fields(word)[0] for word in words])
+            rest = 20 * chi - 5 * q * q - c * c
+            for total in sorted(range(-200, 201), key=abs):
+                low = rest - 5 * (row_q - total) ** 2
+                if low + 19 < 0:
+                    continue
+                root = math.isqrt(max(low, 0))
+                for size in (root, root + 1):
+                    if not low <= size * size <= low + 19:
+                        continue
+                    for row_c_new in (size, -size):
+                        if (row_c_new - row_c) % 3:
+                            continue
+                        difference = (row_c_new - row_c) // 3
+                        if (total + difference) % 2:
+                            continue
+                        move1 = (total + difference) // 2
+                        move2 = (total - difference) // 2
+                        if abs(move1) > 120 or abs(move2) > 120:
+                            continue
+                        if not (0 <= pr1 + move1 <= 1023 and 0 <= pr2 + move2 <= 1023):
+                            continue
+                        track = seed_track(outer0, outer3, (column1, move1, column2, move2))
+                        if lm.fit(track, 0)[1] == chi:
+                            return track
+    raise ValueError(f"no inner hits give a chi-square of {chi}")
+
+
+def ladder_frame(rng, chis):
+    """Sixteen tracks that share no hit and pass only with their own
+    partners, the one in table entry e bent to a chi-square of chis[e]."""
+    frame = FrameContent()
+    for entry, track in enumerate(separated_tracks(rng)):
+        frame.add_track(bent_track(track[0], track[3], chis[entry]))
+    frame.shuffle(rng, planes=(1, 2, 3))
+    return frame
+
+
+def check_ladder(case, first_open):
+    """The ladder frames keep sixteen tracks with the planned chi-squares."""
+    wanted = {first_open + 128 * step: chis for step, chis in enumerate(CHI_LADDER)}
+    for frame in case.model.frames:
+        if frame["open"] not in wanted:
+            continue
+        chis = [(track >> 4) & 0xFFF for track in frame["result"].tracks]
+        if chis != wanted.pop(frame["open"]):
+            raise ValueError(f"{case.name}: ladder frame {frame['number']} keeps chi-squares {chis}")
+    if wanted:
+        raise ValueError(f"{case.name}: no ladder frame opened at {sorted(wanted)}")
 
 
 def traffic(case, edge, frames, maker=None):

@@ -74,12 +74,11 @@ reason = "outside pins, asserted asynchronously and released through u_core_rese
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_chain.cut_req*", "u_ring.u_core.cut_ack*",
-          "u_ring.u_core.snap_req*", "u_ring.u_chain.snap_ack*",
-          "u_ring.u_core.core_active*"]
+from   = ["u_ring.cut_req*", "u_ring.cut_ack*", "u_ring.snap_req*",
+          "u_ring.snap_ack*", "u_ring.core_active*"]
 reason = "four-phase handshake and core status, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.u_chain.cut_hold*", "u_ring.u_core.snap_hold*"]
+from   = ["u_ring.cut_hold*", "u_ring.snap_hold*"]
 reason = "holding registers load only while their handshake is idle and hold while the request is up"

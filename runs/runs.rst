@@ -103,3 +103,12 @@ decided something is in this folder under the run's name.
      - not run
      - not run
      - 1.385 (scan-inserted, at the floorplan)
+   * - r10
+     - 3c2ea77 (placement of 7cd3d7d)
+     - routed, GDS, sign-off in groups
+     - -4.821 (extracted; -0.225 after the tree)
+     - -1,206 (extracted)
+     - -0.595 (extracted)
+     - 0
+     - 0
+     - 1.918 (routed standard cells)

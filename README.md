@@ -10,39 +10,56 @@ views, and an arbiter keeps up to 16 tracks per frame that share no hit.
 Each frame's tracks leave exactly 176 cycles after its end marker. The
 block is one flat hard macro, `longbill_tf`, in IHP SG13G2 at 7.0 ns.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The picture is the placed design of run r03 (commit ed53fd4): the
-twelve macros in three lane bands, the front end in the west strip, the
-fit units, arbiter and output buffer in the east strip.
+The picture is the routed design of run r10 (placement of commit
+7cd3d7d, flow of commit 3c2ea77), with its filler cells: the twelve
+macros in three lane bands, the gaps between them free of cells, the
+front end in the west strip, the fit units, arbiter and output buffer in
+the east strip. The placed design of run r09 is in
+`doc/layout_placed.png`.
 
-**Status: not signed off.** The design is placed and misses 7.0 ns at
-placement by 2.9 ns (run r04). The clock tree is built and hold is met
-after it, but global routing overflows on this floorplan, because the
-macro rows leave too little room for vertical wires (run r08). The full
-sign-off run is not made yet; `signoff/pending` lists every open check. Three lanes
+**Status: not signed off.** Placement meets the timing target at
+7.0 ns (WNS -0.166 ns, run r09), the clock tree is built with hold met,
+and the design routes with no violation to a GDS (run r10). Sign-off on
+that layout misses timing and the electrical limits, because the flow
+does not yet repair after routing (setup -4.821 ns, hold -0.595 ns),
+and its deck, power and drop checks had not ended when the session's
+runs stopped. The whole sign-off run on a clean rebuild (`make signoff`)
+has not been made.
+`signoff/pending` lists every open check with its figure. Three lanes
 are used, although the plan's sizing rule (the lane count nearest
-33,000 cells) would pick two; run record r02 gives the counts and the reason.
+33,000 cells) would pick two; the specification's size table and run
+record r02 give the counts and the reason.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner | 7.0 ns | not met: placed WNS -2.900 ns, TNS -171 ns (placement parasitics, ideal clocks) | 49eece4, r04 |
-| Frame spacing | 128 cycles at most | 128 | 8c50712, `signoff --only bench`, FIGURE frame_cycles |
-| Seed rate | 4 cycles a seed at most | 4 | 8c50712, FIGURE seed_cycles |
-| Output latency | 176 cycles exactly | 176 | 8c50712, FIGURE latency_cycles |
-| Size | about 33,000 cells, limit 66,000 | 54,243 logic cells, 12,743 flip-flops | ed53fd4, `make synth` |
-| Utilization at the floorplan | 52% | 52.4% | ed53fd4, r03, `make check` |
-| Outline | 1.5 to 1 | 2650 x 1767 um core | ed53fd4, r03 |
-| Line and branch coverage | 90% each | 100%, 100% (778 lines, 214 branches) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30, 18 of 20 | f67179e, `signoff --only mutants` |
-| Arbiter reserve for revision B | 0.5 ns | compare stage 1.455 ns, decision stage 0.046 ns (short) | 49eece4, r04 |
-| Hold at the fast corner | met | +0.072 ns after the clock tree (placement parasitics) | 12df41c, r08 |
-| Static IR drop | 3% per rail | not run | |
-| Spares | 3% of routed cell area | 3.79% of placed area after repair, 512 clusters; not measured on a routed design | r03, `make check` |
-| DRC, LVS, antennas | clean | not run | |
-| Revision B | metal-only, equivalent | not started | |
+| Core clock, slow corner, placed | WNS -0.35 ns or better at placement | WNS -0.166 ns, TNS -0.27 ns (placement parasitics, ideal clocks) | 7cd3d7d, r09 |
+| Core clock, slow corner, after the tree | 7.0 ns | WNS -0.225 ns, TNS -1.76 ns (placement parasitics, propagated clocks) | 3c2ea77, r10 |
+| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | not met: setup WNS -4.821 ns, 1,153 endpoints | 3c2ea77, r10, `signoff --only slack` |
+| Hold, fast corner | met | +0.072 ns after the tree (placement parasitics); extracted: -0.595 ns at fast, -0.677 ns at slow | 3c2ea77, r10 |
+| Frame spacing | 128 cycles at most | 128 | 810b49d, `signoff --only bench`, FIGURE frame_cycles |
+| Seed rate | 4 cycles a seed at most | 4 | 810b49d, FIGURE seed_cycles |
+| Output latency | 176 cycles exactly | 176 | 810b49d, FIGURE latency_cycles |
+| Size | about 33,000 cells planned, limit 1.5 x 66,000 | 73,534 logic cells, 13,230 flip-flops, 1.193 mm2 | 7cd3d7d, `make synth` |
+| Utilization at the floorplan | 52% | 51.9% at the floorplan, 62.8% routed | 7cd3d7d, r09, `make utilization` |
+| Outline | 1.5 to 1 | 2710 x 1807 um core | 7cd3d7d, r09 |
+| Line and branch coverage | 90% each | 100%, 100% (778 lines, 214 branches) | f50b82e, `signoff --only coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20; the three survivors change no port (run r10) | a38af78, `signoff --only mutants` |
+| Arbiter reserve for revision B | 0.5 ns after routing | decision stage 0.702 ns, compare stage 3.211 ns after the tree (placement parasitics); 0.160 ns at placement; not measured after routing | 3c2ea77, r10 |
+| Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.68% of placed cells, 46 of 46 sites (placement); 3.30% of routed cells, 46 of 46 sites | r09, r10, `make spares` |
+| Scan shift, nine chains | every chain shifts | 9 of 9 chains on the placed netlist; final netlist not finished | r09, `make scan-shift` |
+| Four-state reset | no control output unknown | none unknown on the synthesized netlist | 7cd3d7d, `make reset-x` |
+| Static IR drop | 3% per rail | not measured: the run had not ended | r10 |
+| Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | 3c2ea77, r10 |
+| DRC, LVS | clean | not measured: the deck run had not ended | r10 |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | r10 |
+| Electrical limits | Liberty slew, capacitance, fanout | not met: 366 slew and 177 capacitance misses | r10, `signoff --only electrical` |
+| Macro clock advance | 0.3 to 0.6 ns ahead of the registers | 0.679 to 0.691 ns on six pins at slow | r10, `make clock-skew` |
+| TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | r10, `make tm2` |
+| Revision B | metal-only, equivalent | not started; resources listed in `doc/revision_b.rst` | |
 
 ## Building
 
@@ -61,13 +78,14 @@ and does not copy.
 | `make groute` | tracks, macro antenna diodes and global routing |
 | `make route` | filler cells and detailed routing (`ROUTE_THREADS`, 8) |
 | `make final` | final database, netlist, DEF and GDS |
-| `make views` | abstract LEF, Liberty and SPEF for each corner, SDC for each mode |
-| `make signoff` | clean build, the own checks (`OWN_CHECKS`) and the full sign-off run |
+| `make views` | abstract LEF, Liberty and SPEF for each corner, SDC for each mode (not yet run on a routed design) |
+| `make signoff` | clean build, the whole sign-off run, then every own check and its bad-input test |
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew, TopMetal2 |
 | `make ci` | the test command (below) |
 
-Each stage reruns only when the content of its inputs changes.
+Each stage reruns only when the content of its inputs changes. The
+block is flat, so sign-off has no timing step across levels.
 `build/` may be a link to a cache folder.
 
 ## Test command

@@ -128,12 +128,19 @@ corners      pass
 parasitics   open    one spare tie net (spare_378_low) without parasitics
 electrical   open    366 slew and 177 capacitance misses, no repair after routing
 slack        open    setup -4.821 ns (1,153 endpoints), hold -0.677 ns slow, -0.595 ns fast
+sdc          pass
+constrained  pass
+exceptions   pass
+clocks       open    port-register skew 0.847 ns at slow (limit 0.5), clock-pin slew 590 ps at typical (limit 150) behind the fit units' gates
+power        pass    on the sustained workload's activity
 ============ ======= ===========================================================
 
 Every check that passed failed only on its now empty pending row, and
-those rows are removed. The checks clocks, sdc, constrained, exceptions,
-power, ir, drc and lvs had not ended when the session's runs stopped and
-are listed as open.
+those rows are removed. The checks ir, drc and lvs had not ended when
+the session's runs stopped and are listed as open. The own scan-shift
+simulation passes all nine chains (13,770 flops) on the final netlist,
+and the four-state reset simulation leaves no control output unknown
+on the synthesized and the final netlists.
 
 Diagnosis
 ---------

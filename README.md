@@ -24,8 +24,8 @@ the east strip. The placed design of run r09 is in
 and the design routes with no violation to a GDS (run r10). Sign-off on
 that layout misses timing and the electrical limits, because the flow
 does not yet repair after routing (setup -4.821 ns, hold -0.595 ns),
-and its deck, power and drop checks had not ended when the session's
-runs stopped. The whole sign-off run on a clean rebuild (`make signoff`)
+its clock check misses port-register skew and clock-pin slew, and its
+deck and drop checks had not ended when the session's runs stopped. The whole sign-off run on a clean rebuild (`make signoff`)
 has not been made.
 `signoff/pending` lists every open check with its figure. Three lanes
 are used, although the plan's sizing rule (the lane count nearest
@@ -50,13 +50,14 @@ record r02 give the counts and the reason.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20; the three survivors change no port (run r10) | a38af78, `signoff --only mutants` |
 | Arbiter reserve for revision B | 0.5 ns after routing | decision stage 0.702 ns, compare stage 3.211 ns after the tree (placement parasitics); 0.160 ns at placement; not measured after routing | 3c2ea77, r10 |
 | Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.68% of placed cells, 46 of 46 sites (placement); 3.30% of routed cells, 46 of 46 sites | r09, r10, `make spares` |
-| Scan shift, nine chains | every chain shifts | 9 of 9 chains on the placed netlist; final netlist not finished | r09, `make scan-shift` |
-| Four-state reset | no control output unknown | none unknown on the synthesized netlist | 7cd3d7d, `make reset-x` |
+| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,770 flops, on the final netlist | r10, `make scan-shift` |
+| Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | r10, `make reset-x` |
 | Static IR drop | 3% per rail | not measured: the run had not ended | r10 |
 | Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | 3c2ea77, r10 |
 | DRC, LVS | clean | not measured: the deck run had not ended | r10 |
 | Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | r10 |
 | Electrical limits | Liberty slew, capacitance, fanout | not met: 366 slew and 177 capacitance misses | r10, `signoff --only electrical` |
+| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps | not met: 0.847 ns, 590 ps | r10, `signoff --only clocks` |
 | Macro clock advance | 0.3 to 0.6 ns ahead of the registers | 0.679 to 0.691 ns on six pins at slow | r10, `make clock-skew` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | r10, `make tm2` |
 | Revision B | metal-only, equivalent | not started; resources listed in `doc/revision_b.rst` | |

@@ -25,7 +25,7 @@ and the design routes with no violation to a GDS (run r10). Sign-off on
 that layout misses timing and the electrical limits, because the flow
 does not yet repair after routing (setup -4.821 ns, hold -0.595 ns),
 its clock check misses port-register skew and clock-pin slew, and its
-deck and drop checks had not ended when the session's runs stopped. The whole sign-off run on a clean rebuild (`make signoff`)
+DRC and LVS runs had not ended when the session's runs stopped. The whole sign-off run on a clean rebuild (`make signoff`)
 has not been made.
 `signoff/pending` lists every open check with its figure. Three lanes
 are used, although the plan's sizing rule (the lane count nearest
@@ -52,7 +52,7 @@ record r02 give the counts and the reason.
 | Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.68% of placed cells, 46 of 46 sites (placement); 3.30% of routed cells, 46 of 46 sites | r09, r10, `make spares` |
 | Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,770 flops, on the final netlist | r10, `make scan-shift` |
 | Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | r10, `make reset-x` |
-| Static IR drop | 3% per rail | not measured: the run had not ended | r10 |
+| Static IR drop | 3% per rail | 0.23% (2.8 mV) with the TopMetal1 pins as ideal sources; power 174.8 mW on the sustained workload | r10, `signoff --only power,ir` |
 | Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | 3c2ea77, r10 |
 | DRC, LVS | clean | not measured: the deck run had not ended | r10 |
 | Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | r10 |

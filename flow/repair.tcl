@@ -33,6 +33,16 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup repair of the worst paths before the tree. The spare cells are
 # dont_touch and stay as placed.
 repair_timing -setup -setup_margin 0.1 -repair_tns 0 -max_passes 20
+
+# The arbiter's decision stage keeps 0.5 ns of setup slack for revision
+# B's close-pair rule (specification, section 8). Its endpoints are
+# repaired once more against a limit 0.7 ns inside the period, which is
+# taken off again, as after the tree.
+set decision_pins [get_pins -of_objects [get_cells {u_arbiter.entry_* u_arbiter.closed_* u_arbiter.last_write*}] \
+    -filter "direction == input && name == D"]
+set_max_delay 6.3 -to $decision_pins
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
+unset_path_exceptions -to $decision_pins
 unset_dont_use $weak_buffers
 
 detailed_placement

@@ -112,3 +112,12 @@ decided something is in this folder under the run's name.
      - 0
      - 0
      - 1.918 (routed standard cells)
+   * - r11
+     - repair stage of the commit after ff65c83 (synthesis and placement of 7cd3d7d)
+     - placement
+     - -0.147
+     - -0.25
+     - -0.175
+     - not run
+     - not run
+     - 1.385 (scan-inserted, at the floorplan)

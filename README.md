@@ -20,7 +20,7 @@ the east strip. The placed design of run r09 is in
 `doc/layout_placed.png`.
 
 **Status: not signed off.** Placement meets the timing target at
-7.0 ns (WNS -0.166 ns, run r09), the clock tree is built with hold met,
+7.0 ns (WNS -0.147 ns, with the arbiter's 0.5 ns reserve, run r11), the clock tree is built with hold met,
 and the design routes with no violation to a GDS (run r10). Sign-off on
 that layout misses timing and the electrical limits, because the flow
 does not yet repair after routing (setup -4.821 ns, hold -0.595 ns),
@@ -36,7 +36,7 @@ record r02 give the counts and the reason.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner, placed | WNS -0.35 ns or better at placement | WNS -0.166 ns, TNS -0.27 ns (placement parasitics, ideal clocks) | 7cd3d7d, r09 |
+| Core clock, slow corner, placed | WNS -0.35 ns or better at placement | WNS -0.147 ns, TNS -0.25 ns (placement parasitics, ideal clocks) | r11 |
 | Core clock, slow corner, after the tree | 7.0 ns | WNS -0.225 ns, TNS -1.76 ns (placement parasitics, propagated clocks) | 3c2ea77, r10 |
 | Core clock, sign-off | 7.0 ns, 5% OCV, extracted | not met: setup WNS -4.821 ns, 1,153 endpoints | 3c2ea77, r10, `signoff --only slack` |
 | Hold, fast corner | met | +0.072 ns after the tree (placement parasitics); extracted: -0.595 ns at fast, -0.677 ns at slow | 3c2ea77, r10 |
@@ -48,7 +48,7 @@ record r02 give the counts and the reason.
 | Outline | 1.5 to 1 | 2710 x 1807 um core | 7cd3d7d, r09 |
 | Line and branch coverage | 90% each | 100%, 100% (778 lines, 214 branches) | f50b82e, `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30, 18 of 20; the three survivors change no port (run r10) | a38af78, `signoff --only mutants` |
-| Arbiter reserve for revision B | 0.5 ns after routing | decision stage 0.702 ns, compare stage 3.211 ns after the tree (placement parasitics); 0.160 ns at placement; not measured after routing | 3c2ea77, r10 |
+| Arbiter reserve for revision B | 0.5 ns after routing | decision stage 0.605 ns, compare stage 3.237 ns at placement (r11); 0.702 and 3.211 ns after the tree (r10); not measured after routing | r11, r10 |
 | Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.68% of placed cells, 46 of 46 sites (placement); 3.30% of routed cells, 46 of 46 sites | r09, r10, `make spares` |
 | Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,770 flops, on the final netlist | r10, `make scan-shift` |
 | Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | r10, `make reset-x` |

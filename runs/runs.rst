@@ -113,7 +113,7 @@ decided something is in this folder under the run's name.
      - 0
      - 1.918 (routed standard cells)
    * - r11
-     - repair stage of the commit after ff65c83 (synthesis and placement of 7cd3d7d)
+     - repair stage of commit 33c0d99 (synthesis and placement of 7cd3d7d)
      - placement
      - -0.147
      - -0.25

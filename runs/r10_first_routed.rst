@@ -134,11 +134,12 @@ exceptions   pass
 clocks       open    port-register skew 0.847 ns at slow (limit 0.5), clock-pin slew 590 ps at typical (limit 150) behind the fit units' gates
 power        pass    174.8 mW on the sustained workload's activity
 ir           pass    0.23% static drop, with the TopMetal1 pins as ideal sources
+lvs          pass    the kit's SRAM as a black box
 ============ ======= ===========================================================
 
 Every check that passed failed only on its now empty pending row, and
-those rows are removed. The checks drc and lvs had not ended when
-the session's runs stopped and are listed as open. The own scan-shift
+those rows are removed. The check drc had not ended when the session's
+runs stopped and is listed as open. The own scan-shift
 simulation passes all nine chains (13,770 flops) on the final netlist,
 and the four-state reset simulation leaves no control output unknown
 on the synthesized and the final netlists.

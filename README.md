@@ -25,7 +25,7 @@ and the design routes with no violation to a GDS (run r10). Sign-off on
 that layout misses timing and the electrical limits, because the flow
 does not yet repair after routing (setup -4.821 ns, hold -0.595 ns),
 its clock check misses port-register skew and clock-pin slew, and its
-DRC and LVS runs had not ended when the session's runs stopped. The whole sign-off run on a clean rebuild (`make signoff`)
+DRC run had not ended when the session's runs stopped. The whole sign-off run on a clean rebuild (`make signoff`)
 has not been made.
 `signoff/pending` lists every open check with its figure. Three lanes
 are used, although the plan's sizing rule (the lane count nearest
@@ -54,7 +54,8 @@ record r02 give the counts and the reason.
 | Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | r10, `make reset-x` |
 | Static IR drop | 3% per rail | 0.23% (2.8 mV) with the TopMetal1 pins as ideal sources; power 174.8 mW on the sustained workload | r10, `signoff --only power,ir` |
 | Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | 3c2ea77, r10 |
-| DRC, LVS | clean | not measured: the deck run had not ended | r10 |
+| LVS | clean | passes (the kit's SRAM as a black box) | r10, `signoff --only lvs` |
+| DRC | clean | not measured: the deck run had not ended | r10 |
 | Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | r10 |
 | Electrical limits | Liberty slew, capacitance, fanout | not met: 366 slew and 177 capacitance misses | r10, `signoff --only electrical` |
 | Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps | not met: 0.847 ns, 590 ps | r10, `signoff --only clocks` |

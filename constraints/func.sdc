@@ -63,8 +63,8 @@ set track_outputs [get_ports {track_valid track_data[*]}]
 set_output_delay {*}$core_clock -max 3.2 $track_outputs
 set_output_delay {*}$core_clock -min 0.0 $track_outputs
 
-# Scan chains 0 to 7 are on the core clock. Their pins are timed like
-# the links, although only the shift mode uses them.
+# Scan chains 0 to 7 are on the core clock. Their pins carry the links'
+# budgets, and their paths are false in this mode (scan pins below).
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                  scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
@@ -87,6 +87,19 @@ set_input_delay {*}$ring_clock -min  0.0 $ring_inputs
 set ring_outputs [get_ports {ring_so scan_out[8]}]
 set_output_delay {*}$ring_clock -max 22.5 $ring_outputs
 set_output_delay {*}$ring_clock -min  0.0 $ring_outputs
+
+# ------------------------------------------------------------------
+# Scan pins
+# ------------------------------------------------------------------
+
+# Scan data moves only in shift mode, which times these pins. Here
+# scan_en holds every scan mux on its functional input, and the bench
+# drives random scan inputs throughout to show that none reaches the
+# function. Nothing outside samples scan_out in this mode.
+# scan inputs, read in shift mode only
+set_false_path -from [get_ports scan_in*]
+# scan outputs, sampled in shift mode only
+set_false_path -to [get_ports scan_out*]
 
 # ------------------------------------------------------------------
 # Asynchronous inputs and crossings

@@ -72,6 +72,7 @@ module longbill_tf_tb;
     logic        rst_n;
     logic        ring_rst_n;
     logic        test_mode;
+    logic [8:0]  scan_noise;
     logic [3:0]  link_valid;
     logic [31:0] link_data [4];
     logic [3:0]  link_eof;
@@ -117,9 +118,14 @@ module longbill_tf_tb;
         .ring_update  (ring_update),
         .scan_en      (1'b0),
         .test_mode    (test_mode),
-        .scan_in      (9'h000),
+        .scan_in      (scan_noise),
         .scan_out     (scan_out)
     );
+
+    // Random scan inputs throughout. With scan_en low no scan input may
+    // reach the function, which the function-mode constraints rely on.
+    initial scan_noise = '0;
+    always @(posedge clk) scan_noise <= 9'($urandom);
 
     // ==================================================================
     // Case files

@@ -53,7 +53,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 60 \
-    -distance_between_buffers     100 \
+    -distance_between_buffers     200 \
+    -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -68,7 +69,7 @@ estimate_parasitics -placement
 # tree net whose driver arrives closest to the mean register arrival
 # less the wanted advance, the buffer's delay and the wire to it.
 # Slow-corner late arrivals are compared throughout.
-set macro_advance      0.45
+set macro_advance      0.40
 set macro_buffer       sg13g2_buf_4
 set macro_buffer_delay 0.20
 set wire_delay         0.00025
@@ -130,7 +131,8 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $tree_nets] clk tree nets with room for a load"
 
-set macro_buffers {}
+set macro_buffers   {}
+set buffered_macros {}
 set index 0
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     lassign [centre [[$inst findITerm A_CLK] getBBox]] pin_x pin_y
@@ -162,6 +164,7 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
     lappend macro_buffers $buffer
+    lappend buffered_macros $inst
     puts [format "cts: %-40s on %-28s driver at %.3f ns" [$inst getName] [$net getName] [lindex $best 1]]
     incr index
 }
@@ -169,6 +172,42 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
 # supplies of the new buffers
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# The estimated buffer and wire delays are coarse. Each macro's own
+# delay from its tap to its clock pin is now measured, and the buffer
+# moves to the tap that gives the wanted advance with that delay.
+set index 0
+foreach buffer $macro_buffers {
+    set input [$buffer findITerm A]
+    set net   [$input getNet]
+    set macro_name "[[lindex $buffered_macros $index] getName]/A_CLK"
+    set delay [expr {[get_property [get_pins $macro_name] arrival_max_rise] \
+                   - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    lassign [centre [$buffer getBBox]] buffer_x buffer_y
+    set tap_wanted [expr {$register_mean - $macro_advance - $delay}]
+    set best ""
+    set best_cost 1e9
+    foreach candidate $tree_nets {
+        lassign $candidate candidate_net arrival x y
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+        set room [expr {$candidate_net eq $net || $loads([$candidate_net getName]) < 8}]
+        if {$distance > $reach || !$room} continue
+        set cost [expr {abs($arrival + $wire_delay * $distance - $tap_wanted) + 0.0001 * $distance}]
+        if {$cost < $best_cost} {
+            set best $candidate_net
+            set best_cost $cost
+        }
+    }
+    if {$best ne $net} {
+        incr loads([$net getName]) -1
+        incr loads([$best getName])
+        $input disconnect
+        $input connect $best
+    }
+    puts [format "cts: macro_clock_buffer_%d measured %.3f ns to %s, tap %s" $index $delay $macro_name [$best getName]]
+    incr index
+}
 foreach buffer $macro_buffers {
     $buffer setDoNotTouch 1
 }
@@ -269,9 +308,12 @@ set_max_delay 6.3 -to $decision_pins
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
 unset_path_exceptions -to $decision_pins
 
-# A delay cell is budgeted on each macro data and address pin.
+# A delay cell is budgeted on each macro data and address pin. Hold
+# repair may not take setup slack: allowed to, it put five delay cells
+# on a lane divider's path from the issuer, which then missed setup by
+# 1.1 ns on the global routes (run r12).
 unset_dont_use $weak_buffers
-repair_timing -hold -hold_margin 0.08 -allow_setup_violations -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
 detailed_placement
 check_placement -verbose

@@ -94,6 +94,45 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
 
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+# Placement parasitics missed long nets that the routes now show (run
+# r10 reached 8.5 ns of slew and 772 fF after routing), so slew,
+X
+# parasitics. Each step is followed by legalisation and the rerouting
+# of the nets that it touched.
+estimate_parasitics -global_routing
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+set_dont_use $weak_buffers
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+
+# the arbiter's decision reserve, as at placement and after the tree
+set decision_pins [get_pins -of_objects [get_cells {u_arbiter.entry_* u_arbiter.closed_* u_arbiter.last_write*}] \
+    -filter "direction == input && name == D"]
+set_max_delay 6.3 -to $decision_pins
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
+unset_path_exceptions -to $decision_pins
+
+# Hold is left to the tree's repair. On the routes' parasitics it had
+# 1,651 endpoints to mend and ran for over 15 minutes without ending
+# (run r12).
+unset_dont_use $weak_buffers
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_timing.rpt
+
 repair_antennas sg13g2_antennanp -iterations 3
 check_placement -verbose
 check_antennas -report_file $out_dir/groute_antennas.rpt

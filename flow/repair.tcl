@@ -25,6 +25,10 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 # buffer trees across the die. Left free, repair takes the weakest
 # buffer-like cell (buf_1, or a delay cell), which gave trees of about
 # 1 ns a level, so those are barred while the trees are built.
+# Every port that switches gets a buffer of its own, so that no pin
+# register or gate sees the outside wire directly.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 set_dont_use $weak_buffers
 estimate_parasitics -placement

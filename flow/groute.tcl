@@ -124,10 +124,14 @@ set_max_delay 6.3 -to $decision_pins
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
 unset_path_exceptions -to $decision_pins
 
-# Hold is left to the tree's repair. On the routes' parasitics it had
-# 1,651 endpoints to mend and ran for over 15 minutes without ending
-# (run r12).
+# Hold is repaired again with the scan enable free, so that the shift
+# paths get their delay cells too. The tree's repair met hold on
+# placement parasitics, but the routed clock nets moved the gated lane
+# and fit trees by up to 0.8 ns (run r12).
 unset_dont_use $weak_buffers
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
 detailed_placement

@@ -210,11 +210,13 @@ FLOORPLAN_ODB  ?= $(OUT)/floorplan.odb
 FINAL_ODB      ?= $(OUT)/final.odb
 SKEW_ODB       ?= $(OUT)/final.odb
 TM2_GDS        ?= $(OUT)/final.gds
+RESERVE_ODB    ?= $(OUT)/final.odb
+RESERVE_SPEF   ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
 
 OWN_SECONDS    := 1800
 
-OWN_CHECKS     := scan-shift reset-x spares utilization clock-skew tm2
-OWN_CHECKS_BAD := scan-shift-bad reset-x-bad spares-bad utilization-bad clock-skew-bad tm2-bad
+OWN_CHECKS     := scan-shift reset-x spares utilization clock-skew tm2 arbiter-reserve
+OWN_CHECKS_BAD := scan-shift-bad reset-x-bad spares-bad utilization-bad clock-skew-bad tm2-bad arbiter-reserve-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
@@ -358,6 +360,29 @@ tm2-bad:
 	@grep -q 'FAIL TM2.bR 3.00 um' $(OWN)/tm2_bad.log || { echo "tm2-bad: spacing not reported"; exit 1; }
 	@grep FAIL $(OWN)/tm2_bad.log
 	@echo "tm2-bad: both parts failed on the bars"
+
+# The slack of the arbiter's stages on the sign-off run's slow SPEF
+arbiter-reserve:
+	$(call need,openroad)
+	@mkdir -p $(OWN)
+	$(call timed,RESERVE_ODB=$(RESERVE_ODB) RESERVE_SPEF=$(RESERVE_SPEF) RESERVE_SDC=constraints/func.sdc \
+	    REPORT_DIR=$(OWN) timeout $(OWN_SECONDS) $(OPENROAD) scripts/arbiter_reserve.tcl,$(OWN)/arbiter_reserve.log)
+
+# The same layout against a 6.0 ns clock must leave the decision stage
+# short, and a missing SPEF must fail.
+arbiter-reserve-bad:
+	@mkdir -p $(OWN)/arbiter_reserve_bad
+	sed 's/-period  7.0 \[get_ports clk\]/-period  6.0 [get_ports clk]/' constraints/func.sdc > $(OWN)/arbiter_reserve_bad/fast_clock.sdc
+	@grep -q 'period  6.0' $(OWN)/arbiter_reserve_bad/fast_clock.sdc || { echo "arbiter-reserve-bad: clock not changed"; exit 1; }
+	@if RESERVE_ODB=$(RESERVE_ODB) RESERVE_SPEF=$(RESERVE_SPEF) RESERVE_SDC=$(OWN)/arbiter_reserve_bad/fast_clock.sdc \
+	    REPORT_DIR=$(OWN)/arbiter_reserve_bad $(OPENROAD) scripts/arbiter_reserve.tcl > $(OWN)/arbiter_reserve_bad.log 2>&1; then \
+	    echo "arbiter-reserve-bad: the check passed a 6.0 ns clock"; exit 1; fi
+	@grep -q 'FAIL decision' $(OWN)/arbiter_reserve_bad.log || { echo "arbiter-reserve-bad: decision stage not reported"; exit 1; }
+	@if RESERVE_ODB=$(RESERVE_ODB) RESERVE_SPEF=$(OWN)/missing.spef RESERVE_SDC=constraints/func.sdc \
+	    REPORT_DIR=$(OWN)/arbiter_reserve_bad $(OPENROAD) scripts/arbiter_reserve.tcl > $(OWN)/arbiter_reserve_missing.log 2>&1; then \
+	    echo "arbiter-reserve-bad: the check passed without a SPEF"; exit 1; fi
+	@grep FAIL $(OWN)/arbiter_reserve_bad.log $(OWN)/arbiter_reserve_missing.log
+	@echo "arbiter-reserve-bad: the short stage and the missing SPEF were caught"
 
 # signoff's own checks of the sources, each run in a folder of its own
 bench:

@@ -618,6 +618,11 @@ Core for 52%                                4.884 mm2
 Core at 1.5 to 1                            2710 x 1807 um
 =========================================== ==============
 
+The outline is fixed at RTL freeze. The core is 2710.08 x 1806.84 um,
+a whole number of sites and rows, and the die adds a ring of 21 sites
+(10.08 um) on the west and east and three rows (11.34 um) on the north
+and south, for a die of 2730.24 x 1829.52 um.
+
 Each lane band is then 562 um high: two macro rows of 137 um, a 40 um
 gap where two bands meet, and a lane channel of about 248 um between the
 macro pins. The two macros of a row are 40 um apart. Rows are cut 20 um

@@ -398,8 +398,9 @@ early: $(OUT)/place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-# A clean build of every stage, the whole sign-off run, then the
-# project's own checks and their bad-input tests. Every check runs even
+# A clean build of every stage, the whole sign-off run, which writes
+# its figures to runs/signoff.csv for the next run to be compared with,
+# then the project's own checks and their bad-input tests. Every check runs even
 # when an earlier one fails, and any failure fails the target.
 SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad $(OWN_CHECKS_BAD)
 
@@ -407,7 +408,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final views
 	status=0; \
-	signoff run signoff/longbill_tf.toml --out build/signoff/full -j $(THREADS) || status=1; \
+	signoff run signoff/longbill_tf.toml --record --out build/signoff/full -j $(THREADS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 

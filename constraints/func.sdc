@@ -64,7 +64,7 @@ set_output_delay {*}$core_clock -max 3.2 $track_outputs
 set_output_delay {*}$core_clock -min 0.0 $track_outputs
 
 # Scan chains 0 to 7 are on the core clock. Their pins carry the links'
-# budgets, and their paths are false in this mode (scan pins below).
+# budgets, and the paths to scan_out are false in this mode (below).
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                  scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
@@ -93,11 +93,9 @@ set_output_delay {*}$ring_clock -min  0.0 $ring_outputs
 # ------------------------------------------------------------------
 
 # Scan data moves only in shift mode, which times these pins. Here
-# scan_en holds every scan mux on its functional input, and the bench
-# drives random scan inputs throughout to show that none reaches the
-# function. Nothing outside samples scan_out in this mode.
-# scan inputs, read in shift mode only
-set_false_path -from [get_ports scan_in*]
+# scan_out shows the last flip-flop of each chain, and nothing outside
+# samples it. The scan inputs keep their budget, since a false path
+# from them would leave the first scan pin of each chain unconstrained.
 # scan outputs, sampled in shift mode only
 set_false_path -to [get_ports scan_out*]
 

@@ -235,11 +235,11 @@ Ports                                 Clock      Input (ns)  Output (ns)  Neighb
 ``ring_so``, ``scan_out[8]``          ring_clk               22.5         Ring master
 ===================================== ========== =========== ============ ======================
 
-The scan pins carry these budgets only so that every port is
-constrained. Their paths are false in function mode, because
-``scan_en`` keeps every scan input away from the function and no
-receiver samples ``scan_out`` there. The testbench drives random scan
-inputs through every function mode test.
+The scan pins carry these budgets so that every port is constrained.
+The paths to ``scan_out`` are false in function mode, because no
+receiver samples ``scan_out`` there. The scan inputs reach only the
+scan data pins, which ``scan_en`` keeps from the function, and the
+testbench drives random scan inputs through every function mode test.
 
 The shift mode budgets are listed below. A quarter of the 40 ns period
 is left to the tester on each side of the chain pins, and the other

@@ -122,8 +122,7 @@ module longbill_tf_tb;
         .scan_out     (scan_out)
     );
 
-    // Random scan inputs throughout. With scan_en low no scan input may
-    // reach the function, which the function-mode constraints rely on.
+    // random scan inputs throughout, which scan_en keeps from the function
     initial scan_noise = '0;
     always @(posedge clk) scan_noise <= 9'($urandom);
 

@@ -214,6 +214,50 @@ foreach buffer $macro_buffers {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# Far registers
+# ------------------------------------------------------------------
+
+# The builder hangs a few lone registers straight on a branch net, so
+# that up to 700 um of wire reaches their clock pins with 0.4 ns of slew
+# at slow (run r12). Each gets a buffer beside it, shared with the other
+# pins of that net within 60 um, at most eight.
+set far_slew   0.15
+set far_reach  60.0
+set far_pins   {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram} continue
+    if {[get_property $pin slew_max] > $far_slew} {
+        lappend far_pins [get_full_name $pin]
+    }
+}
+set far_done  [dict create]
+set far_index 0
+foreach name $far_pins {
+    if {[dict exists $far_done $name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net   [$iterm getNet]
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    set far_loads {}
+    foreach other [$net getITerms] {
+        if {![$other isInputSignal] || [llength $far_loads] == 8} continue
+        lassign [centre [[$other getInst] getBBox]] other_x other_y
+        if {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu) <= $far_reach} {
+            set other_name "[[$other getInst] getName]/[[$other getMTerm] getName]"
+            lappend far_loads [get_pins $other_name]
+            dict set far_done $other_name 1
+        }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $far_loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_far_buffer_$far_index -net_name clock_far_$far_index
+    incr far_index
+}
+puts "cts: $far_index buffers for [llength $far_pins] clock pins over $far_slew ns"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
 # Constraints after the tree
 # ------------------------------------------------------------------
 

@@ -100,7 +100,7 @@ global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
 
 # Placement parasitics missed long nets that the routes now show (run
 # r10 reached 8.5 ns of slew and 772 fF after routing), so slew,
-X
+# capacitance, setup and hold are repaired again on the routes' own
 # parasitics. Each step is followed by legalisation and the rerouting
 # of the nets that it touched.
 estimate_parasitics -global_routing

@@ -77,13 +77,13 @@ and does not copy.
 | `make place` | floorplan, power grid, scan, spares, placement and repair |
 | `make timing` | placed timing of both modes at both corners |
 | `make cts` | clock trees, early macro clocks, repair after the tree |
-| `make groute` | tracks, macro antenna diodes and global routing |
+| `make groute` | tracks, macro antenna diodes, global routing, then slew, capacitance, setup and hold repair on the global routes |
 | `make route` | filler cells and detailed routing (`ROUTE_THREADS`, 8) |
 | `make final` | final database, netlist, DEF and GDS |
-| `make views` | abstract LEF, Liberty and SPEF for each corner, SDC for each mode (not yet run on a routed design) |
-| `make signoff` | clean build, the whole sign-off run, then every own check and its bad-input test |
+| `make views` | abstract LEF, Liberty and SPEF for each corner (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
+| `make signoff` | clean build, the whole sign-off run (its figures go to `runs/signoff.csv`), then every own check and its bad-input test |
 | `make check` | floorplan, pin, macro, layer and scan targets |
-| `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew, TopMetal2 |
+| `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve |
 | `make ci` | the test command (below) |
 
 Each stage reruns only when the content of its inputs changes. The

@@ -122,7 +122,7 @@ decided something is in this folder under the run's name.
      - not run
      - 1.385 (scan-inserted, at the floorplan)
    * - r12
-     - stages of 1a0f6d5 on the placement of 7cd3d7d (trials)
+     - stages of bb6c1ba on the placement of 7cd3d7d (trials)
      - global route
      - -0.253 (global routes)
      - -0.28

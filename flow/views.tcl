@@ -17,18 +17,18 @@ file mkdir $views_dir
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram     RM_IHPSG13_2P_256x32_c2_bm_bist
-set rcx_dir  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 switch $corner {
     slow {
         set cell_lib sg13g2_stdcell_slow_1p08V_125C
         set sram_lib ${sram}_slow_1p08V_125C
-        set rc       max
+        set c_scale  1.12
     }
     fast {
         set cell_lib sg13g2_stdcell_fast_1p32V_m40C
         set sram_lib ${sram}_fast_1p32V_m55C
-        set rc       min
+        set c_scale  0.88
     }
     default {
         error "views: unknown corner $corner"
@@ -46,13 +46,32 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------
 
+# The kit's pattern rules are nominal. Each corner takes their spread,
+# 12% on capacitance, as the unit of its SPEF. The kit's magic rules
+# gave about 3.5 times the capacitance of these on long nets (run r14).
 # Extraction drops the router's patches from the database, which is
 # therefore never written here.
 set spef $views_dir/longbill_tf_$corner.spef
 if {$mode eq "func"} {
     define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $rcx_dir/ihp-sg13g2.$rc.magic.rules
-    write_spef $spef
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef.nominal
+    set source [open $spef.nominal]
+    set target [open $spef w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $c_scale PF"
+            incr scaled
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    if {$scaled != 1} {
+        error "views: $spef.nominal has no capacitance unit of 1 PF to scale"
+    }
+    file delete $spef.nominal
 }
 read_spef $spef
 

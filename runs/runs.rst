@@ -130,3 +130,12 @@ decided something is in this folder under the run's name.
      - 0
      - not run
      - not measured
+   * - r14
+     - repair trial on the routed database of r10 (not merged)
+     - routed, sign-off slack and electrical only
+     - -3.445 (extracted)
+     - -65.7 (extracted)
+     - -0.182 (extracted)
+     - 0
+     - 0 router markers
+     - not measured

@@ -9,6 +9,8 @@ at placement gives ``make timing`` with ideal clocks, and one that
 reaches the clock tree gives that stage's report with propagated
 clocks. A record of each run that
 decided something is in this folder under the run's name.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run,
+written by ``signoff run --record`` in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,12 @@ decided something is in this folder under the run's name.
      - 0
      - 0 router markers
      - not measured
+   * - r13
+     - bb6c1ba, ``make signoff`` from a clean checkout
+     - routed, GDS, views, whole sign-off run
+     - -3.635 (extracted; -0.022 on the global routes)
+     - -934.9 (extracted)
+     - -0.213 (extracted)
+     - 0
+     - 0 (deck and router)
+     - 1.930 (routed standard cells)

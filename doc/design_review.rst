@@ -60,12 +60,12 @@ The table lists each finding with the test or run that covers it.
      - Spares and utilization measured at the wrong stage
      - high
      - About 3.6% of spares inserted and measured on the routed design, utilization defined at the floorplan
-     - ``make utilization`` and ``make spares`` (run r09: 51.9% at the floorplan, spares 3.68% of the placed cells with all 46 sites served). The routed figures are in run r10
+     - ``make utilization`` and ``make spares`` (run r09: 51.9% at the floorplan, spares 3.68% of the placed cells with all 46 sites served). Routed in run r13: 63.01% beside 51.87% at the floorplan, spares 3.28% of the routed cells with all 46 sites served
    * - DR-8
      - Macro pin hold and enable setup understated
      - medium
      - Liberty figures at the expected slews, a delay cell budgeted on each data and address pin
-     - Placed timing of the macro pins at slow and fast (run r03), and hold after the tree with repair at both corners (run r10, hold met with placement parasitics). Routed and extracted figures are in run r10
+     - Placed timing of the macro pins at slow and fast (run r03), and hold after the tree with repair at both corners (run r10, hold met with placement parasitics). Routed and extracted in run r13: hold at fast misses by up to 0.193 ns on lane 2's read addresses, behind a macro clock that arrived late, and the read data path keeps 0.009 ns at slow
 
 3. Cases on the fixed plan
 ==========================

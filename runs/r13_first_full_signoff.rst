@@ -8,6 +8,10 @@ synthesis to GDS and the views, then the whole sign-off run with
 ``--record``, then every own check and its bad-input test. The RTL is
 that of commit 7cd3d7d, so synthesis gave the same 73,534 logic cells.
 
+The run took 4 h 35 min (06:40 to 11:15 by the machine's clock) and
+ended with make's error, because the sign-off run and the clock-skew
+check failed. Every bad-input test caught its fault.
+
 Three earlier starts of this run were stopped or failed, and each one
 changed the flow before the next. The first was stopped in synthesis,
 to put back the hold repair on the global routes, which the trials of

@@ -143,4 +143,5 @@ Repair on the global routes saw only part of the detour, so the nand3
 was left to drive it, at 4.5 ns of slew. The fix belongs in placement,
 which must keep such pairs on one side of a macro row, and a repair
 after routing for what is left. Placement with timing-driven and
-routability-driven modes is being tried (run r15).
+routability-driven modes took the missed endpoints from 1,082 to 153
+(run r15) and is now in the flow.

@@ -150,3 +150,12 @@ written by ``signoff run --record`` in ``make signoff``.
      - 0
      - 0 (deck and router)
      - 1.930 (routed standard cells)
+   * - r15
+     - global placement of bb6c1ba with timing-driven and routability-driven modes (trial)
+     - routed, sign-off slack, electrical, clocks, parasitics
+     - -3.057 (extracted; +0.045 on the global routes)
+     - -96.6 (extracted)
+     - -0.166 (extracted)
+     - 0
+     - 0 router markers, DRC not run
+     - not measured

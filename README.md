@@ -31,7 +31,11 @@ pending rows (drc, record) had nothing left under them; they are
 removed, and 23 checks pass, DRC and LVS among them. `signoff/pending`
 lists every open check with its figure. The parasitics row is held as a
 fault of the command: two spare tie nets extract in two parts, while
-LVS and the routing check find them joined, and LVS stands in. Three lanes are used, although the plan's sizing rule (the lane
+LVS and the routing check find them joined, and LVS stands in. Since
+run r13 the flow places in timing-driven and routability-driven modes
+(run r15, routed but not through the whole sign-off: setup -3.057 ns on
+153 endpoints, hold -0.166 ns at fast) and extracts the views with the
+sign-off's rules; neither change has been through a whole run yet. Three lanes are used, although the plan's sizing rule (the lane
 count nearest 33,000 cells) would pick two; the specification's size
 table and run record r02 give the counts and the reason.
 

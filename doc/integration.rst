@@ -54,15 +54,16 @@ Its sizes are listed below.
 ======================= ==================================
 Item                    Value
 ======================= ==================================
-Die                     2730.24 x 1829.52 um (4.995 mm2)
+Die                     2744.64 x 1829.52 um (5.021 mm2)
 Core                    2710.08 x 1806.84 um
-Core offset             10.08 um west and east,
+Core offset             17.28 um west and east,
                         11.34 um south and north
 Site and row            0.48 um, 3.78 um
 ======================= ==================================
 
-The ring of about 10 um outside the core holds the pins and their
-wires. The placement of the units and macros inside is given in the
+The ring of 17.28 um on the west and east and 11.34 um on the north
+and south holds the pins and their wires. The die is 1.5 to 1 from
+west to east. The placement of the units and macros inside is given in the
 specification, section 12.
 
 3.2 Pins
@@ -84,7 +85,7 @@ Group                                        Edge    Pins between
 ``link2_*``                                  west    y = 812.6 and 894.2 um
 ``link3_*``                                  west    y = 373.4 and 455.0 um
 ``track_valid``, ``track_data``              east    y = 872.6 and 1026.2 um
-Clocks, resets, test, scan and ring          north   whole edge
+Clocks, resets, test, scan and ring          north   x = 37.3 to 657.3 um
 ============================================ ======= ================================
 
 Each group is placed as an ordered block. Within a link group the pins

@@ -591,14 +591,14 @@ run west to east, and tracks leave on the east.
 ============================ =================================================
 Region                       Contents
 ============================ =================================================
-West strip, about 500 um     Link receivers, binners, outer banks, pass
-                             matrix, seed issuer, frame timer
+West strip, 660 um           Link receivers, binners, outer banks, pass
+                             matrix, seed issuer, frame timer, and at its
+                             north end the register ring and the clock entry
 Centre, three lane bands     Per band, two plane 1 macros above (R0, pins
                              down), the lane channel, two plane 2 macros below
                              (MX, pins up)
-East strip, about 450 um     Fit units at the east end of their bands, arbiter
+East strip, 420 um           Fit units at the east end of their bands, arbiter
                              at mid height, output buffer at the east edge
-North margin                 Register ring, clock entry, clock gate roots
 ============================ =================================================
 
 The outline is a rectangle, 1.5 to 1 from west to east, sized for 52%
@@ -619,19 +619,33 @@ Core at 1.5 to 1                            2710 x 1807 um
 =========================================== ==============
 
 The outline is fixed at RTL freeze. The core is 2710.08 x 1806.84 um,
-a whole number of sites and rows, and the die adds a ring of 21 sites
-(10.08 um) on the west and east and three rows (11.34 um) on the north
-and south, for a die of 2730.24 x 1829.52 um.
+a whole number of sites and rows, and the die adds a ring of 36 sites
+(17.28 um) on the west and east and three rows (11.34 um) on the north
+and south, for a die of 2744.64 x 1829.52 um, 1.5002 to 1.
 
-Each lane band is then 562 um high: two macro rows of 137 um, a 40 um
-gap where two bands meet, and a lane channel of about 248 um between the
-macro pins. The two macros of a row are 40 um apart. Rows are cut 20 um
-around every macro, so both kinds of gap carry wires and no cells. The
-west strip is 660 um wide, because the front end holds about half of
-the logic, and the east strip 420 um. The
-link pins are on the west edge from plane 0 (north) to plane 3 (south),
-with ``frame_mark`` in the middle. The track pins are on the east edge.
-Clocks, resets, ring, scan and ``test_mode`` pins are on the north edge.
+The three lane bands fill the centre from the core's north edge to its
+south edge, so lane 0's plane 1 macros form the northmost row and lane
+2's plane 2 macros the southmost. Each band is 602 um high: two macro
+rows of 137 um, 20 um to the next band or the core edge on either side,
+and a lane channel of about 288 um between the macro pins. The two
+macros of a row are 40 um apart. Rows are cut 20 um around every macro,
+so no cell lies beyond an outer macro row, and the gaps carry wires
+and no cells. A cell can therefore sit on the far side of a macro row
+from the rest of its unit only in another lane's channel. The west
+strip is 660 um wide, because the front end holds about half of the
+logic, and the east strip 420 um.
+
+The link pins are on the west edge from plane 0 (north) to plane 3
+(south), with ``frame_mark`` in the middle. The track pins are on the
+east edge. Clocks, resets, ring, scan and ``test_mode`` pins are on the
+north edge over the west strip, because the rest of the north edge
+lies over lane 0's macros.
+
+The macros' abstracts block Metal1 and Metal3 over the whole macro and
+Metal2 and Metal4 in bars. No signal wire is routed over a macro on
+Metal2 or Metal4, so the global router is given no capacity there
+either, except in a 10 um strip along the pins. A net between two
+lane channels therefore runs around the end of a macro row.
 
 The power grid uses Metal1 rails, horizontal Metal5 straps that cross the
 macros' Metal4 supply pins, and vertical TopMetal1 straps, which are the

@@ -21,15 +21,16 @@ remove_buffers
 # Outline
 # ------------------------------------------------------------------
 
-# Core 2710 x 1807 um, 1.5 to 1, in whole sites (0.48 um) and rows
-# (3.78 um). The scan-inserted netlist (1.39 mm2) and the twelve
-# macros (1.155 mm2) fill 52% of it. The die leaves a 10 um ring for
-# the pins and their wires.
+# Core 2710 x 1807 um in whole sites (0.48 um) and rows (3.78 um).
+# The scan-inserted netlist (1.39 mm2) and the twelve macros
+# (1.155 mm2) fill 52% of it. The ring of 36 sites on the west and
+# east and three rows on the north and south holds the pins and makes
+# the die 1.5 to 1.
 set site_width  0.48
 set row_height  3.78
 set core_width  [expr {round(2710.0 / $site_width) * $site_width}]
 set core_height [expr {floor(1807.0 / $row_height) * $row_height}]
-set core_x      [expr {21 * $site_width}]
+set core_x      [expr {36 * $site_width}]
 set core_y      [expr {3 * $row_height}]
 set die_width   [expr {$core_width + 2 * $core_x}]
 set die_height  [expr {$core_height + 2 * $core_y}]
@@ -46,11 +47,12 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # Each lane band holds its plane 1 macros on top (R0, pins down), the
 # lane channel, and its plane 2 macros below (MX, pins up). Bands are
-# stacked from lane 0 at the north, under the north margin. Bands meet
-# back to back, where the macros have no pins.
+# stacked from lane 0 at the core's north edge to lane 2 at its south
+# edge and meet back to back, where the macros have no pins. No row
+# lies beyond the outer macro rows, so no cell can sit on the far side
+# of a row from its unit (run r13 had binner cells above lane 0).
 set west_strip   660.0
 set east_strip   420.0
-set north_margin 120.0
 set band_gap      40.0
 set macro_gap     40.0
 set halo          20.0
@@ -76,7 +78,7 @@ if {[llength $macros] != 12} {
 set master       [[lindex $macros 0] getMaster]
 set macro_width  [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
-set band_pitch   [expr {($core_top - $core_base - $north_margin) / 3.0}]
+set band_pitch   [expr {($core_top - $core_base) / 3.0}]
 set row_span     [expr {2 * $macro_width + $macro_gap}]
 set centre_left  [expr {$core_left + $west_strip}]
 set centre_span  [expr {$core_right - $east_strip - $centre_left}]
@@ -90,7 +92,7 @@ foreach inst $macros {
     if {![regexp {g_lane\\?\[(\d)\\?\]\.u_lane\.mem_p([12])_(even|odd)} $name -> lane plane parity]} {
         error "macro $name is no lane memory"
     }
-    set band_top [expr {$core_top - $north_margin - $lane * $band_pitch}]
+    set band_top [expr {$core_top - $lane * $band_pitch}]
     if {$plane == 1} {
         set orient R0
         set y [expr {$band_top - $band_gap / 2.0 - $macro_height}]
@@ -135,9 +137,13 @@ for {set plane 0} {$plane < 4} {incr plane} {
 }
 set_io_pin_constraint -region left:[expr {$middle - 5}]-[expr {$middle + 5}] -pin_names [get_ports frame_mark]
 
-# tracks on the east level with the output buffer, controls on the north
+# Tracks on the east level with the output buffer. Controls on the
+# north edge of the west strip, because the rest of the north edge
+# lies over lane 0's macros.
 set_io_pin_constraint -region right:[expr {$middle - 200}]-[expr {$middle + 200}] -group -order -pin_names [get_ports {track_valid track_data*}]
-set_io_pin_constraint -region top:* -group -order -pin_names [get_ports \
+set north_left  [expr {$core_left + 20}]
+set north_right [expr {$core_left + $west_strip - 20}]
+set_io_pin_constraint -region top:$north_left-$north_right -group -order -pin_names [get_ports \
     {clk rst_n test_mode scan_en scan_in* scan_out* ring_clk ring_rst_n ring_si ring_so ring_shift ring_capture ring_update}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 20

@@ -10,6 +10,8 @@ set target_utilization 52.0
 set utilization_window  3.0
 set core_target         {2710.0 1807.0}
 set core_window         0.01
+set die_aspect          1.5
+set die_aspect_window   0.001
 set macro_halo         20.0
 set spare_share         3.6
 set spare_reach        40.0
@@ -74,6 +76,17 @@ if {abs($width / $target_width - 1) > $core_window || abs($height / $target_heig
     fail [format "core %.1f x %.1f um, target %.0f x %.0f um" $width $height $target_width $target_height]
 } else {
     pass [format "core %.1f x %.1f um, aspect %.3f" $width $height [expr {$width / $height}]]
+}
+
+set die [$floorplan getDieArea]
+set die_width  [microns $floorplan [$die dx]]
+set die_height [microns $floorplan [$die dy]]
+set aspect     [expr {$die_width / $die_height}]
+set summary    [format "die %.2f x %.2f um, aspect %.4f" $die_width $die_height $aspect]
+if {abs($aspect - $die_aspect) > $die_aspect_window} {
+    fail "$summary, target $die_aspect west to east"
+} else {
+    pass $summary
 }
 
 set cell_area  0.0

@@ -86,3 +86,19 @@ max    = 4
 figure = "bench_latency_cycles"
 min    = 176
 max    = 176
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# core 2710.08 x 1806.84 um for 52% utilization at the floorplan;
+# die 2744.64 x 1829.52 um, 1.5 to 1 west to east
+[[goal]]
+figure = "core_area_um2"
+min    = 4896680
+max    = 4896682
+
+[[goal]]
+figure = "die_area_um2"
+min    = 5021373
+max    = 5021375

@@ -92,6 +92,30 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# The macros' abstracts block Metal1 and Metal3 outright but Metal2
+# and Metal4 only in bars, and the global router counted the gaps as
+# capacity. The detailed router put no wire there (run r15), so nets
+# that the global routes took across a macro row went around its end,
+# at up to 2.3 times the capacitance that repair had seen. Both layers
+# are closed over every macro but the strip along its pins.
+set pin_strip 10.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box    [$inst getBBox]
+    set left   [expr {double([$box xMin]) / $dbu}]
+    set right  [expr {double([$box xMax]) / $dbu}]
+    set bottom [expr {double([$box yMin]) / $dbu}]
+    set top    [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] eq "R0"} {
+        set bottom [expr {$bottom + $pin_strip}]
+    } else {
+        set top [expr {$top - $pin_strip}]
+    }
+    foreach layer {Metal2 Metal4} {
+        set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment 1.0
+    }
+}
+
 global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
 
 # ------------------------------------------------------------------

@@ -29,6 +29,34 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 # register or gate sees the outside wire directly.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# Every macro input that logic drives gets a buffer of its own beside
+# the pin, so that no long wire reaches the macro (run r13 had A_ADDR
+# at 0.515 ns against the macro's own 0.476 ns limit at typical). The
+# buffers are not made dont_touch, because hold repair then stops
+# (RSZ-3009) on a register whose only load is such a buffer.
+set block        [ord::get_db_block]
+set macro_inputs 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} continue
+        set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -buffer_name macro_input_$macro_inputs -net_name macro_input_net_$macro_inputs
+        incr macro_inputs
+    }
+}
+puts "repair: $macro_inputs macro input buffers"
+
 set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 set_dont_use $weak_buffers
 estimate_parasitics -placement

@@ -650,7 +650,10 @@ lane channels therefore runs around the end of a macro row.
 The power grid uses Metal1 rails, horizontal Metal5 straps that cross the
 macros' Metal4 supply pins, and vertical TopMetal1 straps, which are the
 block's supply pins. TopMetal2 is left to the chip. Signals route on
-Metal1 to Metal5. The static drop limit is 3% on each rail.
+Metal1 to Metal5. The static drop limit is 3% on each rail, shared
+between the chip and the block, whose drops add. The block takes 1% of
+it and leaves 2% to the chip's grid above the TopMetal1 straps. The
+sign-off limit of the block alone stays at the full 3%.
 
 12.1 Size
 ---------
@@ -701,3 +704,28 @@ Path                             Budget outside the block
 
 The macro's clock-to-DOUT delay is 5.32 ns at the slow corner, so its
 read data goes straight into flip-flops beside the pins.
+
+13.1 Clock tree
+---------------
+
+``clk`` enters on the north edge over the west strip. The tree has
+leaves of at most eight sinks, since the cells' fanout limit of 8 holds
+on clock nets too, and buffers at most 200 um apart. Three kinds of
+sink are taken off the balanced tree and hung on an earlier or later
+point of it instead, each through a buffer of its own beside the sinks.
+
+=========================== =========================================== ===========================
+Sinks                       Tap                                         Wanted arrival, slow
+=========================== =========================================== ===========================
+Macro clock pins            A free-running tree net, one buffer a macro Register mean less 0.40 ns
+Port registers              A free-running tree net, one buffer for the Register mean
+                            port registers of each leaf
+Lone far registers          Their own leaf net, one buffer within 60 um Later by the buffer, 0.2 ns
+=========================== =========================================== ===========================
+
+A tap is chosen on the delays after the tree, with the buffer's own
+delay to its sinks measured, and chosen again on the global routes,
+whose wires go around the macro rows. The macro advance must stay
+between 0.30 and 0.60 ns at the slow corner and ahead at the fast
+corner. The port registers must arrive within 0.21 ns of the mean, the
+3% setup uncertainty that the port budgets keep for clock differences.

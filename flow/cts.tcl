@@ -69,79 +69,27 @@ estimate_parasitics -placement
 # tree net whose driver arrives closest to the mean register arrival
 # less the wanted advance, the buffer's delay and the wire to it.
 # Slow-corner late arrivals are compared throughout.
-set macro_advance      0.40
+source [file dirname [info script]]/clock_taps.tcl
 set macro_buffer       sg13g2_buf_4
 set macro_buffer_delay 0.20
-set wire_delay         0.00025
-set reach              700.0
-
-proc register_arrivals {clock property} {
-    set times {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram} continue
-        lappend times [get_property $pin $property]
-    }
-    return $times
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 set register_mean [mean [register_arrivals clk arrival_max_rise]]
 set wanted        [expr {$register_mean - $macro_advance - $macro_buffer_delay}]
 puts [format "cts: clk register mean %.3f ns, macro buffer inputs wanted at %.3f ns" $register_mean $wanted]
 
-# Tree nets of the free-running clk, traced back through buffers to
-# the port net. A net behind a clock gate is no choice, because port A
-# must keep clocking while its lane is gated.
-proc free_running {net root} {
-    while {$net ne $root} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 1
-}
+set nets [tree_nets $block]
+puts "cts: [llength $nets] clk tree nets with room for a load"
 
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set tree_nets {}
-foreach net [$block getNets] {
-    if {![string match clknet_* [$net getName]]} continue
-    if {[llength [$net getITerms]] > 8} continue
-    if {![free_running $net $clock_net]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    lappend tree_nets [list $net [get_property [get_pins $name] arrival_max_rise] {*}[centre [$driver getBBox]]]
-    set loads([$net getName]) [expr {[llength [$net getITerms]] - 1}]
-}
-puts "cts: [llength $tree_nets] clk tree nets with room for a load"
-
-set macro_buffers   {}
-set buffered_macros {}
 set index 0
 foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     lassign [centre [[$inst findITerm A_CLK] getBBox]] pin_x pin_y
     set best ""
     set best_cost 1e9
-    foreach candidate $tree_nets {
+    foreach candidate $nets {
         lassign $candidate net arrival x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $reach || $loads([$net getName]) >= 8} continue
+        if {$distance > $tap_reach || $tree_loads([$net getName]) >= 8} continue
+        if {![clear_path $x $y $pin_x $pin_y]} continue
         set cost [expr {abs($arrival + $wire_delay * $distance - $wanted) + 0.0001 * $distance}]
         if {$cost < $best_cost} {
             set best $candidate
@@ -149,10 +97,10 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
         }
     }
     if {$best eq ""} {
-        error "cts: no clk tree net within $reach um of [$inst getName]"
+        error "cts: no clk tree net within $tap_reach um of [$inst getName]"
     }
     set net [lindex $best 0]
-    incr loads([$net getName])
+    incr tree_loads([$net getName])
 
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] macro_clock_buffer_$index]
     set macro_net [odb::dbNet_create $block macro_clock_$index]
@@ -163,8 +111,6 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
     [$inst findITerm B_CLK] connect $macro_net
     $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers $buffer
-    lappend buffered_macros $inst
     puts [format "cts: %-40s on %-28s driver at %.3f ns" [$inst getName] [$net getName] [lindex $best 1]]
     incr index
 }
@@ -174,44 +120,37 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The estimated buffer and wire delays are coarse. Each macro's own
-# delay from its tap to its clock pin is now measured, and the buffer
-# moves to the tap that gives the wanted advance with that delay.
-set index 0
-foreach buffer $macro_buffers {
-    set input [$buffer findITerm A]
-    set net   [$input getNet]
-    set macro_name "[[lindex $buffered_macros $index] getName]/A_CLK"
-    set delay [expr {[get_property [get_pins $macro_name] arrival_max_rise] \
-                   - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-    lassign [centre [$buffer getBBox]] buffer_x buffer_y
-    set tap_wanted [expr {$register_mean - $macro_advance - $delay}]
-    set best ""
-    set best_cost 1e9
-    foreach candidate $tree_nets {
-        lassign $candidate candidate_net arrival x y
-        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-        set room [expr {$candidate_net eq $net || $loads([$candidate_net getName]) < 8}]
-        if {$distance > $reach || !$room} continue
-        set cost [expr {abs($arrival + $wire_delay * $distance - $tap_wanted) + 0.0001 * $distance}]
-        if {$cost < $best_cost} {
-            set best $candidate_net
-            set best_cost $cost
-        }
-    }
-    if {$best ne $net} {
-        incr loads([$net getName]) -1
-        incr loads([$best getName])
-        $input disconnect
-        $input connect $best
-    }
-    puts [format "cts: macro_clock_buffer_%d measured %.3f ns to %s, tap %s" $index $delay $macro_name [$best getName]]
-    incr index
-}
+# The estimated buffer and wire delays are coarse, so each buffer moves
+# to the tap that its measured delay asks for.
+lassign [tap_buffers $block macro_clock_buffer_*] macro_buffers macro_sinks
+retap $block $macro_buffers $macro_sinks [expr {$register_mean - $macro_advance}] $nets
 foreach buffer $macro_buffers {
     $buffer setDoNotTouch 1
 }
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------
+
+# The port budgets count from the registers' mean arrival, but the
+# builder balances the pin registers at the die's edges only roughly
+# (the output buffer's were 0.9 ns late in run r13). Each group of them
+# on one tree net gets its own buffer, hung where its sinks see the mean.
+port_register_buffers $block
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set nets [tree_nets $block]
+lassign [tap_buffers $block port_clock_buffer_*] port_buffers port_sinks
+for {set round 0} {$round < 2} {incr round} {
+    retap $block $port_buffers $port_sinks $register_mean $nets
+    estimate_parasitics -placement
+}
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
 
 # ------------------------------------------------------------------
 # Far registers
@@ -221,38 +160,7 @@ estimate_parasitics -placement
 # that up to 700 um of wire reaches their clock pins with 0.4 ns of slew
 # at slow (run r12). Each gets a buffer beside it, shared with the other
 # pins of that net within 60 um, at most eight.
-set far_slew   0.15
-set far_reach  60.0
-set far_pins   {}
-foreach pin [all_registers -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram} continue
-    if {[get_property $pin slew_max] > $far_slew} {
-        lappend far_pins [get_full_name $pin]
-    }
-}
-set far_done  [dict create]
-set far_index 0
-foreach name $far_pins {
-    if {[dict exists $far_done $name]} continue
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set net   [$iterm getNet]
-    lassign [centre [[$iterm getInst] getBBox]] x y
-    set far_loads {}
-    foreach other [$net getITerms] {
-        if {![$other isInputSignal] || [llength $far_loads] == 8} continue
-        lassign [centre [[$other getInst] getBBox]] other_x other_y
-        if {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu) <= $far_reach} {
-            set other_name "[[$other getInst] getName]/[[$other getMTerm] getName]"
-            lappend far_loads [get_pins $other_name]
-            dict set far_done $other_name 1
-        }
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $far_loads \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_far_buffer_$far_index -net_name clock_far_$far_index
-    incr far_index
-}
-puts "cts: $far_index buffers for [llength $far_pins] clock pins over $far_slew ns"
+far_register_buffers $block far 0.15 60.0
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -93,11 +93,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # The macros' abstracts block Metal1 and Metal3 outright but Metal2
-# and Metal4 only in bars, and the global router counted the gaps as
-# capacity. The detailed router put no wire there (run r15), so nets
-# that the global routes took across a macro row went around its end,
-# at up to 2.3 times the capacitance that repair had seen. Both layers
-# are closed over every macro but the strip along its pins.
+# and Metal4 only in bars. The detailed routes of run r15 put no wire
+# over a macro on either layer outside the strip along its pins, so
+# the global router gets no capacity there either.
 set pin_strip 10.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -135,8 +133,26 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
+
+# The tree's wires now follow the routes, which go around the macro
+# rows, so the macro and port register taps are chosen again on the
+# routes' own delays (run r13 lost up to 0.5 ns of macro advance and
+# had port registers 0.9 ns late after routing).
+source [file dirname [info script]]/clock_taps.tcl
+retap_all $block
+far_register_buffers $block routed 0.15 60.0
+global_connect
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt
+
+# The new taps' own wires are now routed, so each tap is judged once
+# more on them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+retap_all $block
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10

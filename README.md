@@ -95,21 +95,23 @@ and does not copy.
 | `make signoff` | clean build, the whole sign-off run (its figures go to `runs/signoff.csv`), then every own check and its bad-input test |
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve |
-| `make ci` | the test command (below) |
+| `make -j2 ci` | the test command (below) |
 
 Each stage reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder.
 
 ## Test command
 
-    make ci
+    make -j2 ci
 
 This runs `signoff run signoff/longbill_tf.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, the placed-design
 gate (`flow/check_place.tcl`: SDC names, unconstrained endpoints,
 macros, supplies) and its bad-input test, the floorplan check and its
 bad-input test, the placed timing report and `signoff run --early` on
-the placed database. `.ci/run` calls the same targets one by one.
+the placed database. The bench needs no layout and runs beside the
+flow. `.ci/run` calls the same targets one by one, with the bench in
+the background.
 
 ## Layout of the repository
 

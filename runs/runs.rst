@@ -159,3 +159,12 @@ written by ``signoff run --record`` in ``make signoff``.
      - 0
      - 0 router markers, DRC not run
      - not measured
+   * - r20
+     - 578b3b4 with 9f960d3 and 66458e4 in progress (trial)
+     - global route
+     - -0.090 (global routes)
+     - -0.090 (global routes)
+     - +0.035 (global routes)
+     - 0
+     - not run
+     - not measured

@@ -97,3 +97,42 @@ before its test existed, and each test was then run on the RTL.
      - medium
      - Transfers sampled at the marker's edge belong to the frame that it ends, and an end-of-frame there is on time
      - Bench run ``test=link_rules``, hits and end-of-frames at edges -1, 0 and +1
+
+4. Cases on the changed floorplan and clock tree
+================================================
+
+The floorplan was changed after RTL freeze (macro rows on the core's
+north and south edges, control pins over the west strip, no Metal2 or
+Metal4 capacity over the macros for the global router) and the clock
+tree gained taps for the macros and the port registers (specification,
+sections 12 and 13.1). A reader with no part in the change worked
+cases through the changed specification and the flow scripts. Areas
+that were checked and hold include the outline (51.9%), the channel
+heights (286 to 290 um between macros), the north pin region (29 pins
+in 620 um), the macro read path and the power grid at the core edge.
+The cases below were shown to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - R3-1
+     - A macro clock tap 343 um away in the next channel is chosen by its straight distance, 0.09 ns of wire, while its route runs about 1,056 um through the gap between the two macros of a row, about 0.35 ns later, so the advance falls to about 0.05 ns
+     - medium
+     - A tap must reach its buffer by an L-shaped wire that crosses no macro, and the taps are chosen once more after the new taps' wires are routed globally
+     - Own check ``make clock-skew`` (advance 0.30 to 0.60 ns at slow, port registers within 0.21 ns) on the routed layout of run r21
+   * - R3-2
+     - The buffer that a far clock pin gets makes that register about 0.2 ns late at slow, which the table of taps called unchanged
+     - low
+     - The specification states the shift. The far pins are few (33 buffers after the tree and 1 on the global routes in run r20), and sign-off's slack covers the paths through them
+     - Sign-off ``slack`` of run r21
+   * - R3-3
+     - The static drop limit of 3% applies at the cells, but the block's supply pins are fed from the chip's grid, whose drop adds to the block's
+     - low
+     - The block's share is 1% on each rail and the chip's 2% (specification, section 12). The block's own limit in sign-off stays at 3%
+     - Sign-off ``ir`` of run r13 (0.21% VDD, 0.16% VSS) and of run r21

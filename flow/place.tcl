@@ -38,7 +38,15 @@ puts [format "cell area %.0f um2, row area %.0f um2, target density %.2f" $cell_
 
 # Timing-driven and routability-driven modes cost about ten minutes and
 # took the extracted setup misses from 1,082 endpoints to 153 (run r15).
+# The timing-driven mode keeps the buffers of its last repair. The
+# weakest buffer-like cells are barred for it as for the repair stage,
+# because its sg13g2_buf_1 trees drove up to 366 fF at 2.3 ns of slew
+# after routing in r15 (the core reset to the plane 1 inner binner,
+# which missed recovery by 0.101 ns).
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+set_dont_use $weak_buffers
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+unset_dont_use $weak_buffers
 
 # ------------------------------------------------------------------
 # Ties, spare cells and scan chains

@@ -67,4 +67,5 @@ version was tried only on r20's ``groute.odb`` without rerouting
 (22 buffers moved), not as a stage.
 
 Not run: detailed routing, extraction and sign-off of this layout. The
-whole run r21 on commit 4c4a610 carries these changes.
+whole run r21 on commit c81a933 carries these changes, with the weak
+buffers barred for the placer's own repair as well.

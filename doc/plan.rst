@@ -641,11 +641,11 @@ east edge. Clocks, resets, ring, scan and ``test_mode`` pins are on the
 north edge over the west strip, because the rest of the north edge
 lies over lane 0's macros.
 
-The macros' abstracts block Metal1 and Metal3 over the whole macro and
-Metal2 and Metal4 in bars. No signal wire is routed over a macro on
-Metal2 or Metal4, so the global router is given no capacity there
-either, except in a 10 um strip along the pins. A net between two
-lane channels therefore runs around the end of a macro row.
+The macros' abstracts leave no track over a macro on Metal1 to Metal4,
+apart from a strip along the pins, because the supply pins on Metal4
+fill the gaps between its blockages. A net between two lane channels
+therefore runs around the end of a macro row or through the gap
+between the two macros of a row.
 
 The power grid uses Metal1 rails, horizontal Metal5 straps that cross the
 macros' Metal4 supply pins, and vertical TopMetal1 straps, which are the

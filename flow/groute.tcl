@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 set_thread_count $threads
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -91,28 +92,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-
-# The macros' abstracts block Metal1 and Metal3 outright but Metal2
-# and Metal4 only in bars. The detailed routes of run r15 put no wire
-# over a macro on either layer outside the strip along its pins, so
-# the global router gets no capacity there either.
-set pin_strip 10.0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box    [$inst getBBox]
-    set left   [expr {double([$box xMin]) / $dbu}]
-    set right  [expr {double([$box xMax]) / $dbu}]
-    set bottom [expr {double([$box yMin]) / $dbu}]
-    set top    [expr {double([$box yMax]) / $dbu}]
-    if {[$inst getOrient] eq "R0"} {
-        set bottom [expr {$bottom + $pin_strip}]
-    } else {
-        set top [expr {$top - $pin_strip}]
-    }
-    foreach layer {Metal2 Metal4} {
-        set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment 1.0
-    }
-}
 
 global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
 

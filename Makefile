@@ -384,6 +384,37 @@ arbiter-reserve-bad:
 	@grep FAIL $(OWN)/arbiter_reserve_bad.log $(OWN)/arbiter_reserve_missing.log
 	@echo "arbiter-reserve-bad: the short stage and the missing SPEF were caught"
 
+# ------------------------------------------------------------------
+# Survivor mutant proofs
+# ------------------------------------------------------------------
+
+# Each proof builds its mutated copy from rtl/ and runs SBY in a folder
+# of its own, so make -j3 runs three at once.
+MUTANT_DIR    := $(OUT)/mutants
+MUTANT_PROOFS := count_15 top_invariants link_101 lane_101 lane_110
+MUTANT_BAD    := count_15_free lane_110_free lane_late_time
+
+.PHONY: mutant-proofs mutant-proofs-bad $(addprefix proof-,$(MUTANT_PROOFS) $(MUTANT_BAD))
+
+mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS))
+
+# Mutants 15 and 110 without their assumptions and a predict_time
+# loaded three edges late must each give a counterexample, and a
+# missing RTL file must stop the build of a mutant.
+mutant-proofs-bad: $(addprefix proof-,$(MUTANT_BAD))
+	@mkdir -p $(MUTANT_DIR)
+	@if python3 tests/mutants/mutate.py 101 --root $(MUTANT_DIR)/no_rtl --out $(MUTANT_DIR)/no_rtl_out \
+	    > $(MUTANT_DIR)/missing.log 2>&1; then \
+	    echo "mutant-proofs-bad: a mutant was built without its RTL"; exit 1; fi
+	@grep FAIL $(MUTANT_DIR)/missing.log
+	@echo "mutant-proofs-bad: the three counterexamples and the missing file were caught"
+
+$(addprefix proof-,$(MUTANT_PROOFS) $(MUTANT_BAD)): proof-%:
+	$(call need,sby)
+	$(call need,yosys)
+	@mkdir -p $(MUTANT_DIR)
+	python3 tests/mutants/prove.py $* --out $(MUTANT_DIR) 2>&1 | tee $(MUTANT_DIR)/$*.log
+
 # signoff's own checks of the sources, each run in a folder of its own
 bench:
 	signoff run signoff/longbill_tf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6

@@ -218,7 +218,7 @@ OWN_SECONDS    := 1800
 OWN_CHECKS     := scan-shift reset-x spares utilization clock-skew tm2 arbiter-reserve
 OWN_CHECKS_BAD := scan-shift-bad reset-x-bad spares-bad utilization-bad clock-skew-bad tm2-bad arbiter-reserve-bad
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) base-layer-xor base-layer-xor-bad net-parts net-parts-bad
 
 # a missing tool must fail with a line of its own, not a shell message
 define need
@@ -360,6 +360,67 @@ tm2-bad:
 	@grep -q 'FAIL TM2.bR 3.00 um' $(OWN)/tm2_bad.log || { echo "tm2-bad: spacing not reported"; exit 1; }
 	@grep FAIL $(OWN)/tm2_bad.log
 	@echo "tm2-bad: both parts failed on the bars"
+
+# Revision B may change metal and vias alone: every layer outside the
+# Metal1 to TopMetal2 stack must match revision A.
+REVA_GDS    ?= $(OUT)/final.gds
+REVB_GDS    ?=
+XOR_THREADS ?= 3
+
+base-layer-xor:
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "base-layer-xor: FAIL PYTHON_EXE is not set"; exit 1; }
+	@test -n "$(REVB_GDS)" || { echo "base-layer-xor: FAIL REVB_GDS is not set"; exit 1; }
+	@mkdir -p $(OWN)
+	$(PYTHON_KLAYOUT) scripts/base_layer_xor.py $(REVA_GDS) $(REVB_GDS) --threads $(XOR_THREADS) \
+	    2>&1 | tee $(OWN)/base_layer_xor.log
+
+# A copy with one standard cell moved 3 um must fail on its front-end
+# layers, and a missing file must fail too.
+base-layer-xor-bad:
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "base-layer-xor-bad: FAIL PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(OWN)/base_layer_bad
+	$(PYTHON_KLAYOUT) tests/base_layer/move_cell.py $(REVA_GDS) $(OWN)/base_layer_bad/moved.gds
+	@if $(PYTHON_KLAYOUT) scripts/base_layer_xor.py $(REVA_GDS) $(OWN)/base_layer_bad/moved.gds --threads $(XOR_THREADS) \
+	    > $(OWN)/base_layer_bad.log 2>&1; then \
+	    echo "base-layer-xor-bad: the check passed a moved cell"; exit 1; fi
+	@grep -q 'FAIL Activ.drawing 1/0' $(OWN)/base_layer_bad.log || { echo "base-layer-xor-bad: Activ not reported"; exit 1; }
+	@grep -q 'FAIL GatPoly.drawing 5/0' $(OWN)/base_layer_bad.log || { echo "base-layer-xor-bad: GatPoly not reported"; exit 1; }
+	@grep -q 'FAIL Cont.drawing 6/0' $(OWN)/base_layer_bad.log || { echo "base-layer-xor-bad: Cont not reported"; exit 1; }
+	@if $(PYTHON_KLAYOUT) scripts/base_layer_xor.py $(REVA_GDS) $(OWN)/base_layer_bad/missing.gds \
+	    > $(OWN)/base_layer_missing.log 2>&1; then \
+	    echo "base-layer-xor-bad: the check passed without revision B"; exit 1; fi
+	@grep FAIL $(OWN)/base_layer_bad.log $(OWN)/base_layer_missing.log
+	@echo "base-layer-xor-bad: the moved cell and the missing file were caught"
+
+# Extraction orders each net's wire into a tree first, and a net that
+# orders into more than one tree loses part of its parasitics. Named
+# nets are also described shape by shape (NET_PARTS_NETS).
+NET_PARTS_ODB  ?= $(OUT)/final.odb
+NET_PARTS_NETS ?=
+
+net-parts:
+	$(call need,openroad)
+	@mkdir -p $(OWN)
+	$(call timed,NET_PARTS_ODB=$(NET_PARTS_ODB) NET_PARTS_NETS="$(NET_PARTS_NETS)" \
+	    timeout $(OWN_SECONDS) openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py,$(OWN)/net_parts.log)
+
+# A copy with one segment cut out of spare_0_low must fail and name the
+# net, and a missing database must fail too.
+net-parts-bad:
+	@mkdir -p $(OWN)/net_parts_bad
+	SOURCE_ODB=$(NET_PARTS_ODB) BAD_ODB=$(OWN)/net_parts_bad/cut.odb \
+	    openroad -no_init -python -threads $(THREADS) -exit tests/net_parts/cut_wire.py > $(OWN)/net_parts_cut.log 2>&1
+	@grep cut_wire: $(OWN)/net_parts_cut.log
+	@if NET_PARTS_ODB=$(OWN)/net_parts_bad/cut.odb openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py \
+	    > $(OWN)/net_parts_bad.log 2>&1; then \
+	    echo "net-parts-bad: the check passed a cut wire"; exit 1; fi
+	@grep -q 'FAIL spare_0_low orders into' $(OWN)/net_parts_bad.log || { echo "net-parts-bad: cut net not reported"; exit 1; }
+	@grep -q 'FAIL spare_0_low is open in metal' $(OWN)/net_parts_bad.log || { echo "net-parts-bad: open not reported"; exit 1; }
+	@if NET_PARTS_ODB=$(OWN)/missing.odb openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py \
+	    > $(OWN)/net_parts_missing.log 2>&1; then \
+	    echo "net-parts-bad: the check passed without a database"; exit 1; fi
+	@grep FAIL $(OWN)/net_parts_bad.log $(OWN)/net_parts_missing.log
+	@echo "net-parts-bad: the cut wire and the missing database were caught"
 
 # The slack of the arbiter's stages on the sign-off run's slow SPEF
 arbiter-reserve:

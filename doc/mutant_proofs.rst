@@ -132,7 +132,8 @@ so the rule is needed.
 * ``lane_110_free``, mutant 110 without the seed-spacing assumption,
   gives a counterexample.
 * ``lane_late_time``, a non-survivor that loads ``predict_time`` at
-  ``stage_valid[5]``, gives a counterexample on ``fit_hit1``.
+  ``stage_valid[5]``, gives a counterexample on a chosen inner-plane hit
+  (``fit_hit1`` or ``fit_hit2``).
 * A mutant whose RTL file is missing is not built.
 
 8. Limits

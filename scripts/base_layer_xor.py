@@ -30,8 +30,9 @@ def map_layers(lyp):
         name = entry.findtext("name")
         source = entry.findtext("source") or ""
         match = re.fullmatch(r"\s*(\d+)/(\d+)(@\d+)?\s*", source)
-        if name and match:
-            layers[(int(match.group(1)), int(match.group(2)))] = name.strip()
+        if not match:
+            raise ValueError(f"layer map entry {name} has a source '{source}' that is not LAYER/DATATYPE")
+        layers[(int(match.group(1)), int(match.group(2)))] = (name or source).strip()
     return layers
 
 

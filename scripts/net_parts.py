@@ -140,8 +140,13 @@ def main():
 
     routed = 0
     split = []
+    unrouted = []
     for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if net.getWire() is None:
+            if len(net.getITerms()) + len(net.getBTerms()) > 1:
+                unrouted.append(net.getName())
             continue
         routed += 1
         decoder = DECODER()
@@ -159,7 +164,9 @@ def main():
     print(f"net_parts: {routed} routed signal nets in {odb_file}, {len(split)} in more than one ordered tree")
     for name, trees in split:
         print(f"net_parts: FAIL {name} orders into {trees} trees")
-    status = 1 if split else 0
+    for name in unrouted:
+        print(f"net_parts: FAIL {name} joins several terminals and has no wire")
+    status = 1 if split or unrouted else 0
 
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_file)

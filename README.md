@@ -95,6 +95,9 @@ and does not copy.
 | `make signoff` | clean build, the whole sign-off run (its figures go to `runs/signoff.csv`), then every own check and its bad-input test |
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve |
+| `make mutant-proofs` | formal proofs that survivor mutants 15, 101 and 110 change no output (`doc/mutant_proofs.rst`); `make mutant-proofs-bad` is its bad-input test |
+| `make base-layer-xor REVB_GDS=FILE` | XOR of `build/longbill_tf/final.gds` (or `REVA_GDS`) against revision B on every layer outside the Metal1 to TopMetal2 stack |
+| `make net-parts` | signal nets that the wire ordering before extraction splits into several trees, described shape by shape |
 | `make ci` | the test command (below) |
 
 Each stage reruns only when the content of its inputs changes.

@@ -212,7 +212,8 @@ def main():
         print(f"{name:<24} {key[0]:>4}/{key[1]:<3} {shapes_a:>12} {shapes_b:>12} {area:>14.4f}")
         if receiver.area or shapes_a != shapes_b:
             where = " ".join(str(box.to_dtype(layout_a.dbu)) for box in receiver.boxes)
-            differ.append(f"{name} {key[0]}/{key[1]}: shapes {shapes_a} and {shapes_b}, XOR {area:.4f} um2 {where}")
+            differ.append(f"{name} {key[0]}/{key[1]}: shapes {shapes_a} and {shapes_b}, XOR {area:.4f} um2"
+                          + (f", first found within {where}" if where else ""))
 
     absent = [f"{names[key]} {key[0]}/{key[1]}" for key in checked if key not in receivers]
     print(f"base_layer_xor: {len(absent)} compared map layers hold no shape in either file: {', '.join(absent)}")

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -19,17 +20,18 @@ tops = layout.top_cells()
 if len(tops) != 1:
     sys.exit(f"move_cell: {args.source} has {len(tops)} top cells")
 top = tops[0]
-active = layout.find_layer(db.LayerInfo(1, 0))
-if active is None:
-    sys.exit(f"move_cell: {args.source} has no Activ layer")
+front_end = [layout.find_layer(db.LayerInfo(number, 0)) for number in (1, 5, 6)]
+if None in front_end:
+    sys.exit(f"move_cell: {args.source} lacks Activ, GatPoly or Cont")
 
-# the first placed logic cell with diffusion of its own
+# the first placed logic cell with diffusion, poly and contacts of its own
 for instance in top.each_inst():
     cell = layout.cell(instance.cell_index)
-    if cell.name.startswith("sg13g2_") and not cell.shapes(active).is_empty():
+    if (cell.name.startswith("sg13g2_") and not re.search(r"fill|decap|tap|antenna", cell.name)
+            and not any(cell.shapes(layer).is_empty() for layer in front_end)):
         break
 else:
-    sys.exit("move_cell: no standard cell with Activ shapes under the top cell")
+    sys.exit("move_cell: no standard cell with Activ, GatPoly and Cont under the top cell")
 
 before = instance.dbbox()
 instance.transform(db.DTrans(args.shift, 0.0))

@@ -44,8 +44,9 @@ MUTATIONS = {
              "    // The window is registered beside the prediction"),
         ],
     },
-    # Not a survivor: predict_time loaded three edges late, so a seed's
-    # time cuts use the previous seed's time. Its proof must fail.
+    # This one is not a survivor. It loads predict_time three edges
+    # late, so a seed's time cuts use the previous seed's time, and its
+    # proof must fail.
     "late_time": {
         "file": "rtl/search_lane.sv",
         "module": "search_lane",

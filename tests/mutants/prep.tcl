@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# prep.tcl    Modules of a miter, with the macro pins as ports
+# prep.tcl    Miter modules with the macro pins as ports
 # ------------------------------------------------------------------
 
 yosys -import

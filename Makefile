@@ -395,6 +395,59 @@ early: $(OUT)/place.odb
 	signoff run signoff/longbill_tf.toml --early $(OUT)/place.odb
 
 # ------------------------------------------------------------------
+# Measurements for the run records
+# ------------------------------------------------------------------
+
+# Global routes against detailed routes and extraction on the nets of
+# the worst setup paths (or the nets of NET_LIST, one a line). Two
+# sessions, because the estimate on the global routes needs groute.odb
+# loaded and the timing needs the routed design.
+GROUTE_ODB     ?= $(OUT)/groute.odb
+ROUTE_ODB      ?= $(OUT)/route.odb
+NET_SPEF       ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+NET_LIST       ?=
+NET_PATHS      ?= 100
+NET_COUNT      ?= 20
+NET_REPORT_DIR ?= $(OUT)/net_compare
+
+NET_SETTINGS = GROUTE_ODB=$(GROUTE_ODB) ROUTE_ODB=$(ROUTE_ODB) NET_SPEF=$(NET_SPEF) NET_SDC=constraints/func.sdc \
+    NET_LIST=$(NET_LIST) NET_PATHS=$(NET_PATHS) NET_COUNT=$(NET_COUNT)
+
+.PHONY: net-compare net-compare-bad
+
+net-compare:
+	$(call need,openroad)
+	@mkdir -p $(NET_REPORT_DIR)
+	NET_STAGE=routed $(NET_SETTINGS) REPORT_DIR=$(NET_REPORT_DIR) \
+	    $(OPENROAD) scripts/net_compare.tcl 2>&1 | tee $(NET_REPORT_DIR)/routed.log
+	NET_STAGE=global $(NET_SETTINGS) REPORT_DIR=$(NET_REPORT_DIR) \
+	    $(OPENROAD) scripts/net_compare.tcl 2>&1 | tee $(NET_REPORT_DIR)/global.log
+
+# A missing SPEF, a listed net that the design lacks and a listed net
+# that the SPEF lacks must each fail and be named.
+net-compare-bad:
+	@mkdir -p $(NET_REPORT_DIR)/bad
+	@echo no_such_net > $(NET_REPORT_DIR)/bad/absent.txt
+	@echo clk > $(NET_REPORT_DIR)/bad/clock.txt
+	@printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "longbill_tf"' '*DIVIDER /' '*DELIMITER :' \
+	    '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+	    '*D_NET frame_mark 0.001' '*CONN' '*P frame_mark I' '*END' > $(NET_REPORT_DIR)/bad/one_net.spef
+	@if NET_STAGE=routed $(NET_SETTINGS) NET_SPEF=$(NET_REPORT_DIR)/bad/missing.spef REPORT_DIR=$(NET_REPORT_DIR)/bad \
+	    $(OPENROAD) scripts/net_compare.tcl > $(NET_REPORT_DIR)/bad/missing.log 2>&1; then \
+	    echo "net-compare-bad: the measurement ran without a SPEF"; exit 1; fi
+	@grep -q 'FAIL can.t read NET_SPEF' $(NET_REPORT_DIR)/bad/missing.log || { echo "net-compare-bad: missing SPEF not named"; exit 1; }
+	@if NET_STAGE=routed $(NET_SETTINGS) NET_LIST=$(NET_REPORT_DIR)/bad/absent.txt REPORT_DIR=$(NET_REPORT_DIR)/bad \
+	    $(OPENROAD) scripts/net_compare.tcl > $(NET_REPORT_DIR)/bad/absent.log 2>&1; then \
+	    echo "net-compare-bad: the measurement skipped an unknown net"; exit 1; fi
+	@grep -q 'FAIL net no_such_net of NET_LIST is not in' $(NET_REPORT_DIR)/bad/absent.log || { echo "net-compare-bad: unknown net not named"; exit 1; }
+	@if NET_STAGE=routed $(NET_SETTINGS) NET_LIST=$(NET_REPORT_DIR)/bad/clock.txt NET_SPEF=$(NET_REPORT_DIR)/bad/one_net.spef \
+	    REPORT_DIR=$(NET_REPORT_DIR)/bad $(OPENROAD) scripts/net_compare.tcl > $(NET_REPORT_DIR)/bad/unparsed.log 2>&1; then \
+	    echo "net-compare-bad: the measurement skipped a net without parasitics"; exit 1; fi
+	@grep -q 'FAIL net clk has no \*D_NET' $(NET_REPORT_DIR)/bad/unparsed.log || { echo "net-compare-bad: net without parasitics not named"; exit 1; }
+	@grep -h FAIL $(NET_REPORT_DIR)/bad/missing.log $(NET_REPORT_DIR)/bad/absent.log $(NET_REPORT_DIR)/bad/unparsed.log
+	@echo "net-compare-bad: the missing SPEF, the unknown net and the net without parasitics were caught"
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 

@@ -697,6 +697,27 @@ if {$lines == 0} {
 }
 
 # ------------------------------------------------------------------
+# Setup on the global routes at the fitted layer values
+# ------------------------------------------------------------------
+
+proc setup_slack {} {
+    set scene [sta::cmd_scene]
+    list [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] \
+        [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+}
+
+# The fit replaces each layer's capacitance and keeps its resistance.
+set slack_rows [list [list "flow's layer values" {*}[setup_slack]]]
+foreach layer $layers value [lrange $fit 1 end-1] {
+    set db_layer [$tech findLayer $layer]
+    foreach scene [sta::scenes] {
+        est::set_layer_rc_cmd $db_layer $scene [est::layer_resistance $db_layer $scene] [expr {$value * 1e-9}]
+    }
+}
+estimate_parasitics -global_routing
+lappend slack_rows [list "fitted layer values" {*}[setup_slack]]
+
+# ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
 
@@ -799,6 +820,9 @@ puts $out "The flow's capacitance per um is compared below with a least-squares 
 puts $out "capacitance to the detailed lengths of [lindex $fit 0] nets, whose constant is [lindex $fit end] fF a net."
 puts $out ""
 table $out {layer flow_fF/um extracted_fF/um ratio} $rows
+puts $out "Setup at the slow corner on the global routes is given below for both sets of layer values."
+puts $out ""
+table $out {capacitance wns_ns tns_ns} $slack_rows
 close $out
 
 set channel [open $report]

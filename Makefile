@@ -429,9 +429,11 @@ net-compare-bad:
 	@mkdir -p $(NET_REPORT_DIR)/bad
 	@echo no_such_net > $(NET_REPORT_DIR)/bad/absent.txt
 	@echo clk > $(NET_REPORT_DIR)/bad/clock.txt
-	@printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "longbill_tf"' '*DIVIDER /' '*DELIMITER :' \
-	    '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
-	    '*D_NET frame_mark 0.001' '*CONN' '*P frame_mark I' '*END' > $(NET_REPORT_DIR)/bad/one_net.spef
+	@printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "longbill_tf"' '*DATE "0"' '*VENDOR "none"' \
+	    '*PROGRAM "none"' '*VERSION "0"' '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"' '*DIVIDER /' \
+	    '*DELIMITER :' '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+	    '*PORTS' 'frame_mark I' '' '*D_NET frame_mark 0.001' '*CONN' '*P frame_mark I' '*CAP' '1 frame_mark 0.001' \
+	    '*END' > $(NET_REPORT_DIR)/bad/one_net.spef
 	@if NET_STAGE=routed $(NET_SETTINGS) NET_SPEF=$(NET_REPORT_DIR)/bad/missing.spef REPORT_DIR=$(NET_REPORT_DIR)/bad \
 	    $(OPENROAD) scripts/net_compare.tcl > $(NET_REPORT_DIR)/bad/missing.log 2>&1; then \
 	    echo "net-compare-bad: the measurement ran without a SPEF"; exit 1; fi

@@ -87,10 +87,10 @@ proc table {channel header rows} {
     }
     set rule [join [lmap width $widths { string repeat = $width }] " "]
     puts $channel $rule
-    puts $channel [join [lmap word $header width $widths { format %-*s $width $word }] " "]
+    puts $channel [string trimright [join [lmap word $header width $widths { format %-*s $width $word }] " "]]
     puts $channel $rule
     foreach row $rows {
-        puts $channel [join [lmap word $row width $widths { format %-*s $width $word }] " "]
+        puts $channel [string trimright [join [lmap word $row width $widths { format %-*s $width $word }] " "]]
     }
     puts $channel $rule
     puts $channel ""
@@ -703,7 +703,7 @@ if {$lines == 0} {
 proc setup_slack {} {
     set scene [sta::cmd_scene]
     list [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] \
-        [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+        [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
 }
 
 # The fit replaces each layer's capacitance and keeps its resistance.

@@ -479,3 +479,7 @@ What was not checked
 * ``make net-compare-bad`` ran on r15's layout and caught all three
   faults: a missing SPEF, a listed net that the design lacks and a
   listed net that the SPEF lacks.
+* A list of nets (``NET_LIST``) was tried once, on r15 with
+  ``_29266_`` and ``p1_occ[10]``, and gave the same rows as above. A
+  listed name must be spelled as the database spells it, with the
+  brackets escaped (``p1_occ\[10\]``).

@@ -50,7 +50,8 @@ proc free_running {net root} {
 
 # A tap must reach its buffer by an L-shaped wire that crosses no
 # macro, because the routes run around the macro rows and a tap across
-# a row would be 0.3 ns or more later than its distance suggests.
+# a row would be 0.3 ns or more later than its distance suggests. The
+# macros are shrunk by 1 um, since their own pins lie just inside them.
 proc crosses {x0 y0 x1 y1} {
     foreach box $::macro_boxes {
         lassign $box left bottom right top
@@ -73,8 +74,10 @@ proc tree_nets {block} {
     set ::macro_boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set box    [$inst getBBox]
+            set margin [$block getDbUnitsPerMicron]
+            lappend ::macro_boxes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+                [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
         }
     }
     set root [[$block findBTerm clk] getNet]

@@ -97,7 +97,7 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
         }
     }
     if {$best eq ""} {
-        error "cts: no clk tree net within $tap_reach um of [$inst getName]"
+        error "cts: no clk tree net within $tap_reach um of [$inst getName] reaches it clear of the macros"
     }
     set net [lindex $best 0]
     incr tree_loads([$net getName])

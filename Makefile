@@ -395,6 +395,51 @@ early: $(OUT)/place.odb
 	signoff run signoff/longbill_tf.toml --early $(OUT)/place.odb
 
 # ------------------------------------------------------------------
+# Revision B sources
+# ------------------------------------------------------------------
+
+# Revision B is revision A's RTL with eco/rtl_revb.patch applied to a
+# copy. Its design description names the copy and the revision B cases.
+REVB       := $(OUT)/revb
+REVB_PATCH := eco/rtl_revb.patch
+
+.PHONY: revb-sources revb-sources-bad revb-cases revb-bench revb-mutants
+
+revb-sources:
+	eco/apply_patch.sh $(REVB_PATCH) rtl $(REVB)
+	python3 eco/revb_design.py --rtl $(REVB)/rtl --out $(REVB)/design.json
+
+# The patch must fail on a copy of the RTL in which a patched line has
+# moved and another has changed, and on a missing patch.
+revb-sources-bad:
+	@mkdir -p $(REVB)_bad
+	rm -rf $(REVB)_bad/rtl && cp -r rtl $(REVB)_bad/rtl
+	sed -i 's/4.hA;/4'"'"'hC;/' $(REVB)_bad/rtl/ring_chain.sv
+	sed -i '0,/^module/s//\n\nmodule/' $(REVB)_bad/rtl/track_arbiter.sv
+	@if eco/apply_patch.sh $(REVB_PATCH) $(REVB)_bad/rtl $(REVB)_bad/out > $(REVB)_bad/changed.log 2>&1; then \
+	    echo "revb-sources-bad: the patch applied to changed sources"; exit 1; fi
+	@grep -q 'FAIL .* does not apply' $(REVB)_bad/changed.log || { echo "revb-sources-bad: rejected hunk not reported"; exit 1; }
+	rm -rf $(REVB)_bad/rtl && cp -r rtl $(REVB)_bad/rtl
+	sed -i '0,/^module/s//\n\nmodule/' $(REVB)_bad/rtl/track_arbiter.sv
+	@if eco/apply_patch.sh $(REVB_PATCH) $(REVB)_bad/rtl $(REVB)_bad/out > $(REVB)_bad/moved.log 2>&1; then \
+	    echo "revb-sources-bad: the patch applied to moved sources"; exit 1; fi
+	@grep -q 'FAIL .* only with offsets' $(REVB)_bad/moved.log || { echo "revb-sources-bad: offset not reported"; exit 1; }
+	@if eco/apply_patch.sh $(REVB)_bad/missing.patch rtl $(REVB)_bad/out > $(REVB)_bad/missing.log 2>&1; then \
+	    echo "revb-sources-bad: the script passed without a patch"; exit 1; fi
+	@grep FAIL $(REVB)_bad/changed.log $(REVB)_bad/moved.log $(REVB)_bad/missing.log
+	@echo "revb-sources-bad: the changed, the moved and the missing inputs were caught"
+
+# expected results of both revisions from the same stimulus
+revb-cases:
+	python3 model/make_cases.py --revision B
+
+revb-bench: revb-sources
+	signoff run signoff/longbill_tf_revb.toml --only design,bench --out build/signoff/revb_bench -j $(THREADS)
+
+revb-mutants: revb-sources
+	signoff run signoff/longbill_tf_revb.toml --only mutants --out build/signoff/revb_mutants -j $(THREADS)
+
+# ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 

@@ -2,6 +2,7 @@
 # longbill_model.py    Port-level reference model of longbill_tf
 # ------------------------------------------------------------------
 
+import bisect
 from dataclasses import dataclass, field
 
 # ------------------------------------------------------------------
@@ -24,7 +25,7 @@ RING_PERIOD_NS  = 50.0
 RING_PHASE_NS   = 25.25
 RING_WORDS      = 12
 RING_BITS       = 32 * RING_WORDS
-REVISION        = 0xA
+REVISIONS       = {"A": 0xA, "B": 0xB}
 
 # cut transfer settles in the core within this many edges
 CUT_SETTLE      = 90
@@ -48,6 +49,14 @@ COUNTER_NAMES = [
 COUNTER = {name: index for index, name in enumerate(COUNTER_NAMES)}
 
 OPEN, WAIT, LATE = "open", "wait", "late"
+
+# CUT_CHI bits of the revision B flag clears, and the status bits of the flags
+CLEAR_SHIFT     = 12
+FLAG_BITS       = {1: 3, 2: 7}
+
+# core edges from an update's ring edge to the copy load in the core: the
+# request rises at the next ring edge and crosses two synchronizer flops
+CLEAR_QUIET     = 110
 
 
 # ------------------------------------------------------------------
@@ -172,7 +181,17 @@ class FrameResult:
     pass_bits: int
 
 
-def process_frame(frame, outer0, outer3, inner, cuts):
+def competes(kept, identity, revision="A"):
+    """Whether a candidate competes with a kept track. Identities are
+    (plane 0, plane 1, plane 2, plane 3). In revision B a single shared
+    hit on an inner plane is a close pair, which does not compete."""
+    same = [a == b for a, b in zip(kept, identity)]
+    if revision == "B":
+        return same[0] or same[3] or (same[1] and same[2])
+    return any(same)
+
+
+def process_frame(frame, outer0, outer3, inner, cuts, revision="A"):
     """outer0/outer3: hit words in arrival order (at most 16 kept).
     inner: {1: {bin: [words]}, 2: {...}}. Returns a FrameResult."""
     events = []
@@ -205,7 +224,7 @@ def process_frame(frame, outer0, outer3, inner, cuts):
         events.append(("candidates", issue + 15))
         identity = (i, chosen1[0], chosen2[0], j)
         shared = [e for e, entry in enumerate(table)
-                  if entry is not None and any(a == b for a, b in zip(entry[0], identity))]
+                  if entry is not None and competes(entry[0], identity, revision)]
         decide = issue + 18
         if not shared:
             free = [e for e, entry in enumerate(table) if entry is None]
@@ -282,7 +301,10 @@ def ring_edge_after(time_ns):
 # ------------------------------------------------------------------
 
 class Model:
-    def __init__(self, stimulus):
+    def __init__(self, stimulus, revision="A"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.stimulus = stimulus
         self.period = stimulus.period_ns
         self.end = stimulus.end_cycle
@@ -292,6 +314,7 @@ class Model:
         self.frames = []                     # per closed frame: dict
         self.ring_reads = []                 # per capture read: dict
         self.cut_events = []                 # (start edge, settle edge, Cuts)
+        self.updates = []                    # (ring edge, core edge, cut words)
         self.mark_edges = []                 # accepted markers after the drain
         self.drain_intervals = []            # (first edge, last edge)
         self.reset_intervals = []            # (assert cycle, first edge out of reset)
@@ -320,6 +343,10 @@ class Model:
     def run(self):
         self._run_ring_side()
         self._run_core()
+        self.flag_clears = self._flag_clears()
+        self.drops = {plane: sorted(d for d, name, _ in self.events
+                                    if name == f"bin_overflow_p{plane}")
+                      for plane in (1, 2)}
         self._ring_expectations()
         return self
 
@@ -395,6 +422,7 @@ class Model:
                 start = core_edge
                 settle = max(start + CUT_SETTLE, pending_settle + CUT_SETTLE // 2)
                 self.cut_events.append((start, settle, Cuts.from_words(cut_words)))
+                self.updates.append((r, start, settle, list(cut_words)))
                 pending_settle = settle
             elif shift:
                 bit0 = chain & 1
@@ -596,7 +624,8 @@ class Model:
                     else:
                         self._event(edge + 4, f"bin_overflow_p{plane}", edge)
             options = self._core_cut_options(open_edge + 4)
-            results = [process_frame(number, outer0, outer3, inner, cuts) for cuts in options]
+            results = [process_frame(number, outer0, outer3, inner, cuts, self.revision)
+                       for cuts in options]
             first = results[0]
             for other in results[1:]:
                 if other.tracks != first.tracks or sorted(other.events) != sorted(first.events):
@@ -644,6 +673,74 @@ class Model:
             return False
         return not any(a + 1 <= edge <= left for a, left in self.reset_intervals)
 
+    # --------------------------------------------------------------
+    # Bin overflow flags, revision B
+    # --------------------------------------------------------------
+
+    def clear_cycle(self, ring_edge):
+        """Core cycle of the copy load, and so of the flag clear, for an
+        update at a ring edge while the handshake is idle. The request
+        rises at the next ring edge and reaches the core through two
+        synchronizer flops."""
+        return core_edge_before(ring_time(ring_edge + 1), self.period) + 2
+
+    def _flag_clears(self):
+        """Per plane, the windows of core cycles in which a transfer that
+        carries the plane's clear bit loads the core's copy, as (first,
+        last, certain). An uncertain one may also not happen."""
+        clears = {1: [], 2: []}
+        spans = self._ring_reset_edges()
+        for r, start, settle, words in self.updates:
+            bits = (words[2] >> CLEAR_SHIFT) & 3
+            if not bits:
+                continue
+            cycle = self.clear_cycle(r)
+            quiet = start - CLEAR_QUIET
+            busy = any(other != start and quiet <= other <= cycle + 2
+                       for other, _, _ in self.cut_events)
+            busy |= any(a <= cycle + 2 and left + CUT_SETTLE >= quiet
+                        for a, left in self.reset_intervals)
+            aborted = any(a <= cycle + 2 and b + CUT_SETTLE >= start
+                          for _, _, a, b in spans)
+            if busy or aborted:
+                window = (start, settle + CUT_SETTLE, False)
+            else:
+                window = (cycle, cycle, True)
+            for plane in (1, 2):
+                if bits >> (plane - 1) & 1:
+                    clears[plane].append(window)
+        # the ring sends its cuts again after a core reset
+        for a, left in self.reset_intervals:
+            bits = (self.ring_cuts_at(left).words()[2] >> CLEAR_SHIFT) & 3
+            for plane in (1, 2):
+                if bits >> (plane - 1) & 1:
+                    clears[plane].append((left, left + 2 * CUT_SETTLE, False))
+        return clears
+
+    def flag_values(self, plane, edge):
+        """Values that a plane's flag may hold after a core edge. A drop
+        in cycle d sets the flag at edge d + 1, and a clear in cycle k
+        clears it at edge k + 1 unless a drop falls in cycle k too."""
+        base = None
+        for a, left in self.reset_intervals:
+            if a < edge:
+                if edge <= left:
+                    return {0}
+                base = left if base is None else max(base, left)
+        drops = self.drops[plane]
+        index = bisect.bisect_right(drops, edge - 1)
+        if index == 0 or (base is not None and drops[index - 1] <= base):
+            return {0}
+        last_drop = drops[index - 1]
+        values = set()
+        clears = self.flag_clears[plane]
+        if not any(certain and first > last_drop and last <= edge - 1
+                   for first, last, certain in clears):
+            values.add(1)
+        if any(last > last_drop and first <= edge - 1 for first, last, _ in clears):
+            values.add(0)
+        return values
+
     def _ring_expectations(self):
         ring_edges_core = RING_PERIOD_NS / self.period
         spans = self._ring_reset_edges()
@@ -680,7 +777,7 @@ class Model:
             if image_clear:
                 high = [0] * 16
 
-            status = (LANES << 4) | (REVISION << 8)
+            status = (LANES << 4) | (REVISIONS[self.revision] << 8)
             mask = 0xFFFFFFFF
             window_active = [self.core_out_of_reset(x)
                              for x in range(int(edge - 5 * ring_edges_core), edge + 1)]
@@ -695,6 +792,15 @@ class Model:
                 mask &= ~2
             if self._cut_busy_possible(edge, r, spans):
                 mask &= ~4
+            if self.revision == "B" and not image_clear:
+                for plane, bit in FLAG_BITS.items():
+                    values = set()
+                    for x in range(max(start, 0), stop + 1):
+                        values |= self.flag_values(plane, x)
+                    if recent_ring_reset or len(values) > 1:
+                        mask &= ~(1 << bit)
+                    elif values == {1}:
+                        status |= 1 << bit
 
             words = list(read["cut_words"]) + [status] + [0] * 8
             masks = [0xFFFFFFFF] * 3 + [mask] + [0] * 8

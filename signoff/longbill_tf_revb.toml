@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------
+# longbill_tf_revb.toml    Sign-off configuration of revision B
+# ------------------------------------------------------------------
+
+include = "signoff/longbill_tf.limits.toml"
+
+# written by make revb-sources: the patched RTL copy and the revision B cases
+design  = "build/longbill_tf/revb/design.json"
+
+# ------------------------------------------------------------------
+# Layout, written by the metal-only ECO stage
+# ------------------------------------------------------------------
+
+# Placeholders: no revision B layout exists yet. The ECO stage writes
+# these files, and synth is revision B's RTL synthesized for equiv.
+[files]
+synth = "build/longbill_tf_revb/synth.v"
+odb   = "build/longbill_tf_revb/final.odb"
+gds   = "build/longbill_tf_revb/final.gds"
+
+# Revision A's final layout is the start. Logic, netlist and clock tree
+# are left out because the ECO rewires spare gates and spare flops.
+[frozen]
+start  = "build/longbill_tf/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+reason = "metal-only change: every cell stays in place and the base layers are revision A's"
+
+# ------------------------------------------------------------------
+# Modes and views
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan muxes and chains are stitched at placement; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------
+# Port budgets beyond the specification
+# ------------------------------------------------------------------
+
+# chain pins of chains 0 to 7 in function mode, as the links
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+# shift mode keeps at least the function mode budgets at 40 ns
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+# neighbour's port buffer, 35 um of wire and a pin register
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# shift mode: test_mode takes both resets past their synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses reset_sync; the tester holds both resets high through a shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "outside pins, asserted asynchronously and released through u_core_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.cut_req*", "u_ring.cut_ack*", "u_ring.snap_req*",
+          "u_ring.snap_ack*", "u_ring.core_active*"]
+reason = "four-phase handshake and core status, each through sync_2ff"
+
+# the flag clear bits ride in cut_hold and the flags in snap_hold
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cut_hold*", "u_ring.snap_hold*"]
+reason = "holding registers load only while their handshake is idle and hold while the request is up"

@@ -132,6 +132,33 @@ Bits  Field        Meaning
 ``drain`` comes with the latest counter snapshot. The counters are listed
 in the specification, section 9.4.
 
+4.1 Revision B
+--------------
+
+Revision B gives meaning to the ring bits below and leaves every other
+bit as in revision A. The specification, section 9.5, gives the flags'
+timing and their crossings.
+
+===== ===== ============ ===== ====== ==========================================
+Word  Bits  Field        Reset Access Use
+===== ===== ============ ===== ====== ==========================================
+2     12    clear_p1     0     RW     1 clears the plane 1 flag at each cut
+                                      transfer to the core
+2     13    clear_p2     0     RW     1 clears the plane 2 flag at each cut
+                                      transfer to the core
+2     31:14 reserved     0     RW     Registers with no effect
+3     3     overflow_p1  0     RO     A plane 1 hit was dropped at a full bin
+                                      since the flag was last cleared
+3     7     overflow_p2  0     RO     The same for plane 2
+3     11:8  revision     0xB   RO     Revision B
+===== ===== ============ ===== ====== ==========================================
+
+The reset column of the status bits is the value read after a ring
+reset, until the first counter snapshot. A core reset clears both flags,
+and a ring reset alone leaves them set in the core. To clear a flag, a
+host writes its clear bit as 1 with an update and as 0 with the next
+one, since every cut transfer that carries a 1 clears the flag again.
+
 5. Requests that meet
 =====================
 
@@ -181,6 +208,18 @@ Capture while counters count                 Reads one snapshot, all counters fr
                                              values until the following transfer, which always
                                              brings the reset values
 Both resets together                         Both domains at reset values, drain, then frame 0
+Candidate sharing one inner hit and nothing  Revision B: a close pair, which does not compete
+else with an entry                           with that entry; both are kept
+Candidate sharing an outer hit, or both      Revision B: competes with the entry as in revision A
+inner hits, with an entry
+Close pair of one entry that competes with   Revision B: decided against the other entry alone;
+another                                      dropped if it loses, and if it wins it replaces
+                                             the other entry while the close-pair entry stays
+Flag set and cleared at the same edge        Revision B: the flag stays set
+Clear bit left at 1                          Revision B: the flag is cleared again at every
+                                             later cut transfer
+``ring_rst_n`` during a cut transfer that    Revision B: the flag may or may not be cleared
+carries a clear bit
 ============================================ ==================================================
 
 6. Reset lengths

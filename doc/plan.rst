@@ -28,6 +28,12 @@ frame N leave exactly 176 cycles after the marker that ends frame N.
 The number of search lanes is the parameter ``LANES`` (2 to 4). This
 design uses three lanes, chosen at the first synthesis (section 12).
 
+Revision B is a metal-only respin with two changes: a candidate that
+shares a single inner-plane hit with a kept track no longer competes
+with it (section 8.3), and each inner plane gets a sticky bin overflow
+flag in the register ring (section 9.5). Every other part of this
+specification holds for both revisions.
+
 1.1 Units
 ---------
 
@@ -181,7 +187,8 @@ reset taken in mid-frame.
 Each outer plane keeps the first 16 hits of a frame. Later hits are
 dropped and counted (``outer_overflow``). An inner plane has 128 bins of
 two slots. A hit whose bin is full is dropped and counted
-(``bin_overflow_p1`` or ``bin_overflow_p2``).
+(``bin_overflow_p1`` or ``bin_overflow_p2``). In revision B the drop
+also sets the plane's bin overflow flag (section 9.5).
 
 4. Frame schedule
 =================
@@ -413,15 +420,54 @@ At edge 151 after marker N the kept entries, in entry order, move to the
 output buffer, and the table clears. The buffer sends them from edge 176,
 one a cycle, and counts each in ``tracks_sent``.
 
-8.3 Revision B
---------------
+8.3 Close pairs (revision B)
+----------------------------
 
-Revision B changes the share rule so that a candidate that shares only a
-single inner-plane hit with an entry does not compete with it. The
-per-plane match of each entry, and the match between consecutive
-candidates, are kept as separate nets in revision A, and the arbiter's
-compare stage keeps the same 0.5 ns setup reserve as its decision stage,
-so that the rule s0 | s3 | (s1 & s2) can be built from spare cells.
+Revision B keeps the table, the order of decisions and the outcomes of
+section 8.1, and changes only the entries that a candidate competes
+with. A candidate is a close pair of an entry when it shares exactly one
+hit with that entry and the hit is on plane 1 or plane 2. Two tracks
+that cross between the inner planes give such a pair, and both are
+real. The entry of a close pair takes no part in the decision and is
+kept.
+
+With sP the match of plane P between candidate C and entry E, C competes
+with E when s0 | s3 | (s1 & s2), that is when they share an outer hit or
+both inner hits. The table gives the outcomes in revision B.
+
+========================================= =====================================
+Case                                      Outcome
+========================================= =====================================
+Competes with no entry, whether or not    Written into the lowest free entry,
+it is a close pair of some entries        every entry kept
+Competes with entries S, and C's          Every entry in S is cleared, C is
+chi-square is lower than each of theirs   written into the lowest entry of S,
+                                          ``tracks_replaced`` counted once,
+                                          close-pair entries kept
+Competes with entries S, otherwise        Dropped, ``tracks_lost`` counted,
+                                          every entry kept
+========================================= =====================================
+
+A candidate that is a close pair of entry P and competes with entry Q is
+decided against Q alone. If it loses to Q it is dropped. If it wins, it
+replaces Q and P stays. Equal chi-squares keep the older track, and a
+candidate meets the table as the previous decision left it, as in
+revision A.
+
+A candidate that shares an outer hit competes, so kept entries still
+share no plane 0 and no plane 3 hit. A full table therefore still holds
+all 16 plane 0 indices, every further candidate competes with the entry
+that holds its plane 0 hit, and a full table changes only by
+replacement. A candidate that competes with no entry always finds a free
+entry. Kept entries may share inner hits, and one inner hit may belong
+to several kept tracks.
+
+The rule is applied on the compare stage, to the comparison with each
+entry and to the comparison with the candidate one cycle ahead. The
+per-plane matches are separate nets from revision A on, and the compare
+stage keeps the same 0.5 ns setup reserve as the decision stage, so that
+the rule can be built from spare cells. The decision stage does not
+change.
 
 9. Register ring
 ================
@@ -517,6 +563,69 @@ Index Name                Counts
 14    tracks_replaced     Candidates that replaced kept tracks
 15    tracks_sent         Track words sent
 ===== =================== =================================================
+
+9.5 Bin overflow flags (revision B)
+-----------------------------------
+
+Revision B adds a sticky flag for each inner plane, which shows that a
+hit of that plane has been dropped at a full bin since the flag was last
+cleared. The flags are read in the status word and cleared through two
+bits of the CUT_CHI word, which are reserved registers in revision A.
+The revision field reads 0xB. The table lists the bits.
+
+======= ====== ============= ====== =====================================
+Word    Bits   Field         Access Use
+======= ====== ============= ====== =====================================
+CUT_CHI 12     clear_p1      RW     Clears the plane 1 flag at each cut
+                                    transfer that carries it as 1
+CUT_CHI 13     clear_p2      RW     Clears the plane 2 flag in the same
+                                    way
+STATUS  3      overflow_p1   RO     Plane 1 flag
+STATUS  7      overflow_p2   RO     Plane 2 flag
+STATUS  11:8   revision      RO     0xB
+======= ====== ============= ====== =====================================
+
+A hit sampled at edge c and dropped at a full bin sets its plane's flag
+at edge c + 5, one edge after the edge at which it would have been
+written into the banks. The flag then stays set through later frames
+until it is cleared.
+
+The clear bits are written by an update and read back by a capture like
+the cuts, and the ring's reset value is 0. They cross into the core with
+the cuts, in the cut transfer's holding register (section 9.2), so the
+clear needs no synchronizer of its own. A transfer clears each flag
+whose bit it carries as 1 at the edge at which the core's cut copy
+loads. With the handshake idle, that is the third ``clk`` edge after the
+``ring_clk`` edge that follows the update. A flag that is set and
+cleared at the same edge stays set, so a drop is never lost. A clear bit
+left at 1 clears its flag again at every later transfer, after each
+update and after a core reset, so a host writes it back to 0 with its
+next update.
+
+The flags reach the ring with the counter snapshot, in the holding
+register that carries the counters and the drain bit. A capture reads
+them from the same core edge as the counters, no more than 12
+``ring_clk`` cycles old. The counter ``bin_overflow_pP`` counts the drop
+one edge after the flag is set.
+
+The table gives each reset's effect on the flags.
+
+=============== ===============================================================
+Reset           Effect on the flags
+=============== ===============================================================
+``rst_n``       Both flags clear. The status word reads them clear from the
+                first snapshot after the reset, as it does the counters
+                (section 9.3). The cut transfer that follows may carry a
+                clear bit, with no effect, since no hit is taken in the drain.
+``ring_rst_n``  The flags are kept in the core, and the clear bits return to
+                0, so the transfer that follows clears nothing. Status bits 3
+                and 7 read 0 until the first snapshot after the reset has
+                been copied, as the drain bit does, and then the flags.
+=============== ===============================================================
+
+A ring reset while a transfer that carries a clear bit is in flight may
+or may not clear the flag. In revision A, status bits 3 and 7 read 0 and
+CUT_CHI bits 13:12 have no effect.
 
 10. Resets
 ==========

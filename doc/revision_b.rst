@@ -15,8 +15,11 @@ Revision B is a metal-only respin of revision A with two changes:
 Revision B uses only spare cells that revision A already places, adds or
 moves no instance, and keeps every layer below Metal1 identical to
 revision A. This document lists the resources of revision A that each
-change will use. It is a plan. No revision B change has been made or
-proved yet.
+change will use. The specification (sections 8.3 and 9.5) and the
+interface specification (section 4.1) define revision B's behaviour.
+Its function is written as a patch of revision A's RTL, applied to a
+copy by ``make revb-sources``, and has passed the bench and the mutation
+check in simulation (run record r16). No layout change has been made.
 
 2. Resources in revision A
 ==========================
@@ -60,11 +63,19 @@ STATUS       11:8    revision, constant 0xA      0xB
 The arbiter keeps each entry's four per-plane match nets (``match0`` to
 ``match3``) as separate nets, so the rule can be added per entry. A
 candidate is a close pair of an entry when it matches exactly one of
-the inner planes and no outer plane, which takes an XOR of the two
-inner matches and a NOR with the outer ones. The result masks that
-entry's share term on the decision stage. This needs about three
-gates for each entry and no flip-flop, within the five gates of one
-cluster.
+the inner planes and no outer plane. The patch replaces the entry's
+share term on the compare stage, ahead of the ``loop_share`` and
+``loop_block`` registers, by s0 | s3 | (s1 & s2), so the decision stage
+does not change. With a cluster's cells this is a NOR2 of the outer
+matches, a NAND2 of the inner matches and an O21AI whose two OR inputs
+are tied together, which gives the NAND of the two. That is three gates
+for each entry and no flip-flop, within the five gates of one cluster.
+
+The comparison with the candidate in the loop stage (``prior_match0``
+to ``prior_match3``) needs the same three gates. It is a seventeenth
+site, which the site table of section 5 does not list. The bench's
+revision B case decides two close pairs in consecutive cycles, so that
+this comparison is the one that decides them.
 
 The decision stage keeps a reserve for this logic. The project's
 reserve check (``make arbiter-reserve``) reads the routed database with
@@ -87,6 +98,28 @@ for each plane takes one spare flip-flop, set by the event and cleared
 by the plane's clear bit, and reaches the ring with the counter
 snapshot, which already carries the drain bit into the status image.
 The clear bits cross into the core with the cut words.
+
+The patch holds the flags in the ring's core side, set from the
+overflow events (``count_inc[7]`` and ``count_inc[8]``), with one
+A21OI and one inverter for each flag after a NAND2 of the clear bit and
+the copy load. Each crossing uses an existing holding register, which
+has no spare bit, so the patch needs eight flip-flops in all, not the
+four of the site table in section 5.
+
+========================== ========== ==================================
+Flip-flops                 Domain     Loads
+========================== ========== ==================================
+``overflow_flag[1:0]``     ``clk``    every edge
+``snap_hold[258:257]``     ``clk``    with the snapshot (``hold_clk``)
+``flag_image[1:0]``        ``ring``   with the image (``image_clk``)
+``cut_hold[65:64]``        ``ring``   with the cut transfer (``hold_clk``)
+========================== ========== ==================================
+
+Six of them load behind a clock gate in the RTL. A spare flip-flop on a
+free-running clock leaf needs an enable multiplexer from spare gates
+for each of them (an inverter of Q, a NAND2 of the enable and the data,
+and an O21AI of the enable, the inverted Q and the NAND2), or its clock
+pin moved to the gated clock net, which changes the clock tree's sinks.
 
 5. Sites and their clusters
 ===========================

@@ -403,7 +403,7 @@ early: $(OUT)/place.odb
 REVB       := $(OUT)/revb
 REVB_PATCH := eco/rtl_revb.patch
 
-.PHONY: revb-sources revb-sources-bad revb-cases revb-bench revb-mutants
+.PHONY: revb-sources revb-sources-bad revb-cases revb-cases-bad revb-bench revb-mutants
 
 revb-sources:
 	eco/apply_patch.sh $(REVB_PATCH) rtl $(REVB)
@@ -426,8 +426,15 @@ revb-sources-bad:
 	@grep -q 'FAIL .* only with offsets' $(REVB)_bad/moved.log || { echo "revb-sources-bad: offset not reported"; exit 1; }
 	@if eco/apply_patch.sh $(REVB)_bad/missing.patch rtl $(REVB)_bad/out > $(REVB)_bad/missing.log 2>&1; then \
 	    echo "revb-sources-bad: the script passed without a patch"; exit 1; fi
-	@grep FAIL $(REVB)_bad/changed.log $(REVB)_bad/moved.log $(REVB)_bad/missing.log
+	@mkdir -p $(REVB)_bad/empty
+	@if python3 eco/revb_design.py --rtl $(REVB)_bad/empty --out $(REVB)_bad/design.json > $(REVB)_bad/design.log 2>&1; then \
+	    echo "revb-sources-bad: a design description without patched files was written"; exit 1; fi
+	@grep FAIL $(REVB)_bad/changed.log $(REVB)_bad/moved.log $(REVB)_bad/missing.log $(REVB)_bad/design.log
 	@echo "revb-sources-bad: the changed, the moved and the missing inputs were caught"
+
+# The case generator's revision B checks must reject a wrong plan.
+revb-cases-bad:
+	python3 tests/revb/break_checks.py
 
 # expected results of both revisions from the same stimulus
 revb-cases:

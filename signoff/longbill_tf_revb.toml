@@ -98,3 +98,29 @@ reason = "four-phase handshake and core status, each through sync_2ff"
 scheme = "qualified"
 from   = ["u_ring.cut_hold*", "u_ring.snap_hold*"]
 reason = "holding registers load only while their handshake is idle and hold while the request is up"
+
+# ------------------------------------------------------------------
+# Faults of the revision B patch
+# ------------------------------------------------------------------
+
+# Each changes one line of the RTL patch, and the bench must fail on
+# the patched copy that make revb-sources rebuilds from it.
+[[fault]]
+patch = "tests/faults/revb_set_loses.patch"
+build = "make revb-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revb_entry_rule.patch"
+build = "make revb-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revb_prior_rule.patch"
+build = "make revb-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revb_clear_swap.patch"
+build = "make revb-sources"
+fails = "bench"

@@ -10,7 +10,9 @@ reaches the clock tree gives that stage's report with propagated
 clocks. A record of each run that
 decided something is in this folder under the run's name.
 ``runs/signoff.csv`` holds the figures of the last whole sign-off run,
-written by ``signoff run --record`` in ``make signoff``.
+written by ``signoff run --record`` in ``make signoff``. Run r16
+checked revision B's function in simulation and ran no flow stage, so
+it has a record and no row.
 
 .. list-table::
    :header-rows: 1

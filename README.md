@@ -72,7 +72,8 @@ step across levels.
 | Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | not met: 1.029 ns at slow (13 of 213 registers, output buffer), 277 ps on 2 of 13,770 pins | bb6c1ba, r13, `clocks` |
 | Macro clock advance | 0.3 to 0.6 ns ahead of the registers | not met: 0.47 to 0.59 ns on eight macros, -0.13 to 0.06 ns on four, at slow | bb6c1ba, r13, `make clock-skew` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | bb6c1ba, r13, `make tm2` |
-| Revision B | metal-only, equivalent | not started; resources listed in `doc/revision_b.rst` | |
+| Revision B function | close pairs kept, bin overflow flags, revision 0xB | RTL patch passes the bench (12 of 12 runs, 128, 4 and 176 cycles on the sustained workload), mutants (survivors 15, 101, 110 as in revision A) and 4 of 4 faults of the patch | 50a5dc7, r16 |
+| Revision B layout | metal-only, equivalent | not started; resources in `doc/revision_b.rst` | |
 
 ## Building
 
@@ -96,6 +97,9 @@ and does not copy.
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve |
 | `make ci` | the test command (below) |
+| `make revb-sources` | revision B: `eco/rtl_revb.patch` applied to a copy of `rtl/` and its design description, in `build/longbill_tf/revb/` |
+| `make revb-bench`, `make revb-mutants` | sign-off's bench, or mutants, on revision B (`signoff/longbill_tf_revb.toml`) |
+| `make revb-cases` | revision B's bench cases, `tests/cases/revb/`, from the model with `--revision B` |
 
 Each stage reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder.
@@ -118,7 +122,8 @@ the placed database. `.ci/run` calls the same targets one by one.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench |
 | `model/` | reference model and the case generator |
-| `tests/cases/` | generated bench inputs and expected outputs |
+| `tests/cases/` | generated bench inputs and expected outputs, revision B's in `revb/` |
+| `eco/` | revision B's RTL patch and the scripts that apply it |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |

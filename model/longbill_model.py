@@ -54,8 +54,8 @@ OPEN, WAIT, LATE = "open", "wait", "late"
 CLEAR_SHIFT     = 12
 FLAG_BITS       = {1: 3, 2: 7}
 
-# core edges from an update's ring edge to the copy load in the core: the
-# request rises at the next ring edge and crosses two synchronizer flops
+# core edges before an update free of other cut transfers, so that its
+# clear lands in a known cycle
 CLEAR_QUIET     = 110
 
 
@@ -286,6 +286,14 @@ def ring_time(ring_edge):
     return RING_PHASE_NS + RING_PERIOD_NS * ring_edge
 
 
+def clear_cycle(ring_edge, period=CORE_PERIOD_NS):
+    """Core cycle of the copy load, and so of the flag clear, for an
+    update at a ring edge while the handshake is idle. The request rises
+    at the next ring edge and reaches the core through two synchronizer
+    flops."""
+    return core_edge_before(ring_time(ring_edge + 1), period) + 2
+
+
 def ring_edge_after(time_ns):
     """First ring edge strictly after time_ns."""
     r = int((time_ns - RING_PHASE_NS) // RING_PERIOD_NS) + 1
@@ -314,7 +322,7 @@ class Model:
         self.frames = []                     # per closed frame: dict
         self.ring_reads = []                 # per capture read: dict
         self.cut_events = []                 # (start edge, settle edge, Cuts)
-        self.updates = []                    # (ring edge, core edge, cut words)
+        self.updates = []                    # (ring edge, start, settle, cut words)
         self.mark_edges = []                 # accepted markers after the drain
         self.drain_intervals = []            # (first edge, last edge)
         self.reset_intervals = []            # (assert cycle, first edge out of reset)
@@ -677,13 +685,6 @@ class Model:
     # Bin overflow flags, revision B
     # --------------------------------------------------------------
 
-    def clear_cycle(self, ring_edge):
-        """Core cycle of the copy load, and so of the flag clear, for an
-        update at a ring edge while the handshake is idle. The request
-        rises at the next ring edge and reaches the core through two
-        synchronizer flops."""
-        return core_edge_before(ring_time(ring_edge + 1), self.period) + 2
-
     def _flag_clears(self):
         """Per plane, the windows of core cycles in which a transfer that
         carries the plane's clear bit loads the core's copy, as (first,
@@ -694,7 +695,7 @@ class Model:
             bits = (words[2] >> CLEAR_SHIFT) & 3
             if not bits:
                 continue
-            cycle = self.clear_cycle(r)
+            cycle = clear_cycle(r, self.period)
             quiet = start - CLEAR_QUIET
             busy = any(other != start and quiet <= other <= cycle + 2
                        for other, _, _ in self.cut_events)

@@ -1392,7 +1392,7 @@ def close_pair_plane2(a, row, time):
 def full_table_frame(rng, wins):
     """Eight close pairs fill the table, and a last candidate shares its
     plane 0 hit with one track of the last pair and its plane 3 hit with
-    the other. It has the lowest chi-square of the three when wins."""
+    the other. It has the lowest chi-square of the three if wins is set."""
     pairs = []
     for k in range(8):
         pairs.append(close_pair_plane1(40 + 120 * k, rng.randint(100, 900), 10 + 15 * k))
@@ -1533,7 +1533,7 @@ def clear_write(case, edge, bits):
     start = max(case.ring_next + 20, ring_edge_at_or_after(edge))
     case.ring_write(start, lm.Cuts(reserved=(0, 0, bits)))
     update = case.ring_next - 1
-    return index, update, lm.core_edge_before(lm.ring_time(update + 1)) + 2
+    return index, update, lm.clear_cycle(update)
 
 
 def case_revision_b():
@@ -1648,7 +1648,9 @@ def main():
     parser.add_argument("--only", nargs="*", help="case names to write")
     args = parser.parse_args()
     REVISION = args.revision
-    out = args.out or os.path.join(here, "..", "tests", "cases", *(["revb"] if REVISION == "B" else []))
+    out = args.out or os.path.join(here, "..", "tests", "cases")
+    if not args.out and REVISION == "B":
+        out = os.path.join(out, "revb")
     for make in REVISION_CASES[REVISION]:
         if args.only and make.__name__[len("case_"):] not in args.only:
             continue

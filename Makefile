@@ -390,6 +390,7 @@ bench:
 
 validate:
 	signoff validate signoff/longbill_tf.toml
+	signoff validate signoff/longbill_tf_revb.toml
 
 early: $(OUT)/place.odb
 	signoff run signoff/longbill_tf.toml --early $(OUT)/place.odb
@@ -464,7 +465,7 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-CI_TARGETS := validate bench check-place check-place-bad check check-bad timing early
+CI_TARGETS := validate bench revb-sources-bad revb-cases-bad revb-bench check-place check-place-bad check check-bad timing early
 
 ci: $(CI_TARGETS)
 

@@ -113,7 +113,10 @@ lock,design,bench,coverage,mutants`, the flow through placement, the placed-desi
 gate (`flow/check_place.tcl`: SDC names, unconstrained endpoints,
 macros, supplies) and its bad-input test, the floorplan check and its
 bad-input test, the placed timing report and `signoff run --early` on
-the placed database. `.ci/run` calls the same targets one by one.
+the placed database. It also applies the revision B patch and runs
+revision B's bench (`make revb-bench`), with the bad-input tests of the
+patch and of the revision B case checks. `.ci/run` calls the same
+targets one by one.
 
 ## Layout of the repository
 

@@ -304,8 +304,10 @@ on revision A.
 ============
 
 Revision B is a metal-only respin that changes the arbiter's share rule
-(specification, section 8.3) and adds sticky bin-overflow flags. It is
-built from the spare cells placed in revision A. Each spare cluster
+(specification, section 8.3) and adds sticky bin-overflow flags
+(specification, section 9.5, and interface, section 4.1). Its status
+word's revision field reads 0xB. It is built from the spare cells
+placed in revision A. Each spare cluster
 holds five gates (nand2, nor2, a21oi, o21ai, inv), one scan flip-flop
 on a clock leaf and a scan chain, and their tie cells. The clusters lie
 within 40 um of every arbiter entry, binner and lane, and fill about

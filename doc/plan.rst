@@ -426,10 +426,9 @@ one a cycle, and counts each in ``tracks_sent``.
 Revision B keeps the table, the order of decisions and the outcomes of
 section 8.1, and changes only the entries that a candidate competes
 with. A candidate is a close pair of an entry when it shares exactly one
-hit with that entry and the hit is on plane 1 or plane 2. Two tracks
-that cross between the inner planes give such a pair, and both are
-real. The entry of a close pair takes no part in the decision and is
-kept.
+hit with that entry and the hit is on plane 1 or plane 2, as two tracks
+that cross at an inner plane do. The entry of a close pair takes no
+part in the decision and is kept.
 
 With sP the match of plane P between candidate C and entry E, C competes
 with E when s0 | s3 | (s1 & s2), that is when they share an outer hit or

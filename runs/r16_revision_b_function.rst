@@ -116,6 +116,27 @@ the other two variants failed ``revision_b``. Revision A's loop-stage
 rule passed the first ``revision_b`` case, which decided no close pair
 in consecutive cycles, so the two consecutive frames were added to it.
 
+A second draw (``--seed 2``) was run on both revisions to look for
+mutants in the patched lines. It put none there either, and both
+revisions pass the bars with the same six survivors, all in revision
+A's logic: 8 (``hit_choice`` key bit 10), 11 (``snap_req`` inverted),
+26 (``size_col[7]`` of lane 2), 27 (one occupancy bit of plane 1), 94
+and 97 (the fit unit's chi-square limit registers). Survivor 26 needs a
+column residual of 128 or more inside a 16-column window, and 11 only
+moves the snapshot handshake by one phase, so both are taken to change
+no port. The other four have no better test yet. They are revision A's
+bench weaknesses, and revision A's cases were left unchanged.
+
+The table gives the three draws, each from its own output folder.
+
+============== ================== ======== ========
+Draw           Folder             All      Control
+============== ================== ======== ========
+Default, B     revb_mutants       29 of 30 18 of 20
+Seed 2, B      revb_mutants_seed2 26 of 30 18 of 20
+Seed 2, A      reva_mutants_seed2 26 of 30 18 of 20
+============== ================== ======== ========
+
 Not checked
 ===========
 

@@ -122,10 +122,10 @@ revisions pass the bars with the same six survivors, all in revision
 A's logic: 8 (``hit_choice`` key bit 10), 11 (``snap_req`` inverted),
 26 (``size_col[7]`` of lane 2), 27 (one occupancy bit of plane 1), 94
 and 97 (the fit unit's chi-square limit registers). Survivor 26 needs a
-column residual of 128 or more inside a 16-column window, and 11 only
-moves the snapshot handshake by one phase, so both are taken to change
-no port. The other four have no better test yet. They are revision A's
-bench weaknesses, and revision A's cases were left unchanged.
+column residual of 128 or more, which a window of two bins never gives,
+so it is taken to change no port; this was reasoned, not proved. The
+other five have no better test yet. They are weaknesses of the bench
+that both revisions share, and revision A's cases were left unchanged.
 
 The table gives the three draws, each from its own output folder.
 

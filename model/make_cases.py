@@ -1604,6 +1604,29 @@ def case_revision_b():
     flags.append((read_index(case), 1, 1))
     case.ring_read(ring_edge_at_or_after(edge + 20))
     edge = traffic(case, edge, 2, maker=robust_frame)
+
+    # three passes over every bin of both inner planes, one frame for
+    # each occupancy bank, so that each occupancy bit decides one drop.
+    # A bin's hits are 128 edges apart, so each one reads the bank and
+    # not the bypass from the hit ahead.
+    swept = len(case.planned_drops)
+    for _ in range(3):
+        close = edge + 400
+        for plane in (1, 2):
+            due = edge + 2
+            for slot in range(3):
+                for bin_index in range(128):
+                    case.hit(plane, due, lm.hit_word(bin_index * 8 + rng.randint(0, 7),
+                                                     rng.randint(0, 1023), rng.randint(0, 255), slot))
+                    if slot == 2:
+                        case.planned_drops.append((plane, due + 4))
+                    due += 1
+        for link in range(4):
+            case.eof(link, close)
+        case.mark(close)
+        edge = close
+    if len(case.planned_drops) - swept != 3 * 2 * 128:
+        raise ValueError(f"{case.name}: bin sweep plans {len(case.planned_drops) - swept} drops")
     flags.append((read_index(case), 1, 1))
     end = read_ring_at_end(case, edge + 200)
     case.run(end)

@@ -11,8 +11,8 @@ the cut and snapshot holding registers and in the ring's image, and the
 revision field. ``make revb-sources`` applies it to a copy in
 ``build/longbill_tf/revb/`` and writes the design description there,
 which ``signoff/longbill_tf_revb.toml`` reads. The runs below are on
-commit 50a5dc7, with the mutants on f04fa72, whose RTL patch and cases
-are the same.
+commit 658470f, apart from the draw of revision A with seed 2, which
+ran on commit 13d1d08 with the same revision A files.
 
 The testbench is unchanged. The model takes ``--revision B``, and
 ``make revb-cases`` writes the eleven cases of revision A again with
@@ -47,6 +47,12 @@ reset alone, which reads them clear, and before a ring reset alone,
 whose first capture reads them clear and a capture 20 ring cycles
 later set. Every read checks the revision field.
 
+The case ends with three frames, one for each occupancy bank, that send
+three passes over all 128 bins of both inner planes, 128 edges apart.
+Each third hit is dropped, so each occupancy bit of the inner binners
+decides one count of ``bin_overflow_p1`` or ``bin_overflow_p2``. It was
+added for survivor 27 of the second draw below.
+
 Results
 =======
 
@@ -56,11 +62,11 @@ output folder under ``build/signoff/``.
 ================================= ============= ========================================
 Check                             Folder        Result
 ================================= ============= ========================================
-design, bench, revision B         revb_bench    12 of 12 runs pass, 36 s
+design, bench, revision B         revb_bench    12 of 12 runs pass, 34 s
 design, bench, revision A         reva_bench    11 of 11 runs pass, 30 s
-mutants, revision B               revb_mutants  29 of 30 and 18 of 20 caught, 486 s
+mutants, revision B               revb_mutants  29 of 30 and 18 of 20 caught, 494 s
 coverage, revision B              revb_coverage 858 of 858 lines, 241 of 241 branches
-faults of the patch, revision B   revb_faults   4 of 4 caught by the bench, 137 s
+faults of the patch, revision B   revb_faults   4 of 4 caught by the bench, 144 s
 ================================= ============= ========================================
 
 The sustained workload gives the same figures on both revisions.
@@ -86,7 +92,7 @@ the patched lines:
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 486 s
+    PASS  mutants      2 of 2 items passed, 494 s
             note: survivor 15 (all): ... 'count_inc[11] + 3'(candidate[l])' stuck at 0
             note: survivor 101 (control): ... g_link[1].u_link.hit_joined stuck at 1
             note: survivor 110 (control): ... g_lane[2].u_lane.stage_valid[2] stuck at 1
@@ -117,15 +123,17 @@ rule passed the first ``revision_b`` case, which decided no close pair
 in consecutive cycles, so the two consecutive frames were added to it.
 
 A second draw (``--seed 2``) was run on both revisions to look for
-mutants in the patched lines. It put none there either, and both
-revisions pass the bars with the same six survivors, all in revision
-A's logic: 8 (``hit_choice`` key bit 10), 11 (``snap_req`` inverted),
-26 (``size_col[7]`` of lane 2), 27 (one occupancy bit of plane 1), 94
-and 97 (the fit unit's chi-square limit registers). Survivor 26 needs a
+mutants in the patched lines. It put none there either. Both revisions
+passed the bars with the same six survivors, all in revision A's logic:
+8 (``hit_choice`` key bit 10), 11 (``snap_req`` inverted), 26
+(``size_col[7]`` of lane 2), 27 (one occupancy bit of plane 1), 94 and
+97 (the fit unit's chi-square limit registers). The occupancy sweep of
+the revision B case catches 27, and a plane 1 occupancy bit held at 0
+by hand failed it on both counters (384 for 385). Survivor 26 needs a
 column residual of 128 or more, which a window of two bins never gives,
 so it is taken to change no port; this was reasoned, not proved. The
-other five have no better test yet. They are weaknesses of the bench
-that both revisions share, and revision A's cases were left unchanged.
+other four have no better test yet. Revision A's cases were left
+unchanged, so its bench still lets all six through.
 
 The table gives the three draws, each from its own output folder.
 
@@ -133,7 +141,7 @@ The table gives the three draws, each from its own output folder.
 Draw           Folder             All      Control
 ============== ================== ======== ========
 Default, B     revb_mutants       29 of 30 18 of 20
-Seed 2, B      revb_mutants_seed2 26 of 30 18 of 20
+Seed 2, B      revb_mutants_seed2 27 of 30 18 of 20
 Seed 2, A      reva_mutants_seed2 26 of 30 18 of 20
 ============== ================== ======== ========
 

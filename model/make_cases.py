@@ -1499,6 +1499,45 @@ def check_close_pairs(frames):
                 raise ValueError(f"revision_b: {name}: {len(tracks_b)} tracks, {counts_b}")
 
 
+# fine row cut wide enough for a window word 256 away, with the
+# chi-square cut open (WINDOW_CUTS) or below the saturated 4095
+WINDOW_CUTS  = lm.Cuts(fine_dcol=12, fine_drow=255, chi_cut=4095)
+WINDOW_SHUT  = lm.Cuts(fine_dcol=12, fine_drow=255, chi_cut=1000)
+
+
+def far_near_frame(rng):
+    """Twelve separated seeds. In the bin of each predicted inner hit, slot
+    0 holds a passing word at a distance of 256 to 258 and slot 1 one at
+    95, so that slot 1 must beat a slot 0 winner whose distance has its
+    ninth bit set. Every fit saturates at 4095."""
+    frame = FrameContent()
+    for track in separated_tracks(rng, 12):
+        frame.words[0].append(track[0])
+        frame.words[3].append(track[3])
+        plane1, plane2, time = lm.predict(track[0], track[3])
+        for plane, (pc, pr) in ((1, plane1), (2, plane2)):
+            sign = -1 if pr >= 512 else 1
+            corner = pc & ~7 if pc & 7 >= 4 else pc | 7
+            far_row = pr + sign * (256 - abs(corner - pc) + rng.randint(0, 2))
+            frame.words[plane].append(lm.hit_word(corner, far_row, time, 1))
+            frame.words[plane].append(lm.hit_word(pc, pr + sign * 95, time, 2))
+    return frame
+
+
+def check_far_near(content):
+    """Each seed chooses its slot 1 word under the window cuts."""
+    inner = {1: {}, 2: {}}
+    for plane in (1, 2):
+        for word in content.words[plane]:
+            inner[plane].setdefault(word >> 25, []).append(word)
+    for outer0, outer3 in zip(content.words[0], content.words[3]):
+        plane1, plane2, time = lm.predict(outer0, outer3)
+        for plane, predicted in ((1, plane1), (2, plane2)):
+            chosen = lm.choose(inner[plane], predicted, time, WINDOW_CUTS)
+            if chosen is None or chosen[0] & 1 != 1:
+                raise ValueError(f"revision_b: far and near frame chooses {chosen} on plane {plane}")
+
+
 def drop_frame(case, edge, drops):
     """A frame that drops one plane 1 or plane 2 hit at a full bin in each
     given core cycle, {plane: cycle}. The dropped hit is sampled four
@@ -1627,6 +1666,20 @@ def case_revision_b():
         edge = close
     if len(case.planned_drops) - swept != 3 * 2 * 128:
         raise ValueError(f"{case.name}: bin sweep plans {len(case.planned_drops) - swept} drops")
+
+    # far and near words in each window, sent under an open chi-square
+    # cut, where every lane keeps its slot 1 choice, and under a shut one,
+    # where every lane rejects its saturated fits
+    for cuts in (WINDOW_CUTS, WINDOW_SHUT):
+        update_core = write_in_phase(case, edge, cuts, after_edge=edge)
+        edge = traffic_until(case, edge, update_core + 300, robust_frame)
+        for _ in range(2):
+            content = far_near_frame(rng)
+            check_far_near(content)
+            close = edge + 128
+            case.send_frame(content, edge + 2, close)
+            case.mark(close)
+            edge = close
     flags.append((read_index(case), 1, 1))
     end = read_ring_at_end(case, edge + 200)
     case.run(end)

@@ -11,7 +11,7 @@ the cut and snapshot holding registers and in the ring's image, and the
 revision field. ``make revb-sources`` applies it to a copy in
 ``build/longbill_tf/revb/`` and writes the design description there,
 which ``signoff/longbill_tf_revb.toml`` reads. The runs below are on
-commit 658470f, apart from the draw of revision A with seed 2, which
+commit 1edff11, apart from the draw of revision A with seed 2, which
 ran on commit 13d1d08 with the same revision A files.
 
 The testbench is unchanged. The model takes ``--revision B``, and
@@ -23,7 +23,7 @@ are equal to the committed ones, byte for byte.
 Directed case
 =============
 
-The ``revision_b`` case runs 34,836 cycles with 11 ring reads. Each
+The ``revision_b`` case runs 41,872 cycles with 13 ring reads. Each
 arbiter frame is checked by the generator against both revisions: a
 frame meant to show a close pair must be decided otherwise by revision
 A, and a frame meant to compete must be decided alike and drop or
@@ -50,8 +50,15 @@ later set. Every read checks the revision field.
 The case ends with three frames, one for each occupancy bank, that send
 three passes over all 128 bins of both inner planes, 128 edges apart.
 Each third hit is dropped, so each occupancy bit of the inner binners
-decides one count of ``bin_overflow_p1`` or ``bin_overflow_p2``. It was
-added for survivor 27 of the second draw below.
+decides one count of ``bin_overflow_p1`` or ``bin_overflow_p2``. Two
+ring writes then open the fine row cut to 255, first with the
+chi-square cut at 4095 and then at 1000, each for two frames of twelve
+seeds. In the bin of each predicted inner hit, slot 0 holds a word 256
+to 258 away and slot 1 one 95 away, so every lane must choose slot 1
+over a winner whose distance has its ninth bit set, and every fit
+saturates. The first cut keeps all 24 tracks and the second rejects
+all 24 fits. These parts were added for survivors 8, 27 and 94 of the
+second draw below.
 
 Results
 =======
@@ -62,11 +69,11 @@ output folder under ``build/signoff/``.
 ================================= ============= ========================================
 Check                             Folder        Result
 ================================= ============= ========================================
-design, bench, revision B         revb_bench    12 of 12 runs pass, 34 s
-design, bench, revision A         reva_bench    11 of 11 runs pass, 30 s
-mutants, revision B               revb_mutants  29 of 30 and 18 of 20 caught, 494 s
+design, bench, revision B         revb_bench    12 of 12 runs pass, 32 s
+design, bench, revision A         reva_bench    11 of 11 runs pass, 29 s
+mutants, revision B               revb_mutants  29 of 30 and 18 of 20 caught, 474 s
 coverage, revision B              revb_coverage 858 of 858 lines, 241 of 241 branches
-faults of the patch, revision B   revb_faults   4 of 4 caught by the bench, 144 s
+faults of the patch, revision B   revb_faults   4 of 4 caught by the bench, 139 s
 ================================= ============= ========================================
 
 The sustained workload gives the same figures on both revisions.
@@ -92,7 +99,7 @@ the patched lines:
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 494 s
+    PASS  mutants      2 of 2 items passed, 474 s
             note: survivor 15 (all): ... 'count_inc[11] + 3'(candidate[l])' stuck at 0
             note: survivor 101 (control): ... g_link[1].u_link.hit_joined stuck at 1
             note: survivor 110 (control): ... g_lane[2].u_lane.stage_valid[2] stuck at 1
@@ -127,13 +134,23 @@ mutants in the patched lines. It put none there either. Both revisions
 passed the bars with the same six survivors, all in revision A's logic:
 8 (``hit_choice`` key bit 10), 11 (``snap_req`` inverted), 26
 (``size_col[7]`` of lane 2), 27 (one occupancy bit of plane 1), 94 and
-97 (the fit unit's chi-square limit registers). The occupancy sweep of
-the revision B case catches 27, and a plane 1 occupancy bit held at 0
-by hand failed it on both counters (384 for 385). Survivor 26 needs a
-column residual of 128 or more, which a window of two bins never gives,
-so it is taken to change no port; this was reasoned, not proved. The
-other four have no better test yet. Revision A's cases were left
-unchanged, so its bench still lets all six through.
+97 (the fit unit's chi-square limit registers). The parts of the
+revision B case added for them catch 8, 27 and 94. By hand, a plane 1
+occupancy bit held at 0 failed the case on both overflow counters (384
+for 385), a ninth distance bit held at 0 in lane 1 and a chi-square cut
+held open each failed it on track words.
+
+Three survivors are left, each taken to change no port under the
+specification's schedule. This was reasoned from the RTL, not proved.
+Survivor 26 needs a column residual of 128 or more, which a window of
+two bins never gives. Survivor 97 reloads the chi-square limit in the
+idle cycles of the fit unit, from the seed's own frame, and the lane
+sets change only at edge 4 of a marker, long before or after any seed
+of the same parity. Survivor 11 makes the core's snapshot request
+toggle while it waits, so the ring copies a newer snapshot, which the
+specification allows; only a crossing of an unsettled holding register
+could show it, and RTL simulation does not model that. Revision A's
+cases were left unchanged, so its bench still lets all six through.
 
 The table gives the three draws, each from its own output folder.
 
@@ -141,7 +158,7 @@ The table gives the three draws, each from its own output folder.
 Draw           Folder             All      Control
 ============== ================== ======== ========
 Default, B     revb_mutants       29 of 30 18 of 20
-Seed 2, B      revb_mutants_seed2 27 of 30 18 of 20
+Seed 2, B      revb_mutants_seed2 28 of 30 19 of 20
 Seed 2, A      reva_mutants_seed2 26 of 30 18 of 20
 ============== ================== ======== ========
 

@@ -72,7 +72,7 @@ step across levels.
 | Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | not met: 1.029 ns at slow (13 of 213 registers, output buffer), 277 ps on 2 of 13,770 pins | bb6c1ba, r13, `clocks` |
 | Macro clock advance | 0.3 to 0.6 ns ahead of the registers | not met: 0.47 to 0.59 ns on eight macros, -0.13 to 0.06 ns on four, at slow | bb6c1ba, r13, `make clock-skew` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | bb6c1ba, r13, `make tm2` |
-| Revision B function | close pairs kept, bin overflow flags, revision 0xB | RTL patch passes the bench (12 of 12 runs, 128, 4 and 176 cycles on the sustained workload), mutants (survivors 15, 101, 110 as in revision A) and 4 of 4 faults of the patch | 658470f, r16 |
+| Revision B function | close pairs kept, bin overflow flags, revision 0xB | RTL patch passes the bench (12 of 12 runs, 128, 4 and 176 cycles on the sustained workload), mutants (survivors 15, 101, 110 as in revision A) and 4 of 4 faults of the patch | 1edff11, r16 |
 | Revision B layout | metal-only, equivalent | not started; resources in `doc/revision_b.rst` | |
 
 ## Building

@@ -146,10 +146,11 @@ Survivor 26 needs a column residual of 128 or more, which a window of
 two bins never gives. Survivor 97 reloads the chi-square limit in the
 idle cycles of the fit unit, from the seed's own frame, and the lane
 sets change only at edge 4 of a marker, long before or after any seed
-of the same parity. Survivor 11 makes the core's snapshot request
-toggle while it waits, so the ring copies a newer snapshot, which the
-specification allows; only a crossing of an unsettled holding register
-could show it, and RTL simulation does not model that. Revision A's
+of the same parity. Survivor 11 inverts ``snap_req`` in its own
+next-state logic, read here as a request that toggles while it waits,
+so the ring copies a newer snapshot, which the specification allows.
+Only a crossing of an unsettled holding register could show it, and RTL
+simulation does not model that. Revision A's
 cases were left unchanged, so its bench still lets all six through.
 
 The table gives the three draws, each from its own output folder.

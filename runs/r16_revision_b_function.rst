@@ -122,8 +122,8 @@ Clear bits swapped between the planes        ``ring_reset``   ring read 2, statu
 
 Before the run, revision A's RTL and three variants of the patch (a
 clear that wins, revision A's loop-stage rule, no flags) were simulated
-by hand on Verilator with the kit's SRAM model, with a script that is
-not in the repository. Revision A's RTL failed the ``revision_b``,
+on Verilator with the kit's SRAM model, by a scratch script that is not
+in the repository. Revision A's RTL failed the ``revision_b``,
 ``workload``, ``overflow`` and ``sram_stress`` cases of revision B, and
 the other two variants failed ``revision_b``. Revision A's loop-stage
 rule passed the first ``revision_b`` case, which decided no close pair
@@ -135,10 +135,10 @@ passed the bars with the same six survivors, all in revision A's logic:
 8 (``hit_choice`` key bit 10), 11 (``snap_req`` inverted), 26
 (``size_col[7]`` of lane 2), 27 (one occupancy bit of plane 1), 94 and
 97 (the fit unit's chi-square limit registers). The parts of the
-revision B case added for them catch 8, 27 and 94. By hand, a plane 1
-occupancy bit held at 0 failed the case on both overflow counters (384
-for 385), a ninth distance bit held at 0 in lane 1 and a chi-square cut
-held open each failed it on track words.
+revision B case added for them catch 8, 27 and 94. In the same scratch
+simulations, a plane 1 occupancy bit held at 0 failed the case on both
+overflow counters (384 for 385), and a ninth distance bit held at 0 in
+lane 1 and a chi-square cut held open each failed it on track words.
 
 Three survivors are left, each taken to change no port under the
 specification's schedule. This was reasoned from the RTL, not proved.

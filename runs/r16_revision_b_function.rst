@@ -44,8 +44,7 @@ plane drops in the cycle of the copy load and the other one cycle
 earlier. The first read after each of these expects the same-cycle
 plane set and the other clear. Both flags are then set before a core
 reset alone, which reads them clear, and before a ring reset alone,
-whose first capture reads them clear and a capture 20 ring cycles
-later set. Every read checks the revision field.
+whose first capture reads them clear and a later capture set. Every read checks the revision field.
 
 The case ends with three frames, one for each occupancy bank, that send
 three passes over all 128 bins of both inner planes, 128 edges apart.

@@ -125,14 +125,6 @@ global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt
 
-# The new taps' own wires are now routed, so each tap is judged once
-# more on them.
-estimate_parasitics -global_routing
-global_route -start_incremental
-retap_all $block
-detailed_placement
-global_route -end_incremental
-
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 

@@ -9,6 +9,7 @@ DESIGN_JSON   ?= design.json
 OUT           ?= build/longbill_tf
 THREADS       ?= 4
 ROUTE_THREADS ?= 8
+FENCES        ?= 0
 OPENROAD      := openroad -no_init -threads $(THREADS) -exit
 YOSYS         := yosys -c
 LOGS          := $(OUT)/logs
@@ -17,6 +18,7 @@ export OUT_DIR = $(OUT)
 export DESIGN_JSON
 export THREADS
 export ROUTE_THREADS
+export FENCES
 export TMPDIR  = /tmp
 
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -45,7 +47,7 @@ define run
 	fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts groute route final views timing check check-bad check-place check-place-bad bench validate early signoff ci ci-targets clean
+.PHONY: FORCE all synth floorplan pdn place cts groute route final views timing check check-bad check-place check-place-bad fences-bad bench validate early signoff ci ci-targets clean
 
 all: check timing
 
@@ -72,26 +74,32 @@ $(OUT)/pdn.stamp: $(OUT)/floorplan.odb FORCE
 $(OUT)/pdn.odb: $(OUT)/pdn.stamp
 	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(OUT)/place.stamp: $(OUT)/pdn.odb FORCE
-	$(call stamp,$@,$< flow/place.tcl flow/spares.tcl flow/scan.tcl flow/corners.tcl constraints/func.sdc)
+# the fence switch, kept in a file so that the stamp sees it change
+$(OUT)/place.vars: FORCE
+	@mkdir -p $(OUT)
+	@echo "FENCES=$(FENCES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(OUT)/place.stamp: $(OUT)/pdn.odb $(OUT)/place.vars FORCE
+	$(call stamp,$@,$< $(OUT)/place.vars flow/place.tcl flow/fences.tcl flow/spares.tcl flow/scan.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/place_global.odb: $(OUT)/place.stamp
 	$(call run,place,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/place.tcl)
 
 $(OUT)/repair.stamp: $(OUT)/place_global.odb FORCE
-	$(call stamp,$@,$< flow/repair.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/repair.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/place.odb: $(OUT)/repair.stamp
 	$(call run,repair,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/repair.tcl)
 
 $(OUT)/cts.stamp: $(OUT)/place.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/cts.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/cts.odb: $(OUT)/cts.stamp
 	$(call run,cts,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/cts.tcl)
 
 $(OUT)/groute.stamp: $(OUT)/cts.odb FORCE
-	$(call stamp,$@,$< flow/groute.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/groute.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/groute.odb: $(OUT)/groute.stamp
 	$(call run,groute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/groute.tcl)
@@ -192,6 +200,13 @@ check-place-bad: $(OUT)/place.odb
 	    echo "check-place-bad: the gate passed an unmatched constraint"; exit 1; fi
 	@grep -q 'link9_valid' $(LOGS)/check_place_bad.log || { echo "check-place-bad: fault not named"; exit 1; }
 	@echo "check-place-bad: the unmatched constraint was caught"
+
+# The fence sizing must stop on a fence that its cells overfill.
+fences-bad: $(OUT)/pdn.odb
+	@if PDN_ODB=$(OUT)/pdn.odb $(OPENROAD) tests/fences/overfull.tcl > $(LOGS)/fences_bad.log 2>&1; then \
+	    echo "fences-bad: an overfull fence was passed"; exit 1; fi
+	@grep -q 'over the fill limit of 0.8: east at 0.8' $(LOGS)/fences_bad.log || { echo "fences-bad: overfull east fence not named"; exit 1; }
+	@echo "fences-bad: the overfull east fence was caught"
 
 # ------------------------------------------------------------------
 # Own checks, beside the sign-off run
@@ -402,7 +417,7 @@ early: $(OUT)/place.odb
 # its figures to runs/signoff.csv for the next run to be compared with,
 # then the project's own checks and their bad-input tests. Every check runs even
 # when an earlier one fails, and any failure fails the target.
-SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad $(OWN_CHECKS_BAD)
+SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad fences-bad $(OWN_CHECKS_BAD)
 
 signoff:
 	$(MAKE) clean
@@ -412,7 +427,7 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-CI_TARGETS := validate bench check-place check-place-bad check check-bad timing early
+CI_TARGETS := validate bench check-place check-place-bad check check-bad fences-bad timing early
 
 ci: $(CI_TARGETS)
 

@@ -6,6 +6,7 @@ set out_dir $::env(OUT_DIR)
 set threads $::env(THREADS)
 set sdc_file $::env(SDC_FILE)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/fences.tcl
 read_db $out_dir/place.odb
 read_sdc $sdc_file
 source $platform/setRC.tcl
@@ -171,6 +172,7 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
 
 # supplies of the new buffers
 global_connect
+fence_join $block
 detailed_placement
 estimate_parasitics -placement
 
@@ -254,6 +256,7 @@ foreach name $far_pins {
 }
 puts "cts: $far_index buffers for [llength $far_pins] clock pins over $far_slew ns"
 global_connect
+fence_join $block
 detailed_placement
 estimate_parasitics -placement
 
@@ -359,9 +362,11 @@ unset_path_exceptions -to $decision_pins
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
+fence_join $block
 detailed_placement
 check_placement -verbose
 global_connect
+fence_report $block $out_dir/fences_cts.rpt
 
 # ------------------------------------------------------------------
 # Timing reports

@@ -5,6 +5,7 @@
 set out_dir $::env(OUT_DIR)
 set threads $::env(THREADS)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/fences.tcl
 read_db $out_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -77,6 +78,7 @@ foreach inst [$block getInsts] {
 puts "groute: $diodes antenna diodes at the macros"
 
 global_connect
+fence_join $block
 detailed_placement
 check_placement -verbose
 
@@ -135,6 +137,7 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
+fence_join $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt
 
@@ -158,10 +161,12 @@ repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
+fence_join $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_timing.rpt
 
 repair_antennas sg13g2_antennanp -iterations 3
+fence_report $block $out_dir/fences_groute.rpt
 check_placement -verbose
 check_antennas -report_file $out_dir/groute_antennas.rpt
 

@@ -5,6 +5,7 @@
 set out_dir $::env(OUT_DIR)
 set threads $::env(THREADS)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/fences.tcl
 read_db $out_dir/pdn.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -16,11 +17,23 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------
+# Unit fences
+# ------------------------------------------------------------------
+
+# Every unit is held in its own region, so that no net of one unit has
+# cells on both sides of a macro row (runs r13 and r15). The placer and
+# the legalizer of this OpenROAD treat inclusive regions as exclusive.
+if {$::env(FENCES)} {
+    fence_create $block EXCLUSIVE
+}
+
+# ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
 
 # The target density leaves room above the free area's own utilization
-# for the repair buffers, the spares and the clock tree.
+# for the repair buffers, the spares and the clock tree. A fence that is
+# fuller than that is spread evenly over its rows (GPL-0302).
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -51,4 +64,5 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 source [file dirname [info script]]/spares.tcl
 source [file dirname [info script]]/scan.tcl
 
+fence_report $block $out_dir/fences_place.rpt
 write_db $out_dir/place_global.odb

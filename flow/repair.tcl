@@ -5,6 +5,7 @@
 set out_dir $::env(OUT_DIR)
 set threads $::env(THREADS)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/fences.tcl
 read_db $out_dir/place_global.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -49,7 +50,10 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 10
 unset_path_exceptions -to $decision_pins
 unset_dont_use $weak_buffers
 
+set block [ord::get_db_block]
+fence_join $block
 detailed_placement
+fence_report $block $out_dir/fences_repair.rpt
 check_placement -verbose
 
 # the spare gates were connected before they became dont_touch

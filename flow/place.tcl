@@ -51,7 +51,20 @@ puts [format "cell area %.0f um2, row area %.0f um2, target density %.2f" $cell_
 
 # Timing-driven and routability-driven modes cost about ten minutes and
 # took the extracted setup misses from 1,082 endpoints to 153 (run r15).
-global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+# With fences, the placer's own repair is not kept. The buffers that it
+# adds join no group, and with every row fenced they had no room: the
+# wire length tripled. repair.tcl adds them instead, where they join
+# their fences. The rebuffering also stopped with RSZ-2008 (wire step
+# options empty) on core_reset_n, which reaches every fence, so both
+# reset nets are kept out of it and left to repair.tcl.
+set placer_options {}
+set reset_nets [get_nets {core_reset_n ring_reset_n}]
+if {$::env(FENCES)} {
+    set placer_options {-keep_resize_below_overflow 0}
+    set_dont_touch $reset_nets
+}
+global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven {*}$placer_options
+unset_dont_touch $reset_nets
 
 # ------------------------------------------------------------------
 # Ties, spare cells and scan chains

@@ -205,7 +205,7 @@ check-place-bad: $(OUT)/place.odb
 fences-bad: $(OUT)/pdn.odb
 	@if PDN_ODB=$(OUT)/pdn.odb $(OPENROAD) tests/fences/overfull.tcl > $(LOGS)/fences_bad.log 2>&1; then \
 	    echo "fences-bad: an overfull fence was passed"; exit 1; fi
-	@grep -q 'over the fill limit of 0.8: east at 0.8' $(LOGS)/fences_bad.log || { echo "fences-bad: overfull east fence not named"; exit 1; }
+	@grep -q 'over the fill limit of 0.80: east at 0.8' $(LOGS)/fences_bad.log || { echo "fences-bad: overfull east fence not named"; exit 1; }
 	@echo "fences-bad: the overfull east fence was caught"
 
 # ------------------------------------------------------------------

@@ -165,8 +165,21 @@ fence_join $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_timing.rpt
 
-repair_antennas sg13g2_antennanp -iterations 3
+# The antenna repair legalizes its own diodes, which join no group, and
+# it stopped inside the fences (DPL-0036). Every cell is placed by now,
+# so the fences are taken off before it, and routing sees none.
 fence_report $block $out_dir/fences_groute.rpt
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+repair_antennas sg13g2_antennanp -iterations 3
 check_placement -verbose
 check_antennas -report_file $out_dir/groute_antennas.rpt
 

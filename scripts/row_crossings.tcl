@@ -57,7 +57,8 @@ proc unit {name} {
 }
 
 proc repair_buffer {inst} {
-    return [expr {[unit [$inst getName]] eq "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+    set master [[$inst getMaster] getName]
+    return [expr {[unit [$inst getName]] eq "" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])}]
 }
 
 proc source_units {net} {

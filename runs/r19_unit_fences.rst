@@ -162,8 +162,31 @@ On the global routes the fenced run meets setup (+0.045 ns against
 -0.110 ns), with no overflow in either run, but its hold margin is
 26 ps smaller at both corners (both still met). It is therefore not as
 good on every count, and the fences stay behind ``FENCES``, which is 0
-by default. ``make groute FENCES=1`` builds them. The hold difference
-was not traced to its paths.
+by default. ``make groute FENCES=1`` builds them.
+
+The hold paths were read in a session that routed each final database
+afresh and timed it on those routes. The fenced run's worst hold
+endpoints are macro inputs at the fast corner, where the lane's
+registers now stand beside their macro:
+
+::
+
+    Startpoint: g_lane[0].u_lane.p2_chain_address[3]$_DFF_P_
+    Endpoint: g_lane[0].u_lane.mem_p2_odd.u_macro
+       1.50 ^ g_lane[0].u_lane.p2_chain_address[3]$_DFF_P_/CLK
+       1.92 ^ g_lane[0].u_lane.mem_p2_odd.u_macro/A_ADDR[3]
+       1.62 ^ g_lane[0].u_lane.mem_p2_odd.u_macro/A_CLK
+       0.37   library hold time
+      -0.03   slack (VIOLATED)
+
+The macro is clocked 0.12 ns after the register that launches its
+address, not ahead of it as intended, because its clock buffer hangs
+on a tree net far from it (0.42 ns through the buffer). Without fences
+the worst hold endpoints are scan data pins in lane 2. The fresh routes
+also show how far the figures on global routes move with the routing
+itself: setup +0.031 ns fenced and -0.370 ns without fences, hold at
+fast -0.033 ns and +0.031 ns. The hold difference between the runs is
+smaller than that spread.
 
 Not checked
 ===========

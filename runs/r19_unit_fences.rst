@@ -188,6 +188,16 @@ itself: setup +0.031 ns fenced and -0.370 ns without fences, hold at
 fast -0.033 ns and +0.031 ns. The hold difference between the runs is
 smaller than that spread.
 
+On those routes the worst setup path without fences ends at
+``g_lane[2].u_lane.mem_p1_odd.u_macro/B_ADDR[4]`` (-0.37 ns), behind five
+hold delay cells of 0.67 to 0.96 ns each, which the tree's hold repair
+put on the same address. With fences the worst setup endpoints are
+front-end registers in the full west fence
+(``u_issuer.seed_hit3[90]``, +0.03 ns). Both runs thus show the same
+weak point at the macro inputs: a macro clocked no earlier than the
+registers that drive it, so that hold repair or a short wire decides
+the margin there.
+
 Not checked
 ===========
 

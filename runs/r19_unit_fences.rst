@@ -194,9 +194,9 @@ hold delay cells of 0.67 to 0.96 ns each, which the tree's hold repair
 put on the same address. With fences the worst setup endpoints are
 front-end registers in the full west fence
 (``u_issuer.seed_hit3[90]``, +0.03 ns). Both runs thus show the same
-weak point at the macro inputs: a macro clocked no earlier than the
-registers that drive it, so that hold repair or a short wire decides
-the margin there.
+weak point at the macro inputs. The macro's hold time of 0.37 ns at
+fast is met there by delay cells, which cost setup, or by the wire, so
+the macro's clock arrival against its drivers' decides the margin.
 
 Not checked
 ===========

@@ -73,8 +73,9 @@ Four more faults were found and mended on the way:
   through global placement, and repair.tcl buffers them.
 - The placer keeps the buffers of its own repair (8,691 here), which
   join no region. With every row fenced they had no room, and the
-  half-perimeter wire length rose from 2.5 m to 10.7 m in one pass. With fences the
-  placer's repair is left virtual (``-keep_resize_below_overflow 0``).
+  half-perimeter wire length rose from 2.5 m to 10.7 m in one pass.
+  With fences the placer's repair is left virtual
+  (``-keep_resize_below_overflow 0``).
 - ``fence_join`` gave each repair buffer its fence, but the legalizer
   stopped with ``[ERROR DPL-0017] cannot place instance
   g_lane\[2\].u_lane.slot_word\[87\]$_DFF_P_``, with lane 2 a third full.
@@ -124,7 +125,8 @@ Hold WNS on global routes, slow (ns)      +0.079       +0.053
 Hold WNS on global routes, fast (ns)      +0.063       +0.037
 ========================================= ============ ============
 
-With fences no net of one unit crosses a macro row. The 231 nets left
+With fences no net of one unit crosses a macro row. One net is a scan
+link from a spare flop (``spare_21_sdfrbpq_1/Q``), and the other 231
 run between units by design: the chain registers that pass from one
 lane to the next (``g_lane[0].u_lane.p1_chain_data[11]`` to
 ``g_lane[1].u_lane.p1_chain_data[11]``), the binners' write buses to the
@@ -190,8 +192,8 @@ smaller than that spread.
 
 On those routes the worst setup path without fences ends at
 ``g_lane[2].u_lane.mem_p1_odd.u_macro/B_ADDR[4]`` (-0.37 ns), behind five
-hold delay cells of 0.67 to 0.96 ns each, which the tree's hold repair
-put on the same address. With fences the worst setup endpoints are
+hold delay cells of 0.67 to 0.96 ns each, which hold repair put on the
+same address. With fences the worst setup endpoints are
 front-end registers in the full west fence
 (``u_issuer.seed_hit3[90]``, +0.03 ns). Both runs thus show the same
 weak point at the macro inputs. The macro's hold time of 0.37 ns at

@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 set_thread_count $threads
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -94,30 +95,6 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The macros' abstracts block Metal1 and Metal3 outright but Metal2
-# and Metal4 only in bars, and the global router counted the gaps as
-# capacity. The detailed router put no wire there (run r15), so nets
-# that the global routes took across a macro row went around its end,
-# at up to 2.3 times the capacitance that repair had seen. Both layers
-# are closed over every macro but the strip along its pins.
-set pin_strip 10.0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box    [$inst getBBox]
-    set left   [expr {double([$box xMin]) / $dbu}]
-    set right  [expr {double([$box xMax]) / $dbu}]
-    set bottom [expr {double([$box yMin]) / $dbu}]
-    set top    [expr {double([$box yMax]) / $dbu}]
-    if {[$inst getOrient] eq "R0"} {
-        set bottom [expr {$bottom + $pin_strip}]
-    } else {
-        set top [expr {$top - $pin_strip}]
-    }
-    foreach layer {Metal2 Metal4} {
-        set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment 1.0
-    }
-}
-
 global_route -congestion_report_file $out_dir/groute_congestion.rpt -verbose
 
 # ------------------------------------------------------------------
@@ -137,6 +114,16 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
+
+# The tree's wires now follow the routes, which go around the macro
+# rows, so the macro and port register taps are chosen again on the
+# routes' own delays (run r13 lost up to 0.5 ns of macro advance and
+# had port registers 0.9 ns late after routing).
+source [file dirname [info script]]/clock_taps.tcl
+retap_all $block
+far_register_buffers $block routed 0.15 60.0
+global_connect
+
 fence_join $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt

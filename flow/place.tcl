@@ -51,12 +51,20 @@ puts [format "cell area %.0f um2, row area %.0f um2, target density %.2f" $cell_
 
 # Timing-driven and routability-driven modes cost about ten minutes and
 # took the extracted setup misses from 1,082 endpoints to 153 (run r15).
+# The timing-driven mode keeps the buffers of its last repair. The
+# weakest buffer-like cells are barred for it as for the repair stage,
+# because its sg13g2_buf_1 trees drove up to 366 fF at 2.3 ns of slew
+# after routing in r15 (the core reset to the plane 1 inner binner,
+# which missed recovery by 0.101 ns).
+#
 # With fences, the placer's own repair is not kept. The buffers that it
 # adds join no group, and with every row fenced they had no room: the
 # wire length tripled. repair.tcl adds them instead, where they join
 # their fences. The rebuffering also stopped with RSZ-2008 (wire step
 # options empty) on core_reset_n, which reaches every fence, so both
 # reset nets are kept out of it and left to repair.tcl.
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+set_dont_use $weak_buffers
 set placer_options {}
 set reset_nets [get_nets {core_reset_n ring_reset_n}]
 if {$::env(FENCES)} {
@@ -65,6 +73,7 @@ if {$::env(FENCES)} {
 }
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven {*}$placer_options
 unset_dont_touch $reset_nets
+unset_dont_use $weak_buffers
 
 # ------------------------------------------------------------------
 # Ties, spare cells and scan chains

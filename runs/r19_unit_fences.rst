@@ -205,6 +205,17 @@ Not checked
 
 Detailed routing, extraction and sign-off were not run on either
 layout, so the extracted setup misses that led to the fences are not
-measured yet. Stage times come from a shared machine and are coarse.
+measured yet.
+
+Both runs predate the later flow of the main line, which the branch
+has since taken in: macro input buffers, taps for the port registers,
+taps chosen again on the global routes, the fitted Metal5 capacitance,
+and Metal2 and Metal4 no longer closed over the macros. The fences now
+also join the cells of the new legalizations there. A fenced run of
+that flow (``OUT=build/merged``, four threads) passed global placement
+(374 s) and repair (645 s, 624 macro input buffers, 4,607 cells moved
+into their fences, largest legalizer move 48.2 um). Its tree and global
+route had not finished when this record was written, so the table
+above holds only for the flow of commit 18d28d9. Stage times come from a shared machine and are coarse.
 The fenced run's final global-route stage used four threads and the
 run without fences two.

@@ -214,8 +214,10 @@ and Metal2 and Metal4 no longer closed over the macros. The fences now
 also join the cells of the new legalizations there. A fenced run of
 that flow (``OUT=build/merged``, four threads) passed global placement
 (374 s) and repair (645 s, 624 macro input buffers, 4,607 cells moved
-into their fences, largest legalizer move 48.2 um). Its tree and global
-route had not finished when this record was written, so the table
-above holds only for the flow of commit 18d28d9. Stage times come from a shared machine and are coarse.
+into their fences, largest legalizer move 48.2 um) and the tree (1,535
+s, setup +0.013 ns, hold +0.084 ns at slow and +0.054 ns at fast on
+placement parasitics). Its global route had not finished when this
+record was written, so the table above holds only for the flow of
+commit 18d28d9. Stage times come from a shared machine and are coarse.
 The fenced run's final global-route stage used four threads and the
 run without fences two.

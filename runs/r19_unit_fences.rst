@@ -216,8 +216,12 @@ that flow (``OUT=build/merged``, four threads) passed global placement
 (374 s) and repair (645 s, 624 macro input buffers, 4,607 cells moved
 into their fences, largest legalizer move 48.2 um) and the tree (1,535
 s, setup +0.013 ns, hold +0.084 ns at slow and +0.054 ns at fast on
-placement parasitics). Its global route had not finished when this
-record was written, so the table above holds only for the flow of
-commit 18d28d9. Stage times come from a shared machine and are coarse.
+placement parasitics) and the global route (1,557 s). On its global
+routes it has no overflow, 8.52 m of wire, setup WNS +0.035 ns with no
+TNS, and hold WNS +0.205 ns at slow and +0.061 ns at fast, after 734
+and 407 hold cells. 239 nets cross a macro row, 3 of them within one
+unit. Its antenna check left one net in violation. No run of the
+merged flow without fences was made, so these figures have no baseline
+of their own. Stage times come from a shared machine and are coarse.
 The fenced run's final global-route stage used four threads and the
 run without fences two.

@@ -6,6 +6,7 @@ set out_dir $::env(OUT_DIR)
 set threads $::env(THREADS)
 set sdc_file $::env(SDC_FILE)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/fences.tcl
 read_db $out_dir/place.odb
 read_sdc $sdc_file
 source $platform/setRC.tcl
@@ -117,6 +118,7 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]] {
 
 # supplies of the new buffers
 global_connect
+fence_join $block
 detailed_placement
 estimate_parasitics -placement
 
@@ -139,6 +141,7 @@ estimate_parasitics -placement
 # on one tree net gets its own buffer, hung where its sinks see the mean.
 port_register_buffers $block
 global_connect
+fence_join $block
 detailed_placement
 estimate_parasitics -placement
 
@@ -162,6 +165,7 @@ foreach buffer $port_buffers {
 # pins of that net within 60 um, at most eight.
 far_register_buffers $block far 0.15 60.0
 global_connect
+fence_join $block
 detailed_placement
 estimate_parasitics -placement
 
@@ -267,9 +271,11 @@ unset_path_exceptions -to $decision_pins
 unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 
+fence_join $block
 detailed_placement
 check_placement -verbose
 global_connect
+fence_report $block $out_dir/fences_cts.rpt
 
 # ------------------------------------------------------------------
 # Timing reports

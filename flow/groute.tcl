@@ -5,6 +5,7 @@
 set out_dir $::env(OUT_DIR)
 set threads $::env(THREADS)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/fences.tcl
 read_db $out_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -78,6 +79,7 @@ foreach inst [$block getInsts] {
 puts "groute: $diodes antenna diodes at the macros"
 
 global_connect
+fence_join $block
 detailed_placement
 check_placement -verbose
 
@@ -122,6 +124,7 @@ retap_all $block
 far_register_buffers $block routed 0.15 60.0
 global_connect
 
+fence_join $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt
 
@@ -145,8 +148,23 @@ repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
+fence_join $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_timing.rpt
+
+# The antenna repair legalizes its own diodes, which join no group, and
+# it stopped inside the fences (DPL-0036). Every cell is placed by now,
+# so the fences are taken off before it, and routing sees none.
+fence_report $block $out_dir/fences_groute.rpt
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 repair_antennas sg13g2_antennanp -iterations 3
 check_placement -verbose

@@ -384,6 +384,43 @@ arbiter-reserve-bad:
 	@grep FAIL $(OWN)/arbiter_reserve_bad.log $(OWN)/arbiter_reserve_missing.log
 	@echo "arbiter-reserve-bad: the short stage and the missing SPEF were caught"
 
+# ------------------------------------------------------------------
+# Revision B trial
+# ------------------------------------------------------------------
+
+# The close-pair ECO on a copy of a routed revision A database, and the
+# share cones of the netlist that it writes.
+REVB_IN      ?= $(OUT)/final.odb
+REVB_DIR     ?= $(OUT)/revb
+REVB_NETLIST ?= $(REVB_DIR)/revb_eco.v
+REVA_NETLIST ?= $(OUT)/final.v
+
+.PHONY: revb-eco revb-cones revb-cones-bad
+
+revb-eco:
+	$(call need,openroad)
+	@mkdir -p $(REVB_DIR)
+	cp $(REVB_IN) $(REVB_DIR)/reva.odb
+	ECO_IN=$(REVB_DIR)/reva.odb ECO_OUT=$(REVB_DIR)/revb_eco.odb REPORT_DIR=$(REVB_DIR) \
+	    $(OPENROAD) eco/revb_eco.tcl 2>&1 | tee $(REVB_DIR)/revb_eco.log
+
+revb-cones:
+	$(call need,python3)
+	python3 scripts/revb_cones.py $(REVB_NETLIST)
+
+# Revision A's own netlist keeps the OR of the four matches, so every
+# cone must differ, and a missing netlist must fail.
+revb-cones-bad:
+	@mkdir -p $(REVB_DIR)
+	@if python3 scripts/revb_cones.py $(REVA_NETLIST) > $(REVB_DIR)/cones_reva.log 2>&1; then \
+	    echo "revb-cones-bad: the check passed revision A's share cones"; exit 1; fi
+	@grep -q 'FAIL 17 of 17 share cones differ' $(REVB_DIR)/cones_reva.log || \
+	    { echo "revb-cones-bad: revision A's cones were not all reported"; exit 1; }
+	@if python3 scripts/revb_cones.py $(REVB_DIR)/missing.v > $(REVB_DIR)/cones_missing.log 2>&1; then \
+	    echo "revb-cones-bad: the check passed without a netlist"; exit 1; fi
+	@grep FAIL $(REVB_DIR)/cones_reva.log $(REVB_DIR)/cones_missing.log
+	@echo "revb-cones-bad: revision A's cones and the missing netlist were caught"
+
 # signoff's own checks of the sources, each run in a folder of its own
 bench:
 	signoff run signoff/longbill_tf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6

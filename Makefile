@@ -395,7 +395,9 @@ REVB_DIR     ?= $(OUT)/revb
 REVB_NETLIST ?= $(REVB_DIR)/revb_eco.v
 REVA_NETLIST ?= $(OUT)/final.v
 
-.PHONY: revb-eco revb-cones revb-cones-bad
+REVA_GDS     ?= $(OUT)/final.gds
+
+.PHONY: revb-eco revb-cones revb-cones-bad revb-gds revb-xor revb-xor-bad
 
 revb-eco:
 	$(call need,openroad)
@@ -407,6 +409,41 @@ revb-eco:
 revb-cones:
 	$(call need,python3)
 	python3 scripts/revb_cones.py $(REVB_NETLIST)
+
+revb-gds:
+	$(call need,klayout)
+	klayout -b -r flow/stream_gds.py -rd def_file=$(REVB_DIR)/revb_eco.def -rd gds_file=$(REVB_DIR)/revb_eco.gds
+
+# strmxor exits with 1 when the layouts differ, which the metal layers
+# always do here, and with more on an error.
+define lower_layers
+	@rm -f $(3)
+	strmxor -u -n $(THREADS) $(1) $(2) $(3) > $(3).log 2>&1; status=$$?; \
+	[ $$status -le 1 ] || { cat $(3).log; echo "$@: FAIL strmxor stopped with status $$status"; exit 1; }
+	klayout -b -r scripts/check_lower_layers.py -rd xor_file=$(3)
+endef
+
+revb-xor:
+	$(call need,strmxor)
+	$(call need,klayout)
+	$(call lower_layers,$(REVA_GDS),$(REVB_DIR)/revb_eco.gds,$(REVB_DIR)/xor.gds)
+
+# One inverter moved by a site must show below Metal1, and a missing
+# XOR result must fail.
+revb-xor-bad:
+	@mkdir -p $(REVB_DIR)/xor_bad
+	klayout -b -r tests/revb/move_cell.py -rd gds_in=$(REVA_GDS) -rd gds_out=$(REVB_DIR)/xor_bad/moved.gds
+	strmxor -u -n $(THREADS) $(REVA_GDS) $(REVB_DIR)/xor_bad/moved.gds $(REVB_DIR)/xor_bad/xor.gds \
+	    > $(REVB_DIR)/xor_bad/xor.gds.log 2>&1 || [ $$? -le 1 ]
+	@if klayout -b -r scripts/check_lower_layers.py -rd xor_file=$(REVB_DIR)/xor_bad/xor.gds \
+	    > $(REVB_DIR)/xor_bad.log 2>&1; then \
+	    echo "revb-xor-bad: the check passed a moved cell"; exit 1; fi
+	@grep -q 'below Metal1' $(REVB_DIR)/xor_bad.log || { echo "revb-xor-bad: the moved cell was not reported"; exit 1; }
+	@if klayout -b -r scripts/check_lower_layers.py -rd xor_file=$(REVB_DIR)/xor_bad/missing.gds \
+	    > $(REVB_DIR)/xor_missing.log 2>&1; then \
+	    echo "revb-xor-bad: the check passed without an XOR result"; exit 1; fi
+	@grep FAIL $(REVB_DIR)/xor_bad.log $(REVB_DIR)/xor_missing.log
+	@echo "revb-xor-bad: the moved cell and the missing result were caught"
 
 # Revision A's own netlist keeps the OR of the four matches, so every
 # cone must differ, and a missing netlist must fail.

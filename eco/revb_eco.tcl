@@ -405,6 +405,7 @@ if {[file exists $report_dir/revb_eco_drc.rpt]} {
 
 write_db $::env(ECO_OUT)
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} [file rootname $::env(ECO_OUT)].v
+write_def [file rootname $::env(ECO_OUT)].def
 
 set finished [clock seconds]
 puts [format "revb_eco: %d router violations, %d antenna violations, global %d s, total %d s" \

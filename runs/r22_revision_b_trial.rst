@@ -1,0 +1,202 @@
+===================================================
+Run r22: revision B trial on run r15's routed layout
+===================================================
+
+Revision B changes the arbiter's share rule (the close-pair rule) and
+adds two sticky bin-overflow flags, by a metal-only change that uses
+the spare cells of revision A. This run maps both changes onto the
+routed netlist of run r15 (its final database and netlist, on the same
+frozen RTL), and makes the close-pair change on a copy of that database
+with ``eco/revb_eco.tcl``. The flags were mapped on paper only, because
+revision A lacks the resources listed in section 3.
+
+1. Close-pair rule
+==================
+
+1.1 Share cone in revision A
+----------------------------
+
+Synthesis kept the four match nets of every entry and built the same
+share cone for all 16 entries and for the prior candidate. The share
+OR is not merged into later logic, but it is split over three gates,
+as the following table shows.
+
+============== ========================== ====================================
+Cell           Inputs                     Output
+============== ========================== ====================================
+nor2_1, outer  match0, match1             ~(match0 | match1)
+nor2_1, inner  match3, match2             ~(match3 | match2)
+and2_1         both nor outputs           no-share net
+inv_1          no-share net               ``share[e]``, D of ``loop_share[e]``
+a21oi_1        lower terms, no-share net  D of ``loop_block[e]``
+============== ========================== ====================================
+
+The no-share net is the cut point. Revision B needs it to be
+~match0 & ~match3 & ~(match1 & match2), after which the inverter and
+the block a21oi serve unchanged. The outer nor sits within 27 um of
+the and2, near the drivers of match0 and match1. The inner nor lies 83
+to 167 um further south, near the drivers of match2 and match3, and its
+output is the one wire that crosses that distance.
+
+1.2 Mapping
+-----------
+
+Each site takes one spare a21oi, in one of two forms:
+
+* North: a21oi(match1, match2, match0) at the and2 drives the outer
+  nor's output net, and the inner nor takes match3 on both inputs, so
+  its output becomes ~match3.
+* South: a21oi(match1, match2, match3) at the inner nor drives the
+  inner nor's output net, and the outer nor takes match0 on both
+  inputs, so its output becomes ~match0.
+
+Either form adds one long branch (match2 to the north, or match1 to the
+south) and reuses the existing crossing. The nor whose output is taken
+over keeps its inputs and is left with an open output. The script also
+has a two-gate form (a nand2-like gate and an inverter-like gate of one
+cluster, whose AND of match1 and match2 enters the nor), which this
+layout did not need. An o21ai with A2 tied low serves as a nand2 and a
+nor2 with B tied low as an inverter, so one cluster can serve up to
+three sites.
+
+The script ranks the sites by their number of options and gives each
+the nearest free a21oi within 40 um of its anchor (the and2 for the
+north form, the inner nor for the south form). The mapping on run r15
+is given in the following table, from ``revb_eco_spares.rpt``.
+
+======= ===== ====================== ===========
+Entry   Form  Spare                  Reach (um)
+======= ===== ====================== ===========
+0       north ``spare_7_a21oi_1``    31.9
+1       south ``spare_11_a21oi_1``   18.9
+2       north ``spare_472_a21oi_1``  25.3
+3       south ``spare_9_a21oi_1``    3.8
+4       north ``spare_10_a21oi_1``   10.8
+5       south ``spare_0_a21oi_1``    10.3
+6       north ``spare_473_a21oi_1``  15.2
+7       south ``spare_13_a21oi_1``   11.3
+8       south ``spare_14_a21oi_1``   6.3
+9       north ``spare_474_a21oi_1``  11.8
+10      south ``spare_1_a21oi_1``    10.1
+11      south ``spare_15_a21oi_1``   24.9
+12      south ``spare_6_a21oi_1``    18.1
+13      north ``spare_4_a21oi_1``    15.9
+14      south ``spare_5_a21oi_1``    12.0
+15      north ``spare_475_a21oi_1``  2.9
+prior   south ``spare_12_a21oi_1``   23.6
+======= ===== ====================== ===========
+
+No site needed a spare further than 31.9 um away, where the plan of
+run r10 in the revision B readiness document had entry 15 at 44.1 um
+with a whole cluster for each site.
+
+1.3 Trial on run r15
+--------------------
+
+RESULTS_TRIAL
+
+2. Overflow flags
+=================
+
+2.1 Revision A resources
+------------------------
+
+The reserved bits and the nets that the flags need were looked up in
+run r15's netlist. They are listed in the following table.
+
+=================================== ============================================================
+Item                                Revision A netlist
+=================================== ============================================================
+CUT_CHI[13:12], clear bits          registers ``u_ring.u_chain.cut_chi[12]`` and ``[13]`` on
+                                    the ring's cut clock, read back by capture
+STATUS[3], STATUS[7], flags         constant 0, folded into the chain's load gates: D of
+                                    ``chain[99]`` and ``chain[103]`` is nor2b(capture, next bit)
+STATUS[8], revision bit 0           0 in 0xA, folded in the same way into ``chain[104]``
+Drop events, counters 7 and 8       nets ``bin_overflow1`` and ``bin_overflow2``, outputs of
+                                    ``u_inner1.overflow`` and ``u_inner2.overflow``
+copy_load                           folded into the copy gate's enable, o21ai
+                                    ``u_ring.cell1427`` = copy_load | core reset
+Core reset                          ``core_reset_n``, from ``u_core_reset``, buffered
+Core hold clock                     leaves ``clknet_leaf_*_u_ring.u_core.hold_clk``
+Ring hold and image clocks          leaves of ``u_ring.u_chain.hold_clk`` and ``image_clk``
+Spare flip-flops                    572, all on core clock leaves and core scan chains
+=================================== ============================================================
+
+2.2 Mapping
+-----------
+
+The flags need eight flip-flops and about 13 gates. The following
+table gives each item with the nearest usable spare and its distance
+to the cells that it connects to. The spare flip-flop has a reset pin,
+so a flag's reset is a metal change from the cluster's tie-high net to
+the reset net. A gated clock is reached by moving a spare flip-flop's
+clock pin onto a leaf of that gate's tree, which needs no enable mux.
+
+================================= ============ ================================ ========== ===========
+Item                              Clock        Spare, nearest free              Distance   Verdict
+================================= ============ ================================ ========== ===========
+copy_load, nor2 of cut_ack and    none         ``spare_524`` nor2               38 to 42   at the
+~cut_req_sync                                                                              limit
+overflow_flag[0]: nand2, a21oi,   core clk     ``spare_522``, three gates and   20 to 23   fits
+inv and flip-flop                 and reset    the flip-flop
+overflow_flag[1], the same        core clk     ``spare_523``                    49 to 58   out of
+                                  and reset                                                reach
+snap_hold[258:257]                core hold    ``spare_555``, ``spare_556``,    8 and 26   fits
+                                  clock        clock pin moved to a leaf        to a leaf
+cut_hold[65:64]                   ring hold    ``spare_323``, ``spare_387``,    7 and 8    no ring
+                                  clock        core flops moved to a ring leaf  to a leaf  spare
+flag_image[1:0]                   ring image   ``spare_559``, ``spare_558``,    64 and 194 no ring
+                                  clock, ring  core flops moved to a ring leaf  to the     spare
+                                  reset                                         readers
+STATUS[3] capture mux, a21oi and  none         ``spare_560`` gates              46 to 54   out of
+inv at ``chain[99]``                                                                       reach
+STATUS[7] capture mux at          none         ``spare_560`` gates              136 to 144 out of
+``chain[103]``                                                                             reach
+STATUS[8] OR, nor2 and inv at     none         ``spare_560`` gates              133 to 141 out of
+``chain[104]``                                                                             reach
+================================= ============ ================================ ========== ===========
+
+The ring's status bits lie at y = 1,521 to 1,616 um, among the
+ring's image and counter registers, and the nearest row of spare
+clusters is at y = 1,472 um. The two binners' overflow registers are
+15 um apart, and only one cluster lies within 40 um of both.
+
+2.3 Missing for a metal-only revision B
+---------------------------------------
+
+The flags can't be made within the spare rules on run r15. The
+following items are missing from revision A, each with the smallest
+revision A change that would supply it (design review case R2-2).
+
+1. No spare flip-flop on the ring clock. Four ring registers are new
+   (cut_hold[65:64] on the ring's hold clock, flag_image[1:0] on its
+   image clock with the ring reset). A core spare could be moved onto
+   a ring leaf in metal, but it would then sit in a core scan chain
+   with a ring clock, so the chain would have to be joined around it
+   and the flip-flop left out of scan. Fix: two spare clusters whose
+   flip-flop is on a ring clock leaf and on scan chain 8, one by the
+   cut holding register's tree and one by ``drain_image``.
+2. The reserved status bits and the revision field are constants
+   folded into the chain's load gates. Each bit needs two gates at its
+   chain register, and the nearest spare gates are 46 to 144 um away.
+   Fix: a spare cluster anchored at the status word's chain registers
+   (``chain[96]`` to ``chain[107]``) in ``flow/spares.tcl``. A keep
+   attribute on each revision bit's tie cell would make the revision
+   field a metal change without gates.
+3. One cluster for two flags. Fix: a second cluster anchored at the
+   binners' overflow registers in place of, or beside, the binner's
+   centroid anchor.
+4. copy_load is not a net. It is rebuilt by a nor2 at the limit of
+   the reach. Fix: a keep attribute on copy_load in the ring's core
+   side.
+
+Once these are in revision A, the datapath of items 1 and 2 could also
+be built in revision A itself (the two clear bits carried in the cut
+holding register and the two flag bits in the snapshot and image
+registers, with their source tied low and kept), which would leave
+revision B only the core's flag logic and the revision bit.
+
+3. Not run or not checked
+=========================
+
+RESULTS_UNCHECKED

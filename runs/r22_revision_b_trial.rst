@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run r22: revision B trial on run r15's routed layout
-===================================================
+====================================================
 
 Revision B changes the arbiter's share rule (the close-pair rule) and
 adds two sticky bin-overflow flags, by a metal-only change that uses
@@ -8,7 +8,7 @@ the spare cells of revision A. This run maps both changes onto the
 routed netlist of run r15 (its final database and netlist, on the same
 frozen RTL), and makes the close-pair change on a copy of that database
 with ``eco/revb_eco.tcl``. The flags were mapped on paper only, because
-revision A lacks the resources listed in section 3.
+revision A lacks the resources listed in section 2.3.
 
 1. Close-pair rule
 ==================
@@ -86,14 +86,84 @@ Entry   Form  Spare                  Reach (um)
 prior   south ``spare_12_a21oi_1``   23.6
 ======= ===== ====================== ===========
 
-No site needed a spare further than 31.9 um away, where the plan of
-run r10 in the revision B readiness document had entry 15 at 44.1 um
-with a whole cluster for each site.
+No site needed a spare further than 31.9 um away. The plan of run r10
+in the revision B readiness document (section 5) gave each site a whole
+cluster, and had entry 15 at 44.1 um.
 
 1.3 Trial on run r15
 --------------------
 
-RESULTS_TRIAL
+The trial ran ``eco/revb_eco.tcl`` (commit fb74d46) with four threads
+on a copy of run r15's final database. Its figures are given in the
+following table.
+
+=============================== =============================================
+Figure                          Run r22
+=============================== =============================================
+Sites mapped                    17 of 17, one spare a21oi each
+Nets rerouted                   102: match0 to match3 of each site, the nor
+                                output taken over, the cluster's tie-low net
+Pins changed                    68 spare pins and 34 arbiter pins, no other
+Instances                       267,388, each with the cell, location and
+                                orientation of r15
+Router violations               163 after the first pass, 10 after the
+                                second, 0 at the end
+Antenna violations              0 nets, 0 pins, so no jumper round ran
+Wire length                     6,527,758 um, 2,091 um more than r15
+Runtime                         1,582 s: global routing 16 s, pin access
+                                779 s, track assignment 48 s, detailed
+                                routing 670 s
+GDS XOR against r15             48 shapes on Metal1, 243 on Via1, 2,594 on
+                                Metal2, 396 on Via2, 1,193 on Metal3, 147 on
+                                Via3, 247 on Metal4, 8 on Via4, 12 on Metal5,
+                                none on a lower layer
+Share cones                     17 of 17 follow the close-pair rule
+=============================== =============================================
+
+The script's last lines stopped with a Tcl error, because the file was
+changed while the run read it (``write_def`` was added in commit
+f8de233). The database and netlist had been written by then. The
+routed check (``design_is_routed``), the antenna count and the DEF were
+repeated in a second session on the written database, with the results
+above. The pin and instance figures come from a one-off comparison of
+the two netlists and of the two databases' instances, which is not kept
+in the repository. Both GDS were streamed from their DEFs with ``flow/stream_gds.py``
+of this branch and compared with ``make revb-xor``. The share cones are
+from ``make revb-cones``, which evaluates each share net of the netlist
+over its four match nets. Revision A's netlist fails it on all 17
+sites, for exactly the two single-inner-match cases.
+
+The arbiter's stages were timed with ``scripts/arbiter_reserve.tcl`` at
+the slow corner, on SPEF extracted by ``eco/revb_spef.tcl`` from each
+database with the views' pattern rules and corner scale. The following
+table compares the two layouts.
+
+=================================== ========= ========= =========
+Endpoint                            r15       r22       Change
+=================================== ========= ========= =========
+Compare stage, worst (ns)           2.755     2.463     -0.292
+Decision stage, worst (ns)          1.125     1.133     +0.008
+Entry 2, ``loop_block[2]`` (ns)     3.528     2.733     -0.795
+Entry 6, ``loop_block[6]`` (ns)     3.193     2.575     -0.618
+Prior candidate, block (ns)         3.118     3.026     -0.092
+=================================== ========= ========= =========
+
+Both stages keep the 0.5 ns reserve. The compare stage loses 0.23 to
+0.80 ns per entry and 0.09 ns for the prior candidate, mostly on the long branch of match1 or match2, which
+a nor2_1 or nor4_1 drives. The worst compare path after the change runs
+through entry 8's spare:
+
+::
+
+    5.84 ^ u_arbiter.cell1369/Y (sg13g2_nor2_1)        match1[8]
+    6.18 v spare_14_a21oi_1/Y (sg13g2_a21oi_1)
+    6.65 v u_arbiter.cell1371/X (sg13g2_and2_1)
+    6.97 ^ u_arbiter.cell1418/Y (sg13g2_a21oi_1)
+    6.97 ^ u_arbiter.loop_block[8]$_DFF_P_/D
+    2.46   slack (MET)
+
+The decision stage does not see the change, since the close-pair rule
+acts before the loop registers.
 
 2. Overflow flags
 =================
@@ -119,7 +189,8 @@ copy_load                           folded into the copy gate's enable, o21ai
 Core reset                          ``core_reset_n``, from ``u_core_reset``, buffered
 Core hold clock                     leaves ``clknet_leaf_*_u_ring.u_core.hold_clk``
 Ring hold and image clocks          leaves of ``u_ring.u_chain.hold_clk`` and ``image_clk``
-Spare flip-flops                    572, all on core clock leaves and core scan chains
+Spare flip-flops                    572, all on ungated leaves of the core clock and on scan
+                                    chain 6
 =================================== ============================================================
 
 2.2 Mapping
@@ -131,6 +202,9 @@ to the cells that it connects to. The spare flip-flop has a reset pin,
 so a flag's reset is a metal change from the cluster's tie-high net to
 the reset net. A gated clock is reached by moving a spare flip-flop's
 clock pin onto a leaf of that gate's tree, which needs no enable mux.
+The flags' flip-flops and the snapshot bits stay on scan chain 6,
+because the core's hold gate opens in shift mode. A flip-flop moved to
+a ring clock can't stay there (section 2.3, item 1).
 
 ================================= ============ ================================ ========== ===========
 Item                              Clock        Spare, nearest free              Distance   Verdict
@@ -199,4 +273,25 @@ revision B only the core's flag logic and the revision bit.
 3. Not run or not checked
 =========================
 
-RESULTS_UNCHECKED
+The following were not run on the trial layout:
+
+* Sign-off (DRC, LVS, the antenna deck, extracted timing at both
+  corners, electrical limits). The router and ``check_antennas`` are
+  the only layout checks of run r22.
+* Equivalence of the trial netlist with revision B's RTL, and the
+  bench on that netlist. ``make revb-cones`` checks the 17 share cones
+  alone, with the match nets as free inputs, and the pin comparison
+  shows that nothing else changed.
+* Hold and the fast corner. The change only lengthens data paths into
+  the loop registers, so their hold can't get worse, but this was not
+  timed.
+* The overflow flags, which were analysed and not built (section 2).
+* Run r21's layout. The close-pair script checks the cone's form on
+  every site and stops when it differs, so it can be rerun there.
+
+The trial leaves 17 nor gates with an open output and 17 with both
+inputs on one net, which still load the match nets. The reach is taken
+between cell centres, as in the spare check, and the routed branches
+are longer. The timing figures come from an extraction of this run and
+not from the sign-off's parasitics, and r15 and r22 were extracted the
+same way.

@@ -12,18 +12,18 @@ import re
 import sys
 
 FUNCTIONS = {
-    "sg13g2_inv_1": lambda p: not p["A"],
-    "sg13g2_buf_1": lambda p: p["A"],
-    "sg13g2_nand2_1": lambda p: not (p["A"] and p["B"]),
-    "sg13g2_nor2_1": lambda p: not (p["A"] or p["B"]),
-    "sg13g2_and2_1": lambda p: p["A"] and p["B"],
-    "sg13g2_or2_1": lambda p: p["A"] or p["B"],
-    "sg13g2_a21oi_1": lambda p: not ((p["A1"] and p["A2"]) or p["B1"]),
-    "sg13g2_o21ai_1": lambda p: not ((p["A1"] or p["A2"]) and p["B1"]),
-    "sg13g2_nor2b_1": lambda p: not (p["A"] or not p["B_N"]),
-    "sg13g2_nand2b_1": lambda p: not (not p["A_N"] and p["B"]),
-    "sg13g2_tielo": lambda p: False,
-    "sg13g2_tiehi": lambda p: True,
+    "inv": lambda p: not p["A"],
+    "buf": lambda p: p["A"],
+    "nand2": lambda p: not (p["A"] and p["B"]),
+    "nor2": lambda p: not (p["A"] or p["B"]),
+    "and2": lambda p: p["A"] and p["B"],
+    "or2": lambda p: p["A"] or p["B"],
+    "a21oi": lambda p: not ((p["A1"] and p["A2"]) or p["B1"]),
+    "o21ai": lambda p: not ((p["A1"] or p["A2"]) and p["B1"]),
+    "nor2b": lambda p: not (p["A"] or not p["B_N"]),
+    "nand2b": lambda p: not (not p["A_N"] and p["B"]),
+    "tielo": lambda p: False,
+    "tiehi": lambda p: True,
 }
 OUTPUTS = {"Y", "X", "Q", "L_LO", "L_HI", "GCLK"}
 DEPTH = 12
@@ -77,10 +77,11 @@ def main():
             fail(f"net {net} has no driver inside the cone")
         name, pin = drivers[net]
         master, pins = cells[name]
-        if master not in FUNCTIONS:
+        function = re.sub(r"^sg13g2_(\w+?)(_\d+)?$", r"\1", master)
+        if function not in FUNCTIONS:
             fail(f"{name} is a {master}, which the evaluator does not model")
         inputs = {p: value(n, leaves, depth + 1) for p, n in pins.items() if p not in OUTPUTS and n}
-        return FUNCTIONS[master](inputs)
+        return FUNCTIONS[function](inputs)
 
     sites = [(str(entry), [f"u_arbiter.match{plane}[{entry}]" for plane in range(4)],
               f"u_arbiter.share[{entry}]") for entry in range(16)]
@@ -101,10 +102,11 @@ def main():
         # the block register reads the share inverter's input
         name, _ = drivers[share]
         master, pins = cells[name]
-        if master != "sg13g2_inv_1":
+        if not re.match(r"sg13g2_inv_\d+$", master):
             fail(f"{share} is driven by {master}, expected an inverter")
         no_share = pins["A"]
-        blocks = [reader for reader in readers.get(no_share, []) if cells[reader[0]][0] == "sg13g2_a21oi_1"]
+        blocks = [reader for reader in readers.get(no_share, [])
+                  if re.match(r"sg13g2_a21oi_\d+$", cells[reader[0]][0])]
         if len(blocks) != 1 or blocks[0][1] != "B1":
             fail(f"entry {label}: no single block a21oi on {no_share}")
 

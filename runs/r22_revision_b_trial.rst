@@ -86,6 +86,33 @@ Entry   Form  Spare                  Reach (um)
 prior   south ``spare_12_a21oi_1``   23.6
 ======= ===== ====================== ===========
 
+The cells that change at each site are given in the following table
+(cell names within ``u_arbiter``). The moved pin takes the outer or
+inner match that its nor already reads, the freed nor's output is left
+open, and the spare a21oi drives the net that the freed nor drove.
+
+======= ============= ================================ ========= ==========
+Entry   Pin moved     From, to                         Nor freed Net taken
+======= ============= ================================ ========= ==========
+0       cell2004.B    match2[0], match3[0]             cell2021  _21610_
+1       cell1939.B    match1[1], match0[1]             cell1922  _21519_
+2       cell1843.B    match2[2], match3[2]             cell1860  _21461_
+3       cell1778.B    match1[3], match0[3]             cell1761  _21370_
+4       cell1682.B    match2[4], match3[4]             cell1699  _21312_
+5       cell1616.B    match1[5], match0[5]             cell1599  _21220_
+6       cell1517.B    match2[6], match3[6]             cell1534  _21159_
+7       cell1452.B    match1[7], match0[7]             cell1435  _21068_
+8       cell1370.B    match1[8], match0[8]             cell1353  _20992_
+9       cell1272.B    match2[9], match3[9]             cell1289  _20932_
+10      cell1210.B    match1[10], match0[10]           cell1193  _20844_
+11      cell1131.B    match1[11], match0[11]           cell1114  _20771_
+12      cell1051.B    match1[12], match0[12]           cell1034  _20697_
+13      cell940.B     match2[13], match3[13]           cell961   _20628_
+14      cell832.B     match1[14], match0[14]           cell795   _20470_
+15      cell6238.B    match2[15], match3[15]           cell6255  _24483_
+prior   cell6176.B    prior_match1, prior_match0       cell6159  _24395_
+======= ============= ================================ ========= ==========
+
 No site needed a spare further than 31.9 um away. The plan of run r10
 in the revision B readiness document (section 5) gave each site a whole
 cluster, and had entry 15 at 44.1 um.

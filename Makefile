@@ -397,7 +397,25 @@ REVA_NETLIST ?= $(OUT)/final.v
 
 REVA_GDS     ?= $(OUT)/final.gds
 
-.PHONY: revb-eco revb-cones revb-cones-bad revb-gds revb-xor revb-xor-bad
+.PHONY: revb-plan revb-plan-bad revb-eco revb-cones revb-cones-bad revb-gds revb-xor revb-xor-bad
+
+# the mapping alone, on any routed or placed database
+revb-plan:
+	$(call need,openroad)
+	@mkdir -p $(REVB_DIR)/plan
+	ECO_IN=$(REVB_IN) ECO_OUT=/dev/null ECO_PLAN_ONLY=1 REPORT_DIR=$(REVB_DIR)/plan \
+	    $(OPENROAD) eco/revb_eco.tcl 2>&1 | tee $(REVB_DIR)/plan.log
+	@grep -q 'plan only' $(REVB_DIR)/plan.log || { echo "revb-plan: FAIL the mapping did not finish"; exit 1; }
+
+# A database that already carries the change has no share cone of
+# revision A's form, so the mapping must refuse it.
+revb-plan-bad:
+	@mkdir -p $(REVB_DIR)/plan_bad
+	@if ECO_IN=$(REVB_DIR)/revb_eco.odb ECO_OUT=/dev/null ECO_PLAN_ONLY=1 REPORT_DIR=$(REVB_DIR)/plan_bad \
+	    $(OPENROAD) eco/revb_eco.tcl > $(REVB_DIR)/plan_bad.log 2>&1 && grep -q 'plan only' $(REVB_DIR)/plan_bad.log; then \
+	    echo "revb-plan-bad: the mapping accepted a changed database"; exit 1; fi
+	@grep 'revb_eco: FAIL' $(REVB_DIR)/plan_bad.log
+	@echo "revb-plan-bad: the changed database was refused"
 
 revb-eco:
 	$(call need,openroad)

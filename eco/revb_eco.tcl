@@ -4,6 +4,7 @@
 
 # openroad -no_init -exit -threads 4 eco/revb_eco.tcl, with ECO_IN (a
 # routed revision A database), ECO_OUT, REPORT_DIR and THREADS set.
+# ECO_PLAN_ONLY=1 stops after the mapping reports.
 
 foreach name {ECO_IN ECO_OUT REPORT_DIR THREADS} {
     if {![info exists ::env($name)]} {
@@ -62,15 +63,16 @@ proc driver {net} {
     error "revb_eco: FAIL net [$net getName] has no driver"
 }
 
-proc only_load {net master} {
+# Repair may have resized a gate, so any drive strength is accepted.
+proc only_load {net function} {
     set found [loads $net]
     if {[llength $found] != 1} {
         error "revb_eco: FAIL net [$net getName] has [llength $found] loads, expected one"
     }
     set iterm [lindex $found 0]
     set type [[[$iterm getInst] getMaster] getName]
-    if {$type ne $master} {
-        error "revb_eco: FAIL net [$net getName] loads $type, expected $master"
+    if {![string match sg13g2_${function}_\[0-9\]* $type]} {
+        error "revb_eco: FAIL net [$net getName] loads $type, expected a $function"
     }
     return $iterm
 }
@@ -124,23 +126,23 @@ foreach label {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 prior} {
         }
     }
     lassign $match m0 m1 m2 m3
-    set outer_nor [[only_load $m0 sg13g2_nor2_1] getInst]
-    set inner_nor [[only_load $m3 sg13g2_nor2_1] getInst]
-    if {[[only_load $m1 sg13g2_nor2_1] getInst] ne $outer_nor || [[only_load $m2 sg13g2_nor2_1] getInst] ne $inner_nor} {
+    set outer_nor [[only_load $m0 nor2] getInst]
+    set inner_nor [[only_load $m3 nor2] getInst]
+    if {[[only_load $m1 nor2] getInst] ne $outer_nor || [[only_load $m2 nor2] getInst] ne $inner_nor} {
         error "revb_eco: FAIL entry $label does not pair match0 with match1 and match3 with match2"
     }
     set outer_net [output_net $outer_nor]
     set inner_net [output_net $inner_nor]
-    set and_gate  [[only_load $outer_net sg13g2_and2_1] getInst]
-    if {[[only_load $inner_net sg13g2_and2_1] getInst] ne $and_gate} {
+    set and_gate  [[only_load $outer_net and2] getInst]
+    if {[[only_load $inner_net and2] getInst] ne $and_gate} {
         error "revb_eco: FAIL entry $label has no common and2 after its match nors"
     }
     set no_share [output_net $and_gate]
     set kinds {}
     foreach iterm [loads $no_share] {
-        lappend kinds [[[$iterm getInst] getMaster] getName]
+        lappend kinds [regsub {^sg13g2_(.*)_[0-9]+$} [[[$iterm getInst] getMaster] getName] {\1}]
     }
-    if {[lsort $kinds] ne {sg13g2_a21oi_1 sg13g2_inv_1}} {
+    if {[lsort $kinds] ne {a21oi inv}} {
         error "revb_eco: FAIL entry $label no-share net feeds $kinds"
     }
     lappend sites [dict create label $label m0 $m0 m1 $m1 m2 $m2 m3 $m3 \
@@ -361,6 +363,12 @@ foreach name [lsort [dict keys $touched]] {
     puts $channel $name
 }
 close $channel
+
+# a mapping on another layout is tried without routing
+if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
+    puts "revb_eco: plan only, nothing written"
+    exit
+}
 
 # ------------------------------------------------------------------
 # Routing of the changed nets

@@ -120,8 +120,8 @@ cluster, and had entry 15 at 44.1 um.
 1.3 Trial on run r15
 --------------------
 
-The trial ran ``eco/revb_eco.tcl`` (commit fb74d46) with four threads
-on a copy of run r15's final database. Its figures are given in the
+The trial ran ``make revb-eco`` (commit f8de233) with four threads on
+a copy of run r15's final database. Its figures are given in the
 following table.
 
 =============================== =============================================
@@ -137,9 +137,8 @@ Router violations               163 after the first pass, 10 after the
                                 second, 0 at the end
 Antenna violations              0 nets, 0 pins, so no jumper round ran
 Wire length                     6,527,758 um, 2,091 um more than r15
-Runtime                         1,582 s: global routing 16 s, pin access
-                                779 s, track assignment 48 s, detailed
-                                routing 670 s
+Runtime                         1,735 s, of which global routing 15 s and
+                                pin access 769 s
 GDS XOR against r15             48 shapes on Metal1, 243 on Via1, 2,594 on
                                 Metal2, 396 on Via2, 1,193 on Metal3, 147 on
                                 Via3, 247 on Metal4, 8 on Via4, 12 on Metal5,
@@ -147,18 +146,18 @@ GDS XOR against r15             48 shapes on Metal1, 243 on Via1, 2,594 on
 Share cones                     17 of 17 follow the close-pair rule
 =============================== =============================================
 
-The script's last lines stopped with a Tcl error, because the file was
-changed while the run read it (``write_def`` was added in commit
-f8de233). The database and netlist had been written by then. The
-routed check (``design_is_routed``), the antenna count and the DEF were
-repeated in a second session on the written database, with the results
-above. The pin and instance figures come from a one-off comparison of
-the two netlists and of the two databases' instances, which is not kept
-in the repository. Both GDS were streamed from their DEFs with ``flow/stream_gds.py``
-of this branch and compared with ``make revb-xor``. The share cones are
-from ``make revb-cones``, which evaluates each share net of the netlist
-over its four match nets. Revision A's netlist fails it on all 17
-sites, for exactly the two single-inner-match cases.
+A first run of the script (commit fb74d46, 1,582 s) stopped in its last
+lines with a Tcl error, because the file was changed while the run read
+it. The run through ``make revb-eco`` repeated it, and the two GDS have
+no difference (strmxor), so the netlist, instance and timing figures
+taken on the first run's database hold for both. The pin and instance
+figures come from a one-off comparison of the two netlists and of the
+two databases' instances, which is not kept in the repository. Both GDS
+were streamed from their DEFs with ``flow/stream_gds.py`` of this branch
+and compared with ``make revb-xor``. The share cones are from
+``make revb-cones``, which evaluates each share net of the netlist over
+its four match nets. Revision A's netlist fails it on all 17 sites, for
+exactly the two single-inner-match cases.
 
 The arbiter's stages were timed with ``scripts/arbiter_reserve.tcl`` at
 the slow corner, on SPEF extracted by ``eco/revb_spef.tcl`` from each
@@ -191,6 +190,14 @@ through entry 8's spare:
 
 The decision stage does not see the change, since the close-pair rule
 acts before the loop registers.
+
+1.4 Mapping on run r21
+----------------------
+
+``make revb-plan`` on run r21's globally routed database, whose
+placement is final, finds the same cone on all 17 sites and maps each
+onto one spare a21oi, at most 35.9 um away (prior candidate). The
+change was not routed there.
 
 2. Overflow flags
 =================

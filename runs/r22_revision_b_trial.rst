@@ -269,6 +269,12 @@ ring's image and counter registers, and the nearest row of spare
 clusters is at y = 1,472 um. The two binners' overflow registers are
 15 um apart, and only one cluster lies within 40 um of both.
 
+On run r21's globally routed database the picture is much the same.
+The status bits' nearest spare gates are 50 to 103 um away, and every
+spare flip-flop is on the core clock's register tree. The two binners'
+overflow registers are now about 300 um apart, with a cluster each at
+21 to 45 um.
+
 2.3 Missing for a metal-only revision B
 ---------------------------------------
 

@@ -55,7 +55,7 @@ south) and reuses the existing crossing. The nor whose output is taken
 over keeps its inputs and is left with an open output. The script also
 has a two-gate form (a nand2-like gate and an inverter-like gate of one
 cluster, whose AND of match1 and match2 enters the nor), which this
-layout did not need. An o21ai with A2 tied low serves as a nand2 and a
+layout did not need and which is therefore untried. An o21ai with A2 tied low serves as a nand2 and a
 nor2 with B tied low as an inverter, so one cluster can serve up to
 three sites.
 
@@ -189,7 +189,11 @@ through entry 8's spare:
     2.46   slack (MET)
 
 The decision stage does not see the change, since the close-pair rule
-acts before the loop registers.
+acts before the loop registers. On the same parasitics, OpenSTA counts
+100 slew and 149 capacitance misses at the slow corner on both layouts,
+so the change adds none. The worst input slew on a rerouted net rose
+from 0.557 ns to 1.084 ns, on the branch of ``match2[2]`` to
+``spare_472_a21oi_1``.
 
 1.4 Mapping on run r21
 ----------------------

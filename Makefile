@@ -91,7 +91,7 @@ $(OUT)/cts.odb: $(OUT)/cts.stamp
 	$(call run,cts,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/cts.tcl)
 
 $(OUT)/groute.stamp: $(OUT)/cts.odb FORCE
-	$(call stamp,$@,$< flow/groute.tcl flow/clock_taps.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/groute.tcl flow/clock_taps.tcl flow/rc.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/groute.odb: $(OUT)/groute.stamp
 	$(call run,groute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/groute.tcl)
@@ -218,7 +218,7 @@ OWN_SECONDS    := 1800
 OWN_CHECKS     := scan-shift reset-x spares utilization clock-skew tm2 arbiter-reserve
 OWN_CHECKS_BAD := scan-shift-bad reset-x-bad spares-bad utilization-bad clock-skew-bad tm2-bad arbiter-reserve-bad
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) base-layer-xor base-layer-xor-bad net-parts net-parts-bad
 
 # a missing tool must fail with a line of its own, not a shell message
 define need
@@ -361,6 +361,67 @@ tm2-bad:
 	@grep FAIL $(OWN)/tm2_bad.log
 	@echo "tm2-bad: both parts failed on the bars"
 
+# Revision B may change metal and vias alone: every layer outside the
+# Metal1 to TopMetal2 stack must match revision A.
+REVA_GDS    ?= $(OUT)/final.gds
+REVB_GDS    ?=
+XOR_THREADS ?= 3
+
+base-layer-xor:
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "base-layer-xor: FAIL PYTHON_EXE is not set"; exit 1; }
+	@test -n "$(REVB_GDS)" || { echo "base-layer-xor: FAIL REVB_GDS is not set"; exit 1; }
+	@mkdir -p $(OWN)
+	$(PYTHON_KLAYOUT) scripts/base_layer_xor.py $(REVA_GDS) $(REVB_GDS) --threads $(XOR_THREADS) \
+	    2>&1 | tee $(OWN)/base_layer_xor.log
+
+# A copy with one standard cell moved 3 um must fail on its front-end
+# layers, and a missing file must fail too.
+base-layer-xor-bad:
+	@test -n "$(PYTHON_KLAYOUT)" || { echo "base-layer-xor-bad: FAIL PYTHON_EXE is not set"; exit 1; }
+	@mkdir -p $(OWN)/base_layer_bad
+	$(PYTHON_KLAYOUT) tests/base_layer/move_cell.py $(REVA_GDS) $(OWN)/base_layer_bad/moved.gds
+	@if $(PYTHON_KLAYOUT) scripts/base_layer_xor.py $(REVA_GDS) $(OWN)/base_layer_bad/moved.gds --threads $(XOR_THREADS) \
+	    > $(OWN)/base_layer_bad.log 2>&1; then \
+	    echo "base-layer-xor-bad: the check passed a moved cell"; exit 1; fi
+	@grep -q 'FAIL Activ.drawing 1/0' $(OWN)/base_layer_bad.log || { echo "base-layer-xor-bad: Activ not reported"; exit 1; }
+	@grep -q 'FAIL GatPoly.drawing 5/0' $(OWN)/base_layer_bad.log || { echo "base-layer-xor-bad: GatPoly not reported"; exit 1; }
+	@grep -q 'FAIL Cont.drawing 6/0' $(OWN)/base_layer_bad.log || { echo "base-layer-xor-bad: Cont not reported"; exit 1; }
+	@if $(PYTHON_KLAYOUT) scripts/base_layer_xor.py $(REVA_GDS) $(OWN)/base_layer_bad/missing.gds \
+	    > $(OWN)/base_layer_missing.log 2>&1; then \
+	    echo "base-layer-xor-bad: the check passed without revision B"; exit 1; fi
+	@grep FAIL $(OWN)/base_layer_bad.log $(OWN)/base_layer_missing.log
+	@echo "base-layer-xor-bad: the moved cell and the missing file were caught"
+
+# Extraction orders each net's wire into a tree first, and a net that
+# orders into more than one tree loses part of its parasitics. Named
+# nets are also described shape by shape (NET_PARTS_NETS).
+NET_PARTS_ODB  ?= $(OUT)/final.odb
+NET_PARTS_NETS ?=
+
+net-parts:
+	$(call need,openroad)
+	@mkdir -p $(OWN)
+	$(call timed,NET_PARTS_ODB=$(NET_PARTS_ODB) NET_PARTS_NETS="$(NET_PARTS_NETS)" \
+	    timeout $(OWN_SECONDS) openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py,$(OWN)/net_parts.log)
+
+# A copy with one segment cut out of spare_0_low must fail and name the
+# net, and a missing database must fail too.
+net-parts-bad:
+	@mkdir -p $(OWN)/net_parts_bad
+	SOURCE_ODB=$(NET_PARTS_ODB) BAD_ODB=$(OWN)/net_parts_bad/cut.odb \
+	    openroad -no_init -python -threads $(THREADS) -exit tests/net_parts/cut_wire.py > $(OWN)/net_parts_cut.log 2>&1
+	@grep cut_wire: $(OWN)/net_parts_cut.log
+	@if NET_PARTS_ODB=$(OWN)/net_parts_bad/cut.odb openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py \
+	    > $(OWN)/net_parts_bad.log 2>&1; then \
+	    echo "net-parts-bad: the check passed a cut wire"; exit 1; fi
+	@grep -q 'FAIL spare_0_low orders into' $(OWN)/net_parts_bad.log || { echo "net-parts-bad: cut net not reported"; exit 1; }
+	@grep -q 'FAIL spare_0_low is open in metal' $(OWN)/net_parts_bad.log || { echo "net-parts-bad: open not reported"; exit 1; }
+	@if NET_PARTS_ODB=$(OWN)/missing.odb openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py \
+	    > $(OWN)/net_parts_missing.log 2>&1; then \
+	    echo "net-parts-bad: the check passed without a database"; exit 1; fi
+	@grep FAIL $(OWN)/net_parts_bad.log $(OWN)/net_parts_missing.log
+	@echo "net-parts-bad: the cut wire and the missing database were caught"
+
 # The slack of the arbiter's stages on the sign-off run's slow SPEF
 arbiter-reserve:
 	$(call need,openroad)
@@ -389,15 +450,14 @@ arbiter-reserve-bad:
 # ------------------------------------------------------------------
 
 # The close-pair ECO on a copy of a routed revision A database, and the
-# share cones of the netlist that it writes.
+# share cones of the netlist that it writes. Its GDS (make revb-gds) is
+# judged by make base-layer-xor REVB_GDS=$(REVB_DIR)/revb_eco.gds.
 REVB_IN      ?= $(OUT)/final.odb
-REVB_DIR     ?= $(OUT)/revb
+REVB_DIR     ?= $(OUT)/revb_eco
 REVB_NETLIST ?= $(REVB_DIR)/revb_eco.v
 REVA_NETLIST ?= $(OUT)/final.v
 
-REVA_GDS     ?= $(OUT)/final.gds
-
-.PHONY: revb-plan revb-plan-bad revb-eco revb-cones revb-cones-bad revb-gds revb-xor revb-xor-bad
+.PHONY: revb-plan revb-plan-bad revb-eco revb-cones revb-cones-bad revb-gds
 
 # the mapping alone, on any routed or placed database
 revb-plan:
@@ -432,37 +492,6 @@ revb-gds:
 	$(call need,klayout)
 	klayout -b -r flow/stream_gds.py -rd def_file=$(REVB_DIR)/revb_eco.def -rd gds_file=$(REVB_DIR)/revb_eco.gds
 
-# strmxor exits with 1 when the layouts differ, which the metal layers
-# always do here, and with more on an error.
-define lower_layers
-	@rm -f $(3)
-	strmxor -u -n $(THREADS) $(1) $(2) $(3) > $(3).log 2>&1; status=$$?; \
-	[ $$status -le 1 ] || { cat $(3).log; echo "$@: FAIL strmxor stopped with status $$status"; exit 1; }
-	klayout -b -r scripts/check_lower_layers.py -rd xor_file=$(3)
-endef
-
-revb-xor:
-	$(call need,strmxor)
-	$(call need,klayout)
-	$(call lower_layers,$(REVA_GDS),$(REVB_DIR)/revb_eco.gds,$(REVB_DIR)/xor.gds)
-
-# One inverter moved by a site must show below Metal1, and a missing
-# XOR result must fail.
-revb-xor-bad:
-	@mkdir -p $(REVB_DIR)/xor_bad
-	klayout -b -r tests/revb/move_cell.py -rd gds_in=$(REVA_GDS) -rd gds_out=$(REVB_DIR)/xor_bad/moved.gds
-	strmxor -u -n $(THREADS) $(REVA_GDS) $(REVB_DIR)/xor_bad/moved.gds $(REVB_DIR)/xor_bad/xor.gds \
-	    > $(REVB_DIR)/xor_bad/xor.gds.log 2>&1 || [ $$? -le 1 ]
-	@if klayout -b -r scripts/check_lower_layers.py -rd xor_file=$(REVB_DIR)/xor_bad/xor.gds \
-	    > $(REVB_DIR)/xor_bad.log 2>&1; then \
-	    echo "revb-xor-bad: the check passed a moved cell"; exit 1; fi
-	@grep -q 'below Metal1' $(REVB_DIR)/xor_bad.log || { echo "revb-xor-bad: the moved cell was not reported"; exit 1; }
-	@if klayout -b -r scripts/check_lower_layers.py -rd xor_file=$(REVB_DIR)/xor_bad/missing.gds \
-	    > $(REVB_DIR)/xor_missing.log 2>&1; then \
-	    echo "revb-xor-bad: the check passed without an XOR result"; exit 1; fi
-	@grep FAIL $(REVB_DIR)/xor_bad.log $(REVB_DIR)/xor_missing.log
-	@echo "revb-xor-bad: the moved cell and the missing result were caught"
-
 # Revision A's own netlist keeps the OR of the four matches, so every
 # cone must differ, and a missing netlist must fail.
 revb-cones-bad:
@@ -476,15 +505,154 @@ revb-cones-bad:
 	@grep FAIL $(REVB_DIR)/cones_reva.log $(REVB_DIR)/cones_missing.log
 	@echo "revb-cones-bad: revision A's cones and the missing netlist were caught"
 
+# ------------------------------------------------------------------
+# Survivor mutant proofs
+# ------------------------------------------------------------------
+
+# Each proof builds its mutated copy from rtl/ and runs SBY in a folder
+# of its own, so make -j3 runs three at once.
+MUTANT_DIR    := $(OUT)/mutants
+MUTANT_PROOFS := count_15 top_invariants link_101 lane_101 lane_110
+MUTANT_BAD    := count_15_free lane_110_free lane_late_time
+
+.PHONY: mutant-proofs mutant-proofs-bad $(addprefix proof-,$(MUTANT_PROOFS) $(MUTANT_BAD))
+
+mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS))
+
+# Mutants 15 and 110 without their assumptions and a predict_time
+# loaded three edges late must each give a counterexample, and a
+# missing RTL file must stop the build of a mutant.
+mutant-proofs-bad: $(addprefix proof-,$(MUTANT_BAD))
+	@mkdir -p $(MUTANT_DIR)
+	@if python3 tests/mutants/mutate.py 101 --root $(MUTANT_DIR)/no_rtl --out $(MUTANT_DIR)/no_rtl_out \
+	    > $(MUTANT_DIR)/missing.log 2>&1; then \
+	    echo "mutant-proofs-bad: a mutant was built without its RTL"; exit 1; fi
+	@grep FAIL $(MUTANT_DIR)/missing.log
+	@echo "mutant-proofs-bad: the three counterexamples and the missing file were caught"
+
+$(addprefix proof-,$(MUTANT_PROOFS) $(MUTANT_BAD)): proof-%:
+	$(call need,sby)
+	$(call need,yosys)
+	@mkdir -p $(MUTANT_DIR)
+	python3 tests/mutants/prove.py $* --out $(MUTANT_DIR) 2>&1 | tee $(MUTANT_DIR)/$*.log
+
 # signoff's own checks of the sources, each run in a folder of its own
 bench:
 	signoff run signoff/longbill_tf.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
 
 validate:
 	signoff validate signoff/longbill_tf.toml
+	signoff validate signoff/longbill_tf_revb.toml
 
 early: $(OUT)/place.odb
 	signoff run signoff/longbill_tf.toml --early $(OUT)/place.odb
+
+# ------------------------------------------------------------------
+# Measurements for the run records
+# ------------------------------------------------------------------
+
+# Global routes against detailed routes and extraction on the nets of
+# the worst setup paths (or the nets of NET_LIST, one a line). Two
+# sessions, because the estimate on the global routes needs groute.odb
+# loaded and the timing needs the routed design.
+GROUTE_ODB     ?= $(OUT)/groute.odb
+ROUTE_ODB      ?= $(OUT)/route.odb
+NET_SPEF       ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
+NET_LIST       ?=
+NET_PATHS      ?= 100
+NET_COUNT      ?= 20
+NET_REPORT_DIR ?= $(OUT)/net_compare
+
+NET_SETTINGS = GROUTE_ODB=$(GROUTE_ODB) ROUTE_ODB=$(ROUTE_ODB) NET_SPEF=$(NET_SPEF) NET_SDC=constraints/func.sdc \
+    NET_LIST=$(NET_LIST) NET_PATHS=$(NET_PATHS) NET_COUNT=$(NET_COUNT)
+
+.PHONY: net-compare net-compare-bad
+
+net-compare:
+	$(call need,openroad)
+	@mkdir -p $(NET_REPORT_DIR)
+	NET_STAGE=routed $(NET_SETTINGS) REPORT_DIR=$(NET_REPORT_DIR) \
+	    $(OPENROAD) scripts/net_compare.tcl 2>&1 | tee $(NET_REPORT_DIR)/routed.log
+	NET_STAGE=global $(NET_SETTINGS) REPORT_DIR=$(NET_REPORT_DIR) \
+	    $(OPENROAD) scripts/net_compare.tcl 2>&1 | tee $(NET_REPORT_DIR)/global.log
+
+# A missing SPEF, a listed net that the design lacks and a listed net
+# that the SPEF lacks must each fail and be named.
+net-compare-bad:
+	@mkdir -p $(NET_REPORT_DIR)/bad
+	@echo no_such_net > $(NET_REPORT_DIR)/bad/absent.txt
+	@echo clk > $(NET_REPORT_DIR)/bad/clock.txt
+	@printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "longbill_tf"' '*DATE "0"' '*VENDOR "none"' \
+	    '*PROGRAM "none"' '*VERSION "0"' '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"' '*DIVIDER /' \
+	    '*DELIMITER :' '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+	    '*PORTS' 'frame_mark I' '' '*D_NET frame_mark 0.001' '*CONN' '*P frame_mark I' '*CAP' '1 frame_mark 0.001' \
+	    '*END' > $(NET_REPORT_DIR)/bad/one_net.spef
+	@if NET_STAGE=routed $(NET_SETTINGS) NET_SPEF=$(NET_REPORT_DIR)/bad/missing.spef REPORT_DIR=$(NET_REPORT_DIR)/bad \
+	    $(OPENROAD) scripts/net_compare.tcl > $(NET_REPORT_DIR)/bad/missing.log 2>&1; then \
+	    echo "net-compare-bad: the measurement ran without a SPEF"; exit 1; fi
+	@grep -q 'FAIL can.t read NET_SPEF' $(NET_REPORT_DIR)/bad/missing.log || { echo "net-compare-bad: missing SPEF not named"; exit 1; }
+	@if NET_STAGE=routed $(NET_SETTINGS) NET_LIST=$(NET_REPORT_DIR)/bad/absent.txt REPORT_DIR=$(NET_REPORT_DIR)/bad \
+	    $(OPENROAD) scripts/net_compare.tcl > $(NET_REPORT_DIR)/bad/absent.log 2>&1; then \
+	    echo "net-compare-bad: the measurement skipped an unknown net"; exit 1; fi
+	@grep -q 'FAIL net no_such_net of NET_LIST is not in' $(NET_REPORT_DIR)/bad/absent.log || { echo "net-compare-bad: unknown net not named"; exit 1; }
+	@if NET_STAGE=routed $(NET_SETTINGS) NET_LIST=$(NET_REPORT_DIR)/bad/clock.txt NET_SPEF=$(NET_REPORT_DIR)/bad/one_net.spef \
+	    REPORT_DIR=$(NET_REPORT_DIR)/bad $(OPENROAD) scripts/net_compare.tcl > $(NET_REPORT_DIR)/bad/unparsed.log 2>&1; then \
+	    echo "net-compare-bad: the measurement skipped a net without parasitics"; exit 1; fi
+	@grep -q 'FAIL net clk has no \*D_NET' $(NET_REPORT_DIR)/bad/unparsed.log || { echo "net-compare-bad: net without parasitics not named"; exit 1; }
+	@grep -h FAIL $(NET_REPORT_DIR)/bad/missing.log $(NET_REPORT_DIR)/bad/absent.log $(NET_REPORT_DIR)/bad/unparsed.log
+	@echo "net-compare-bad: the missing SPEF, the unknown net and the net without parasitics were caught"
+
+# ------------------------------------------------------------------
+# Revision B sources
+# ------------------------------------------------------------------
+
+# Revision B is revision A's RTL with eco/rtl_revb.patch applied to a
+# copy. Its design description names the copy and the revision B cases.
+REVB       := $(OUT)/revb
+REVB_PATCH := eco/rtl_revb.patch
+
+.PHONY: revb-sources revb-sources-bad revb-cases revb-cases-bad revb-bench revb-mutants
+
+revb-sources:
+	eco/apply_patch.sh $(REVB_PATCH) rtl $(REVB)
+	python3 eco/revb_design.py --rtl $(REVB)/rtl --out $(REVB)/design.json
+
+# The patch must fail on a copy of the RTL in which a patched line has
+# moved and another has changed, and on a missing patch.
+revb-sources-bad:
+	@mkdir -p $(REVB)_bad
+	rm -rf $(REVB)_bad/rtl && cp -r rtl $(REVB)_bad/rtl
+	sed -i 's/4.hA;/4'"'"'hC;/' $(REVB)_bad/rtl/ring_chain.sv
+	sed -i '0,/^module/s//\n\nmodule/' $(REVB)_bad/rtl/track_arbiter.sv
+	@if eco/apply_patch.sh $(REVB_PATCH) $(REVB)_bad/rtl $(REVB)_bad/out > $(REVB)_bad/changed.log 2>&1; then \
+	    echo "revb-sources-bad: the patch applied to changed sources"; exit 1; fi
+	@grep -q 'FAIL .* does not apply' $(REVB)_bad/changed.log || { echo "revb-sources-bad: rejected hunk not reported"; exit 1; }
+	rm -rf $(REVB)_bad/rtl && cp -r rtl $(REVB)_bad/rtl
+	sed -i '0,/^module/s//\n\nmodule/' $(REVB)_bad/rtl/track_arbiter.sv
+	@if eco/apply_patch.sh $(REVB_PATCH) $(REVB)_bad/rtl $(REVB)_bad/out > $(REVB)_bad/moved.log 2>&1; then \
+	    echo "revb-sources-bad: the patch applied to moved sources"; exit 1; fi
+	@grep -q 'FAIL .* only with offsets' $(REVB)_bad/moved.log || { echo "revb-sources-bad: offset not reported"; exit 1; }
+	@if eco/apply_patch.sh $(REVB)_bad/missing.patch rtl $(REVB)_bad/out > $(REVB)_bad/missing.log 2>&1; then \
+	    echo "revb-sources-bad: the script passed without a patch"; exit 1; fi
+	@mkdir -p $(REVB)_bad/empty
+	@if python3 eco/revb_design.py --rtl $(REVB)_bad/empty --out $(REVB)_bad/design.json > $(REVB)_bad/design.log 2>&1; then \
+	    echo "revb-sources-bad: a design description without patched files was written"; exit 1; fi
+	@grep FAIL $(REVB)_bad/changed.log $(REVB)_bad/moved.log $(REVB)_bad/missing.log $(REVB)_bad/design.log
+	@echo "revb-sources-bad: the changed, the moved and the missing inputs were caught"
+
+# The case generator's revision B checks must reject a wrong plan.
+revb-cases-bad:
+	python3 tests/revb/break_checks.py
+
+# expected results of both revisions from the same stimulus
+revb-cases:
+	python3 model/make_cases.py --revision B
+
+revb-bench: revb-sources
+	signoff run signoff/longbill_tf_revb.toml --only design,bench --out build/signoff/revb_bench -j $(THREADS)
+
+revb-mutants: revb-sources
+	signoff run signoff/longbill_tf_revb.toml --only mutants --out build/signoff/revb_mutants -j $(THREADS)
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -504,7 +672,7 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-CI_TARGETS := validate bench check-place check-place-bad check check-bad timing early
+CI_TARGETS := validate bench revb-sources-bad revb-cases-bad revb-bench check-place check-place-bad check check-bad timing early
 
 ci: $(CI_TARGETS)
 

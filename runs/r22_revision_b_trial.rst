@@ -139,10 +139,11 @@ Antenna violations              0 nets, 0 pins, so no jumper round ran
 Wire length                     6,527,758 um, 2,091 um more than r15
 Runtime                         1,735 s, of which global routing 15 s and
                                 pin access 769 s
-GDS XOR against r15             48 shapes on Metal1, 243 on Via1, 2,594 on
+Base-layer XOR against r15      no difference on the 10 layers below the
+                                metal stack that hold shapes
+Metal stack XOR against r15     48 shapes on Metal1, 243 on Via1, 2,594 on
                                 Metal2, 396 on Via2, 1,193 on Metal3, 147 on
-                                Via3, 247 on Metal4, 8 on Via4, 12 on Metal5,
-                                none on a lower layer
+                                Via3, 247 on Metal4, 8 on Via4, 12 on Metal5
 Share cones                     17 of 17 follow the close-pair rule
 =============================== =============================================
 
@@ -154,7 +155,8 @@ taken on the first run's database hold for both. The pin and instance
 figures come from a one-off comparison of the two netlists and of the
 two databases' instances, which is not kept in the repository. Both GDS
 were streamed from their DEFs with ``flow/stream_gds.py`` of this branch
-and compared with ``make revb-xor``. The share cones are from
+and compared with ``make base-layer-xor``. The metal stack figures are
+from klayout's ``strmxor`` on the same two files. The share cones are from
 ``make revb-cones``, which evaluates each share net of the netlist over
 its four match nets. Revision A's netlist fails it on all 17 sites, for
 exactly the two single-inner-match cases.

@@ -145,6 +145,9 @@ Metal stack XOR against r15     48 shapes on Metal1, 243 on Via1, 2,594 on
                                 Metal2, 396 on Via2, 1,193 on Metal3, 147 on
                                 Via3, 247 on Metal4, 8 on Via4, 12 on Metal5
 Share cones                     17 of 17 follow the close-pair rule
+Sign-off frozen, antenna        both pass: no port, pin, outline, placement
+                                or base-layer change, 108 nets rerouted, no
+                                antenna violation
 =============================== =============================================
 
 A first run of the script (commit fb74d46, 1,582 s) stopped in its last
@@ -159,7 +162,11 @@ and compared with ``make base-layer-xor``. The metal stack figures are
 from klayout's ``strmxor`` on the same two files. The share cones are from
 ``make revb-cones``, which evaluates each share net of the netlist over
 its four match nets. Revision A's netlist fails it on all 17 sites, for
-exactly the two single-inner-match cases.
+exactly the two single-inner-match cases. The sign-off's frozen and
+antenna checks ran with revision B's configuration and r15's final
+database as the start (``signoff run signoff/longbill_tf_revb.toml
+--only frozen,antenna``). They count 108 rerouted nets against the
+script's 102, since the router also moved some neighbouring wires.
 
 The arbiter's stages were timed with ``scripts/arbiter_reserve.tcl`` at
 the slow corner, on SPEF extracted by ``eco/revb_spef.tcl`` from each

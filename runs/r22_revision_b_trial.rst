@@ -332,18 +332,18 @@ revision B only the core's flag logic and the revision bit.
 The following were not run on the trial layout:
 
 * The rest of sign-off on the trial layout: DRC, LVS, the stricter
-  antenna deck, extracted timing at both corners and the electrical
-  limits. Of sign-off's checks only frozen, antenna and routing ran.
+  antenna deck, and its own extraction, timing and electrical checks.
+  Of sign-off's checks only frozen, antenna and routing ran.
 * Equivalence of the trial netlist with revision B's RTL, and the
-  bench on that netlist. ``make revb-cones`` checks the 17 share cones
-  alone, with the match nets as free inputs, and the pin comparison
-  shows that nothing else changed.
+  bench on that netlist. Neither can pass while the flags are missing.
+  ``make revb-cones`` checks the 17 share cones alone, with the match
+  nets as free inputs, and the pin comparison shows that nothing else
+  changed.
 * Hold and the fast corner. The change only lengthens data paths into
   the loop registers, so their hold can't get worse, but this was not
   timed.
 * The overflow flags, which were analysed and not built (section 2).
-* Run r21's layout. The close-pair script checks the cone's form on
-  every site and stops when it differs, so it can be rerun there.
+* Routing on run r21. Only the mapping was tried there (section 1.4).
 
 The trial leaves 17 nor gates with an open output and 17 with both
 inputs on one net, which still load the match nets. The reach is taken

@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------
-# Netlist helpers
+# Netlist queries
 # ------------------------------------------------------------------
 
 set nets {}

@@ -146,9 +146,10 @@ Metal stack XOR against r15     48 shapes on Metal1, 243 on Via1, 2,594 on
                                 Via3, 247 on Metal4, 8 on Via4, 12 on Metal5
 Share cones                     17 of 17 follow the close-pair rule
 Sign-off frozen, antenna,       all pass: no port, pin, outline, placement
-routing                         or base-layer change, 108 nets rerouted, no
+routing, LVS                    or base-layer change, 108 nets rerouted, no
                                 antenna violation, no open, short or LEF
-                                rule broken
+                                rule broken, layout equal to the trial
+                                netlist (SRAM as a black box)
 =============================== =============================================
 
 A first run of the script (commit fb74d46, 1,582 s) stopped in its last
@@ -163,13 +164,18 @@ and compared with ``make base-layer-xor``. The metal stack figures are
 from klayout's ``strmxor`` on the same two files. The share cones are from
 ``make revb-cones``, which evaluates each share net of the netlist over
 its four match nets. Revision A's netlist fails it on all 17 sites, for
-exactly the two single-inner-match cases. The sign-off's frozen,
-antenna and routing checks ran with revision B's configuration and
-r15's final database as the start (``signoff run
-signoff/longbill_tf_revb.toml --only frozen,antenna`` and ``--only
-routing``). They count 108 rerouted nets against the script's 102,
-since the router also moved some neighbouring wires. The routing check
-notes that the router's checker skips some LEF58_ENCLOSURE rules.
+exactly the two single-inner-match cases.
+
+The sign-off's frozen, antenna, routing and LVS checks ran with
+revision B's configuration and r15's final database as the start
+(``signoff run signoff/longbill_tf_revb.toml --only frozen,antenna``,
+then routing and LVS on their own). The frozen check counts 108
+rerouted nets against the script's 102, since the router also moved
+some neighbouring wires. The routing check
+notes that the router's checker skips some LEF58_ENCLOSURE rules. LVS
+(``--only lvs``, 1,152 s) compares the layout with the trial's own
+netlist, so it shows that the metal matches the edits, not that the
+edits are revision B.
 
 The arbiter's stages were timed with ``scripts/arbiter_reserve.tcl`` at
 the slow corner, on SPEF extracted by ``eco/revb_spef.tcl`` from each
@@ -331,9 +337,9 @@ revision B only the core's flag logic and the revision bit.
 
 The following were not run on the trial layout:
 
-* The rest of sign-off on the trial layout: DRC, LVS, the stricter
-  antenna deck, and its own extraction, timing and electrical checks.
-  Of sign-off's checks only frozen, antenna and routing ran.
+* The rest of sign-off on the trial layout: DRC, the stricter antenna
+  deck, and its own extraction, timing and electrical checks. Of
+  sign-off's checks only frozen, antenna, routing and LVS ran.
 * Equivalence of the trial netlist with revision B's RTL, and the
   bench on that netlist. Neither can pass while the flags are missing.
   ``make revb-cones`` checks the 17 share cones alone, with the match

@@ -339,7 +339,8 @@ The following were not run on the trial layout:
 
 * The rest of sign-off on the trial layout: DRC, the stricter antenna
   deck, and its own extraction, timing and electrical checks. Of
-  sign-off's checks only frozen, antenna, routing and LVS ran.
+  sign-off's checks only frozen, antenna, routing and LVS ran. A DRC
+  run (``--only drc``) was stopped unfinished after 38 minutes.
 * Equivalence of the trial netlist with revision B's RTL, and the
   bench on that netlist. Neither can pass while the flags are missing.
   ``make revb-cones`` checks the 17 share cones alone, with the match

@@ -461,6 +461,66 @@ arbiter-reserve-bad:
 	@echo "arbiter-reserve-bad: the short stage and the missing SPEF were caught"
 
 # ------------------------------------------------------------------
+# Revision B trial
+# ------------------------------------------------------------------
+
+# The close-pair ECO on a copy of a routed revision A database, and the
+# share cones of the netlist that it writes. Its GDS (make revb-gds) is
+# judged by make base-layer-xor REVB_GDS=$(REVB_DIR)/revb_eco.gds.
+REVB_IN      ?= $(OUT)/final.odb
+REVB_DIR     ?= $(OUT)/revb_eco
+REVB_NETLIST ?= $(REVB_DIR)/revb_eco.v
+REVA_NETLIST ?= $(OUT)/final.v
+
+.PHONY: revb-plan revb-plan-bad revb-eco revb-cones revb-cones-bad revb-gds
+
+# the mapping alone, on any routed or placed database
+revb-plan:
+	$(call need,openroad)
+	@mkdir -p $(REVB_DIR)/plan
+	ECO_IN=$(REVB_IN) ECO_OUT=/dev/null ECO_PLAN_ONLY=1 REPORT_DIR=$(REVB_DIR)/plan \
+	    $(OPENROAD) eco/revb_eco.tcl 2>&1 | tee $(REVB_DIR)/plan.log
+	@grep -q 'plan only' $(REVB_DIR)/plan.log || { echo "revb-plan: FAIL the mapping did not finish"; exit 1; }
+
+# A database that already carries the change has no share cone of
+# revision A's form, so the mapping must refuse it.
+revb-plan-bad:
+	@mkdir -p $(REVB_DIR)/plan_bad
+	@if ECO_IN=$(REVB_DIR)/revb_eco.odb ECO_OUT=/dev/null ECO_PLAN_ONLY=1 REPORT_DIR=$(REVB_DIR)/plan_bad \
+	    $(OPENROAD) eco/revb_eco.tcl > $(REVB_DIR)/plan_bad.log 2>&1 && grep -q 'plan only' $(REVB_DIR)/plan_bad.log; then \
+	    echo "revb-plan-bad: the mapping accepted a changed database"; exit 1; fi
+	@grep 'revb_eco: FAIL' $(REVB_DIR)/plan_bad.log
+	@echo "revb-plan-bad: the changed database was refused"
+
+revb-eco:
+	$(call need,openroad)
+	@mkdir -p $(REVB_DIR)
+	cp $(REVB_IN) $(REVB_DIR)/reva.odb
+	ECO_IN=$(REVB_DIR)/reva.odb ECO_OUT=$(REVB_DIR)/revb_eco.odb REPORT_DIR=$(REVB_DIR) \
+	    $(OPENROAD) eco/revb_eco.tcl 2>&1 | tee $(REVB_DIR)/revb_eco.log
+
+revb-cones:
+	$(call need,python3)
+	python3 scripts/revb_cones.py $(REVB_NETLIST)
+
+revb-gds:
+	$(call need,klayout)
+	klayout -b -r flow/stream_gds.py -rd def_file=$(REVB_DIR)/revb_eco.def -rd gds_file=$(REVB_DIR)/revb_eco.gds
+
+# Revision A's own netlist keeps the OR of the four matches, so every
+# cone must differ, and a missing netlist must fail.
+revb-cones-bad:
+	@mkdir -p $(REVB_DIR)
+	@if python3 scripts/revb_cones.py $(REVA_NETLIST) > $(REVB_DIR)/cones_reva.log 2>&1; then \
+	    echo "revb-cones-bad: the check passed revision A's share cones"; exit 1; fi
+	@grep -q 'FAIL 17 of 17 share cones differ' $(REVB_DIR)/cones_reva.log || \
+	    { echo "revb-cones-bad: revision A's cones were not all reported"; exit 1; }
+	@if python3 scripts/revb_cones.py $(REVB_DIR)/missing.v > $(REVB_DIR)/cones_missing.log 2>&1; then \
+	    echo "revb-cones-bad: the check passed without a netlist"; exit 1; fi
+	@grep FAIL $(REVB_DIR)/cones_reva.log $(REVB_DIR)/cones_missing.log
+	@echo "revb-cones-bad: revision A's cones and the missing netlist were caught"
+
+# ------------------------------------------------------------------
 # Survivor mutant proofs
 # ------------------------------------------------------------------
 

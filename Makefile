@@ -45,7 +45,7 @@ define run
 	fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts groute route final views timing check check-bad check-place check-place-bad bench validate early signoff ci ci-targets clean
+.PHONY: FORCE all synth floorplan pdn place cts groute route postroute final views timing check check-bad check-place check-place-bad bench validate early signoff ci ci-targets clean
 
 all: check timing
 
@@ -103,7 +103,14 @@ $(OUT)/route.stamp: $(OUT)/groute.odb FORCE
 $(OUT)/route.odb: $(OUT)/route.stamp
 	$(call run,route,openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
-$(OUT)/final.stamp: $(OUT)/route.odb FORCE
+# repair on extracted parasitics, rerouting on ROUTE_THREADS
+$(OUT)/postroute.stamp: $(OUT)/route.odb FORCE
+	$(call stamp,$@,$< flow/postroute.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc)
+
+$(OUT)/postroute.odb: $(OUT)/postroute.stamp
+	$(call run,postroute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/postroute.tcl)
+
+$(OUT)/final.stamp: $(OUT)/postroute.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/stream_gds.py flow/corners.tcl)
 
 $(OUT)/final.odb: $(OUT)/final.stamp
@@ -145,6 +152,7 @@ place:     $(OUT)/place.odb
 cts:       $(OUT)/cts.odb
 groute:    $(OUT)/groute.odb
 route:     $(OUT)/route.odb
+postroute: $(OUT)/postroute.odb
 final:     $(OUT)/final.odb $(OUT)/final.gds
 views:     $(OUT)/views/longbill_tf_slow.lib $(OUT)/views/longbill_tf_fast.lib $(OUT)/views/longbill_tf_shift.sdc
 timing:    $(OUT)/place_timing_func.rpt $(OUT)/place_timing_shift.rpt

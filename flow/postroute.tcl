@@ -109,6 +109,49 @@ proc cell_places {} {
     return $places
 }
 
+# Nets that still break the slew or capacitance limit after
+# repair_design get a strong buffer beside their driver, which then
+# drives the whole net. repair_design sizes them by their Steiner
+# estimates, which miss the detours that the extraction shows.
+proc buffer_long_nets {round report} {
+    global block
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+    set nets [dict create]
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        set name [lindex $line 0]
+        set pin  [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            puts "postroute: $name left, not a cell pin"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [sta::is_clock $pin]} continue
+        dict set nets [get_full_name $net] $net
+    }
+    close $channel
+    set count 0
+    dict for {name net} $nets {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        set iterm [sta::sta_to_db_pin $driver]
+        if {[sta::is_clock $driver] || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[catch {insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+                        -buffer_name postroute_drive_${round}_$count -net_name postroute_drive_net_${round}_$count} message]} {
+            puts "postroute: no buffer on $name: $message"
+            continue
+        }
+        incr count
+    }
+    puts "postroute: round $round $count nets buffered beside their drivers"
+    return $count
+}
+
 proc count_markers {report} {
     set markers 0
     set channel [open $report]
@@ -188,7 +231,11 @@ set added_total   0
 set resized_total 0
 
 # A second round starts only while the first leaves misses.
+# POSTROUTE_ROUNDS sets another count for a trial.
 set rounds 2
+if {[info exists ::env(POSTROUTE_ROUNDS)]} {
+    set rounds $::env(POSTROUTE_ROUNDS)
+}
 for {set round 1} {$round <= $rounds} {incr round} {
     set round_start [clock seconds]
 
@@ -206,6 +253,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set_dont_use $weak_buffers
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 20
+    buffer_long_nets $round $work_dir/round${round}_electrical.rpt
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10

@@ -44,9 +44,12 @@ proc extract_corners {odb_file stem} {
     puts "postroute: [file tail $stem] extracted in [expr {[clock seconds] - $start}] s"
 }
 
+# After estimate_parasitics each corner holds separate early and late
+# parasitics, so both are read.
 proc read_corners {stem} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $stem.$corner.spef
+        read_spef -corner $corner -min $stem.$corner.spef
+        read_spef -corner $corner -max $stem.$corner.spef
     }
 }
 
@@ -239,12 +242,22 @@ if {[info exists ::env(POSTROUTE_ROUNDS)]} {
 for {set round 1} {$round <= $rounds} {incr round} {
     set round_start [clock seconds]
 
+    remove_fillers
+
+    # The estimator keeps every net that the legalisation, the antenna
+    # diodes and the fill touched as stale, and a later repair stops
+    # with EST-0104. A full estimate clears that list, and the extracted
+    # parasitics are then read over it.
+    if {$round > 1} {
+        estimate_parasitics -placement
+        read_corners $work_dir/round[expr {$round - 1}]
+    }
+
     # Untouched nets keep their extracted parasitics, and a net that the
     # repair changes is estimated from its Steiner tree. Estimates from
     # the global routes stop with RSZ-0074, and with the incremental
     # router running repair_timing stops with GRT-0703, so all nets are
     # routed globally afresh once the repair and legalisation are done.
-    remove_fillers
     set places_before [cell_places]
     set pins_before   [net_pins]
     est::set_parasitics_src placement

@@ -159,3 +159,12 @@ written by ``signoff run --record`` in ``make signoff``.
      - 0
      - 0 router markers, DRC not run
      - not measured
+   * - r17
+     - 26d926d, repair stage on the routed database of r15, one round (trial)
+     - routed, sign-off slack, electrical, parasitics
+     - -0.871 (extracted)
+     - -2.357 (extracted)
+     - +0.020 (extracted)
+     - 0
+     - 0 router markers, DRC not run
+     - not measured

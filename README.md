@@ -90,6 +90,7 @@ and does not copy.
 | `make cts` | clock trees, early macro clocks, repair after the tree |
 | `make groute` | tracks, macro antenna diodes, global routing, then slew, capacitance, setup and hold repair on the global routes |
 | `make route` | filler cells and detailed routing (`ROUTE_THREADS`, 8) |
+| `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds |
 | `make final` | final database, netlist, DEF and GDS |
 | `make views` | abstract LEF, Liberty and SPEF for each corner (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
 | `make signoff` | clean build, the whole sign-off run (its figures go to `runs/signoff.csv`), then every own check and its bad-input test |

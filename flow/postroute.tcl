@@ -35,6 +35,7 @@ proc extract_corners {odb_file stem} {
     set ::env(EXTRACT_SPEF) $stem
     set log $out_dir/logs/postroute_[file tail $stem].log
     set start [clock seconds]
+    file delete $stem.slow.spef $stem.fast.spef
     exec openroad -no_init -threads $threads -exit $flow_dir/extract.tcl > $log 2>@1
     foreach corner {slow fast} {
         if {![file exists $stem.$corner.spef]} {

@@ -179,9 +179,11 @@ to 0.86 ns on the worst path.
   running ``flow/final.tcl`` and ``flow/stream_gds.py`` by hand on a
   copy of it as ``postroute.odb``. The stage now runs a full estimate
   before each later round and reads the extracted parasitics over it.
-  That change was tried only in a scratch session, not through a whole
-  round, so the second round and the make target have still to run to
-  the end once.
+  In a scratch session on the round's database, a repair followed by
+  legalisation, a global route, the removal of 50 nets' wires and the
+  fill gave EST-0104 again, and with the estimate and the fresh reading
+  ``repair_design`` ran. The second round and the make target have not
+  yet run to the end.
 * The buffer beside each driver that ``repair_design`` leaves over the
   slew or capacitance limit was added after this trial had started. In
   a scratch session on r15's database it buffered 109 nets, cleared

@@ -45,7 +45,7 @@ define run
 	fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts groute route postroute final views timing check check-bad check-place check-place-bad bench validate early signoff ci ci-targets clean
+.PHONY: FORCE all synth floorplan pdn place cts groute route postroute final views timing check check-bad check-place check-place-bad postroute-bad bench validate early signoff ci ci-targets clean
 
 all: check timing
 
@@ -200,6 +200,17 @@ check-place-bad: $(OUT)/place.odb
 	    echo "check-place-bad: the gate passed an unmatched constraint"; exit 1; fi
 	@grep -q 'link9_valid' $(LOGS)/check_place_bad.log || { echo "check-place-bad: fault not named"; exit 1; }
 	@echo "check-place-bad: the unmatched constraint was caught"
+
+# The repair stage must refuse a database without detailed routes.
+postroute-bad: $(OUT)/groute.odb
+	@mkdir -p $(OUT)/bad/postroute
+	@ln -sfn $(abspath $(OUT)/groute.odb) $(OUT)/bad/postroute/route.odb
+	@if OUT_DIR=$(OUT)/bad/postroute SDC_FILE=constraints/func.sdc \
+	    $(OPENROAD) flow/postroute.tcl > $(LOGS)/postroute_bad.log 2>&1; then \
+	    echo "postroute-bad: the stage ran on a database without detailed routes"; exit 1; fi
+	@grep -q 'route.odb is not fully routed' $(LOGS)/postroute_bad.log || \
+	    { echo "postroute-bad: fault not named"; exit 1; }
+	@echo "postroute-bad: the unrouted database was refused"
 
 # ------------------------------------------------------------------
 # Own checks, beside the sign-off run
@@ -410,7 +421,7 @@ early: $(OUT)/place.odb
 # its figures to runs/signoff.csv for the next run to be compared with,
 # then the project's own checks and their bad-input tests. Every check runs even
 # when an earlier one fails, and any failure fails the target.
-SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad $(OWN_CHECKS_BAD)
+SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad postroute-bad $(OWN_CHECKS_BAD)
 
 signoff:
 	$(MAKE) clean

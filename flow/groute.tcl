@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source [file dirname [info script]]/rc.tcl
 
 set_thread_count $threads
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -111,6 +112,16 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 global_route -start_incremental
+
+# The tree's wires now follow the routes, which go around the macro
+# rows, so the macro and port register taps are chosen again on the
+# routes' own delays (run r13 lost up to 0.5 ns of macro advance and
+# had port registers 0.9 ns late after routing).
+source [file dirname [info script]]/clock_taps.tcl
+retap_all $block
+far_register_buffers $block routed 0.15 60.0
+global_connect
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt
 

@@ -29,20 +29,20 @@ for line, apart from the date and the hierarchy divider. Timed in one
 session with both corners, they give the sign-off's figures with no
 difference, as the following table shows.
 
-============================== ================ ===================
-Figure                         Sign-off, r15    Stage, own SPEF
-============================== ================ ===================
-Setup WNS, slow (ns)           -3.057           -3.057
-Setup TNS, slow (ns)           -97.311          -97.311
-Missed endpoints, slow         161              161
-Hold WNS, fast (ns)            -0.166           -0.166
-Hold TNS, fast (ns)            -2.841           -2.841
-Missed hold endpoints, fast    55               55
-Slew misses                    100              100
-Capacitance misses             149              149
-============================== ================ ===================
+======================================= ================ ===================
+Figure                                  Sign-off, r15    Stage, own SPEF
+======================================= ================ ===================
+Setup WNS, slow (ns)                    -3.057           -3.057
+Setup and recovery TNS, slow (ns)       -97.311          -97.311
+Setup and recovery endpoints, slow      161              161
+Hold WNS, fast (ns)                     -0.166           -0.166
+Hold TNS, fast (ns)                     -2.841           -2.841
+Missed hold endpoints, fast             55               55
+Slew misses                             100              100
+Capacitance misses                      149              149
+======================================= ================ ===================
 
-The endpoint count of 161 includes the 8 recovery checks at slow.
+Of the 161 endpoints, 8 are recovery checks and 153 setup checks.
 
 2. Repair
 =========
@@ -60,7 +60,7 @@ steps.
   placement``).
 * ``repair_timing`` switches to its own routed-design source while
   every net is routed, and then no buffer can be inserted (RSZ-0075 on
-  every attempt; sizing and pin swaps only). Once ``repair_design`` has
+  every attempt, so only sizing and pin swaps remain). Once ``repair_design`` has
   added buffers, the new nets are unrouted and the Steiner estimate
   stays.
 * With ``global_route -start_incremental`` active, ``repair_timing``
@@ -91,8 +91,8 @@ resized cells move. The wires of each net whose pins changed, or whose
 cells changed or moved, are removed before the global route, and the
 router then routes those nets in detail. DRT-1231 was not met.
 
-The wires of 760 of the 999 changed nets were removed; the other 239
-nets were new. The three detailed routes of the round each took about
+The wires of 760 of the 999 changed nets were removed, and the other
+239 nets were new. The three detailed routes of the round each took about
 half an hour at four threads, and each began with 15 minutes of pin
 access for the whole block, however few nets had changed. The first
 left 66 nets over the antenna rules, the second 5 and the third none.
@@ -112,7 +112,7 @@ Round in all                    6,542
 =============================== ========== ===============================
 
 The 239 added cells are 189 ``sg13g2_dlygate4sd3_1`` for hold, 23
-``sg13g2_buf_4``, 17 ``sg13g2_buf_8`` and 10 ``sg13g2_buf_16``; the
+``sg13g2_buf_4``, 17 ``sg13g2_buf_8`` and 10 ``sg13g2_buf_16``. The
 antenna rounds added 137 diodes. No cell that the repair left alone
 moved in the legalisation.
 
@@ -127,8 +127,8 @@ before the repair, which probably accounts for the latter. The
 sign-off groups were run by ``signoff run signoff/longbill_tf.toml
 --only parasitics,slack,electrical --out build/signoff/postroute_try
 -j 4`` on a final database and GDS made from the round's database (see
-section 5). The following table compares
-them with the sign-off's figures of r15.
+section 5). The following table compares them with the sign-off's
+figures of r15.
 
 =============================== ==================== ====================
 Figure                          r15, sign-off        r17, sign-off
@@ -164,8 +164,8 @@ lines were these.
 After the repair, on the extracted nets and the Steiner estimates of
 the changed ones, the stage read setup -0.007 ns and 6 slew and 22
 capacitance misses. The extraction of the rerouted nets gave -0.871
-ns, 15 and 16, so the estimates of the new nets are still short by up
-to 0.86 ns on the worst path.
+ns, 15 and 16, so the estimates of the new nets missed 0.86 ns on the
+worst path.
 
 5. Open points
 ==============

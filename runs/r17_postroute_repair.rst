@@ -185,11 +185,13 @@ worst path.
   ``repair_design`` ran. The second round and the make target have not
   yet run to the end.
 * The buffer beside each driver that ``repair_design`` leaves over the
-  slew or capacitance limit was added after this trial had started. In
-  a scratch session on r15's database it buffered 109 nets, cleared
-  every slew and capacitance miss on the estimates and took setup from
-  -3.057 to -1.993 ns ahead of ``repair_timing``. It has not been
-  through routing.
+  slew or capacitance limit was added after this trial had started. A
+  second trial of the stage at commit 139a0c6, run directly on the same
+  database with ``POSTROUTE_ROUNDS=1``, buffered 35 nets so. After its
+  repair the estimates read setup -0.007 ns, hold met and no slew or
+  capacitance miss (6 and 22 in the first trial), with 275 cells added,
+  163 resized and 4 removed. Its routing had not ended when this record
+  was written.
 * The stage routes every net globally afresh, in place of an
   incremental global route around the repair, for the reasons in
   section 2. The untouched nets keep their wires but get new guides,

@@ -149,8 +149,10 @@ Antenna nets                    0                    0
 =============================== ==================== ====================
 
 The worst setup path is still the plane 1 inner binner
-(``u_inner1.stage1_bank3[0]`` to ``u_inner1.slot``). The sign-off's
-lines were these.
+(``u_inner1.stage1_bank3[0]`` to ``u_inner1.slot``). Three endpoints
+there miss by 0.871, 0.862 and 0.449 ns (``slot``, ``stage2_bin[13]``
+and ``bin_occupied[1]``), and the other five by 57 ps at most. The
+sign-off's lines were these.
 
 ::
 
@@ -186,7 +188,7 @@ worst path.
   yet run to the end.
 * The buffer beside each driver that ``repair_design`` leaves over the
   slew or capacitance limit was added after this trial had started. A
-  second trial of the stage at commit 139a0c6, run directly on the same
+  second trial of the stage at commit 82c79e0, run directly on the same
   database with ``POSTROUTE_ROUNDS=1``, buffered 35 nets so. After its
   repair the estimates read setup -0.007 ns, hold met and no slew or
   capacitance miss (6 and 22 in the first trial), with 275 cells added,

@@ -192,8 +192,11 @@ worst path.
   database with ``POSTROUTE_ROUNDS=1``, buffered 35 nets so. After its
   repair the estimates read setup -0.007 ns, hold met and no slew or
   capacitance miss (6 and 22 in the first trial), with 275 cells added,
-  163 resized and 4 removed. Its routing had not ended when this record
-  was written.
+  163 resized and 4 removed. Its first detailed route took 1,726 s and
+  ended with 0 violations and 75 antenna nets, for which the first
+  antenna round put in 189 diodes. The trial was stopped during that
+  round's detailed route for lack of time, so its layout was neither
+  extracted nor signed off.
 * The stage routes every net globally afresh, in place of an
   incremental global route around the repair, for the reasons in
   section 2. The untouched nets keep their wires but get new guides,

@@ -47,7 +47,7 @@ define run
 	fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts groute route final views timing check check-bad check-place check-place-bad fences-bad bench validate early signoff ci ci-targets clean
+.PHONY: FORCE all synth floorplan pdn place cts groute route postroute final views timing check check-bad check-place check-place-bad fences-bad postroute-bad bench validate early signoff ci ci-targets clean
 
 all: check timing
 
@@ -111,6 +111,15 @@ $(OUT)/route.stamp: $(OUT)/groute.odb FORCE
 $(OUT)/route.odb: $(OUT)/route.stamp
 	$(call run,route,openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
+# Repair on extracted parasitics, rerouting on ROUTE_THREADS. The stage
+# is not yet in the chain to the final database: one round has been
+# tried (run r17), and the whole run r21 met setup and hold without it.
+$(OUT)/postroute.stamp: $(OUT)/route.odb FORCE
+	$(call stamp,$@,$< flow/postroute.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc)
+
+$(OUT)/postroute.odb: $(OUT)/postroute.stamp
+	$(call run,postroute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/postroute.tcl)
+
 $(OUT)/final.stamp: $(OUT)/route.odb FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/stream_gds.py flow/corners.tcl)
 
@@ -153,6 +162,7 @@ place:     $(OUT)/place.odb
 cts:       $(OUT)/cts.odb
 groute:    $(OUT)/groute.odb
 route:     $(OUT)/route.odb
+postroute: $(OUT)/postroute.odb
 final:     $(OUT)/final.odb $(OUT)/final.gds
 views:     $(OUT)/views/longbill_tf_slow.lib $(OUT)/views/longbill_tf_fast.lib $(OUT)/views/longbill_tf_shift.sdc
 timing:    $(OUT)/place_timing_func.rpt $(OUT)/place_timing_shift.rpt
@@ -207,6 +217,17 @@ fences-bad: $(OUT)/pdn.odb
 	    echo "fences-bad: an overfull fence was passed"; exit 1; fi
 	@grep -q 'over the fill limit of 0.80: east at 0.8' $(LOGS)/fences_bad.log || { echo "fences-bad: overfull east fence not named"; exit 1; }
 	@echo "fences-bad: the overfull east fence was caught"
+
+# The repair stage must refuse a database without detailed routes.
+postroute-bad: $(OUT)/groute.odb
+	@mkdir -p $(OUT)/bad/postroute
+	@ln -sfn $(abspath $(OUT)/groute.odb) $(OUT)/bad/postroute/route.odb
+	@if OUT_DIR=$(OUT)/bad/postroute SDC_FILE=constraints/func.sdc \
+	    $(OPENROAD) flow/postroute.tcl > $(LOGS)/postroute_bad.log 2>&1; then \
+	    echo "postroute-bad: the stage ran on a database without detailed routes"; exit 1; fi
+	@grep -q 'route.odb is not fully routed' $(LOGS)/postroute_bad.log || \
+	    { echo "postroute-bad: fault not named"; exit 1; }
+	@echo "postroute-bad: the unrouted database was refused"
 
 # ------------------------------------------------------------------
 # Own checks, beside the sign-off run
@@ -677,7 +698,7 @@ revb-mutants: revb-sources
 # its figures to runs/signoff.csv for the next run to be compared with,
 # then the project's own checks and their bad-input tests. Every check runs even
 # when an earlier one fails, and any failure fails the target.
-SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad fences-bad $(OWN_CHECKS_BAD)
+SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad fences-bad postroute-bad $(OWN_CHECKS_BAD)
 
 signoff:
 	$(MAKE) clean

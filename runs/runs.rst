@@ -162,6 +162,15 @@ and built nothing, so it too has a record and no row.
      - 0
      - 0 router markers, DRC not run
      - not measured
+   * - r17
+     - 26d926d, repair stage on the routed database of r15, one round (trial)
+     - routed, sign-off slack, electrical, parasitics
+     - -0.871 (extracted)
+     - -2.357 (extracted)
+     - +0.020 (extracted)
+     - 0
+     - 0 router markers, DRC not run
+     - not measured
    * - r20
      - 578b3b4 with 9f960d3 and 66458e4 in progress (trial)
      - global route

@@ -559,6 +559,19 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+
+# The flow's own slow-corner capacitances (flow/rc.tcl) replace the
+# platform's, as in the flow's global-route stage. Only the slow
+# corner is loaded here, so the figures are set without a corner.
+set rc_channel [open [file join [file dirname [info script]] .. flow rc.tcl]]
+set rc_text    [read $rc_channel]
+close $rc_channel
+if {![regexp {set layer_capacitance \{([^\}]*)\}} $rc_text -> rc_pairs]} {
+    fail "can't read the layer capacitances of flow/rc.tcl"
+}
+foreach {layer capacitance} $rc_pairs {
+    set_layer_rc -layer $layer -capacitance $capacitance
+}
 set macros [macro_boxes $block]
 
 # as in the flow's global routing, which the guides came from

@@ -77,6 +77,17 @@ site, which the site table of section 5 does not list. The bench's
 revision B case decides two close pairs in consecutive cycles, so that
 this comparison is the one that decides them.
 
+A trial ECO on run r15's routed database (run r22, ``make revb-eco``)
+needs fewer gates than this. Synthesis built each site's share term as
+two NOR2s of match pairs into an AND2, so one spare A21OI of the two
+inner matches and one outer match drives the first NOR2's output net,
+and the other NOR2 takes the remaining outer match on both inputs. All
+17 sites were made so, the farthest spare 31.9 um from its site, and
+the result routed with no violation and no antenna fault. Every share
+cone of the changed netlist equals s0 | s3 | (s1 & s2)
+(``make revb-cones``), and the layers below Metal1 are unchanged
+(``make base-layer-xor``).
+
 The decision stage keeps a reserve for this logic. The project's
 reserve check (``make arbiter-reserve``) reads the routed database with
 the sign-off run's extracted parasitics at the slow corner and fails
@@ -88,6 +99,8 @@ Layout                                      Compare   Decision
 Run r10, after the tree, placement estimate 3.211 ns  0.702 ns
 Run r10, routed, extracted                  3.021 ns  0.903 ns
 Run r13, routed, extracted                  3.000 ns  0.693 ns
+Run r15, routed, own extraction             2.755 ns  1.125 ns
+Run r22, close-pair trial on r15            2.463 ns  1.133 ns
 =========================================== ========= =========
 
 4. Overflow flags
@@ -120,6 +133,18 @@ free-running clock leaf needs an enable multiplexer from spare gates
 for each of them (an inverter of Q, a NAND2 of the enable and the data,
 and an O21AI of the enable, the inverted Q and the NAND2), or its clock
 pin moved to the gated clock net, which changes the clock tree's sinks.
+
+Run r22 found that revision A's spares can't make the flags. No spare
+flip-flop is on the ring clock (all of them are on ``clk`` and its scan
+chains), the status bits 3, 7 and 8 are constants that synthesis folded
+into the chain's load gates, with the nearest spare gates 46 to 144 um
+from those registers, one cluster serves both binners' overflow events,
+and ``copy_load`` is no net of its own. Revision A must gain spare
+clusters with their flip-flop on a ring clock leaf beside the cut
+holding register and the status image, a cluster at the status bits'
+chain registers, a cluster at each binner's overflow register, and
+kept nets for ``copy_load`` and the constant status bits, before its
+base layers are final.
 
 5. Sites and their clusters
 ===========================

@@ -134,3 +134,35 @@ nets with pins in two lane bands, 214 of them inside one unit (issuer
 unit fences at global route. The fences are in the flow behind
 ``FENCES`` and off by default, because this run met setup and hold
 without them and they have not been through a whole run.
+
+Sign-off checks
+===============
+
+The sign-off run passed lock, design, size, bench, coverage,
+structure, placement, equiv, antenna, crossings, grid, corners, macros,
+exceptions, constrained, sdc, power (168 mW), routing, gatesim,
+mutants, ir (0.30% VDD, 0.17% VSS) and rtl. ``slack`` and ``clocks``
+failed only on their pending rows, which had nothing left under them
+(``--only clocks`` printed "nothing fails under the pending row
+longbill_tf:clocks: remove the row"), and both rows are removed.
+``electrical`` and ``parasitics`` are open as listed in
+``signoff/pending``. ``lvs`` failed on one item, which ``--only lvs``
+names::
+
+    fail shorts: 1 shorts: _09467_ [g_lane[1].u_lane.cell1117/Y (1609.20, 962.01)]
+        with _11035_ [g_lane[1].u_lane.cell3029/Y (1589.28, 962.01)]
+
+The router reported no violation, and the short is not yet traced; it
+stands in ``signoff/pending``. DRC had not finished when this record
+was written, so the run has no verdict and no ``runs/signoff.csv``
+entry, and DRC has no figure from this run.
+
+Own checks: ``check``, ``check-place``, ``timing``, ``scan-shift`` (9
+of 9 chains, 13,836 flops), ``reset-x`` (both netlists), ``spares``
+(3.63%, 49 of 49 places), ``utilization`` (51.87% and 63.54%), ``tm2``
+and ``arbiter-reserve`` (decision 1.069 ns, compare 2.822 ns) pass, and
+every bad-input test fails as it must. ``clock-skew`` fails at the slow
+corner only: the port registers lie within -0.131 to +0.010 ns of the
+register mean, but three lane 1 macros are 0.267 to 0.284 ns ahead,
+under the 0.30 ns floor (the other nine 0.352 to 0.570 ns).
+``make net-parts`` finds the two split tie nets joined in metal.

@@ -180,3 +180,39 @@ and built nothing, so it too has a record and no row.
      - 0
      - not run
      - not measured
+   * - r19
+     - 18d28d9, unit fences against none, both from r13's synthesis (trial)
+     - global route
+     - +0.045 fenced, -0.110 without (global routes)
+     - 0.000 fenced, -0.182 without (global routes)
+     - +0.037 fenced, +0.063 without (global routes)
+     - 0
+     - not run
+     - not measured
+   * - r21
+     - 0321d56, ``make signoff`` continued twice from unchanged stages (record r21)
+     - routed, GDS, views, whole sign-off run
+     - +0.182 (extracted; +0.058 on the global routes)
+     - 0.000 (extracted)
+     - +0.039 (extracted)
+     - 0
+     - 0 router markers; deck not finished
+     - 1.956 (routed standard cells)
+   * - r22
+     - f8de233, close-pair ECO from spares on the routed database of r15 (trial)
+     - routed ECO, sign-off frozen, antenna, routing, LVS
+     - compare stage 2.463, decision stage 1.133 (own extraction)
+     - not measured
+     - not measured
+     - 0
+     - 0 router markers, DRC stopped unfinished
+     - not measured
+   * - r23
+     - spare clusters at the flag sites, on r21's synthesis (trial)
+     - placement
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 1.725 (placed standard cells)

@@ -12,68 +12,74 @@ block is one flat hard macro, `longbill_tf`, in IHP SG13G2 at 7.0 ns.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run r13 (commit bb6c1ba), with its
-filler cells: the twelve macros in three lane bands, the gaps between
-them free of cells, the front end in the west strip, the fit units,
-arbiter and output buffer in the east strip. The placed design of run
-r09 is in `doc/layout_placed.png`.
+The picture is the routed design of run r21 (commit 0321d56), with its
+filler cells: the twelve macros in three lane bands, the outer rows on
+the core's north and south edges, the gaps between the macros free of
+cells, the front end in the west strip, and the fit units, arbiter and
+output buffer in the east strip. `doc/layout_units.png` shows the same
+run's placement coloured by unit.
 
-**Status: not signed off.** Run r13 is the first whole sign-off run,
-made by `make signoff` on a clean checkout: every stage from synthesis
-to GDS and views, the sign-off command and the project's own checks.
-The design routes with no violation, and the global routes met timing
-(setup -0.022 ns, hold met at both corners), but the extracted layout
-misses setup by 3.635 ns, hold at fast by 0.213 ns, the electrical
-limits, the port-register skew and, on two pins, the clock-pin slew.
-The worst nets run around a macro row, for which the flow has no remedy
-yet (run record r13). The run printed `SIGNOFF FAIL` only because two
-pending rows (drc, record) had nothing left under them; they are
-removed, and 23 checks pass, DRC and LVS among them. `signoff/pending`
-lists every open check with its figure. The parasitics row is held as a
-fault of the command: two spare tie nets extract in two parts, while
-LVS and the routing check find them joined, and LVS stands in. Since
-run r13 the flow places in timing-driven and routability-driven modes
-(run r15, routed but not through the whole sign-off: setup -3.057 ns on
-153 endpoints, hold -0.166 ns at fast) and extracts the views with the
-sign-off's rules; neither change has been through a whole run yet. Three lanes are used, although the plan's sizing rule (the lane
-count nearest 33,000 cells) would pick two; the specification's size
-table and run record r02 give the counts and the reason.
+**Status: not signed off.** Run r21, on commit 0321d56, is the second
+whole sign-off run (run record r21 says how it ran: it started as
+`make signoff` and went on twice from the last unchanged stage after a
+fault of the flow). The extracted layout now meets setup at the slow
+corner (+0.182 ns) and hold at every corner (+0.039 ns at fast) in both
+modes, with no slew miss, and the port registers lie within 0.14 ns of
+each other. Still open: one macro output over its own capacitance
+limit and three buffers over the fanout limit (`electrical`), two spare
+tie nets that the extraction splits while they are joined in metal
+(`parasitics`, a fault of the command's wire ordering), one short that LVS finds
+between two lane 1 nets (`lvs`, not yet traced), and three of the twelve macros clocked 0.267 to 0.284 ns
+ahead of the registers against the 0.30 ns floor (`make clock-skew`).
+`signoff/pending` lists each with its figure. The sign-off run had
+printed no verdict when this landed, because its DRC had not finished,
+so DRC has no figure from r21 (r13's passed) and `runs/signoff.csv`
+still holds r13's record. Revision B's function passes the bench as an
+RTL patch, and a trial metal-only ECO made the close-pair rule from
+spare cells (run r22). The overflow flags needed spare resources that
+revision A did not place, and the flow now places them (run r23, at
+placement only), so revision B's layout is not made yet. Three lanes are
+used, although the plan's sizing rule (the lane count nearest 33,000
+cells) would pick two; the specification's size table gives the counts
+and the reason.
 
 ## Targets and measured results
 
-Figures of run r13 come from `make signoff` on commit bb6c1ba
-(`build/signoff/full`). The block is flat, so sign-off has no timing
-step across levels.
+Figures of run r21 come from commit 0321d56 (`build/signoff/full` of
+that run). The block is flat, so sign-off has no timing step across
+levels.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner, placed | WNS -0.35 ns or better at placement | WNS -0.147 ns, TNS -0.25 ns (placement parasitics, ideal clocks) | 33c0d99, r11 |
-| Core clock, global routes | 7.0 ns | WNS -0.022 ns, TNS -0.034 ns (global-route parasitics) | bb6c1ba, r13 |
-| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | not met: setup WNS -3.635 ns, 1,082 of 27,610 endpoints | bb6c1ba, r13, `slack` |
-| Hold, sign-off | met at every corner | not met: -0.213 ns at fast (201 endpoints), -0.135 ns at slow (18, scan data pins) | bb6c1ba, r13, `slack` |
-| Frame spacing | 128 cycles at most | 128 | bb6c1ba, r13, FIGURE frame_cycles |
-| Seed rate | 4 cycles a seed at most | 4 | bb6c1ba, r13, FIGURE seed_cycles |
-| Output latency | 176 cycles exactly | 176 | bb6c1ba, r13, FIGURE latency_cycles |
-| Size | about 33,000 cells planned, limit 1.5 x 66,000 | 73,534 logic cells, 13,230 flip-flops, 1.193 mm2; `size` passes | bb6c1ba, r13 |
-| Utilization at the floorplan | 52% | 51.87% at the floorplan, 63.01% routed | bb6c1ba, r13, `make utilization` |
-| Outline | 1.5 to 1 | core 2710.08 x 1806.84 um, die 2730.24 x 1829.52 um | 7cd3d7d |
-| Line and branch coverage | 90% each | 100%, 100%; `coverage` passes | bb6c1ba, r13 |
-| Mutants | 26 of 30 and 14 of 20 | `mutants` passes; survivors 15, 101 and 110 change no port (run r10) | bb6c1ba, r13 |
-| Arbiter reserve for revision B | 0.5 ns after routing | decision stage 0.693 ns, compare stage 3.000 ns, extracted at slow | bb6c1ba, r13, `make arbiter-reserve` |
-| Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.28% of routed cells, 46 of 46 sites, 546 spare flops on clock leaves and chains | bb6c1ba, r13, `make spares` |
-| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,770 flops, on the final netlist | bb6c1ba, r13, `make scan-shift` |
-| Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | bb6c1ba, r13, `make reset-x` |
-| Static IR drop | 3% per rail | 0.21% on VDD, 0.16% on VSS, with the TopMetal1 pins as ideal sources; power 170.3 mW on the sustained workload | bb6c1ba, r13, `ir`, `power` |
-| Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | bb6c1ba, r13 |
-| LVS | clean | passes (the kit's SRAM as a black box) | bb6c1ba, r13, `lvs` |
-| DRC | clean | no marker from 862 rules (the kit's SRAM as a black box; density not checked) | bb6c1ba, r13, `drc` |
-| Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | bb6c1ba, r13 |
-| Electrical limits | Liberty slew, capacitance, fanout | not met: 168 slew and 96 capacitance misses at slow, worst 4.507 ns and 817.5 fF | bb6c1ba, r13, `electrical` |
-| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | not met: 1.029 ns at slow (13 of 213 registers, output buffer), 277 ps on 2 of 13,770 pins | bb6c1ba, r13, `clocks` |
-| Macro clock advance | 0.3 to 0.6 ns ahead of the registers | not met: 0.47 to 0.59 ns on eight macros, -0.13 to 0.06 ns on four, at slow | bb6c1ba, r13, `make clock-skew` |
-| TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | bb6c1ba, r13, `make tm2` |
+| Core clock, global routes | 7.0 ns | WNS +0.058 ns (global-route parasitics with the fitted Metal5 capacitance) | 0321d56, r21 |
+| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | met: setup WNS +0.182 ns at slow, recovery +2.089 ns | 0321d56, r21, `slack` |
+| Hold, sign-off | met at every corner | met: +0.039 ns at fast, +0.055 ns at slow, +0.090 ns at typical | 0321d56, r21, `slack` |
+| Frame spacing | 128 cycles at most | 128 | 0321d56, r21, FIGURE frame_cycles |
+| Seed rate | 4 cycles a seed at most | 4 | 0321d56, r21, FIGURE seed_cycles |
+| Output latency | 176 cycles exactly | 176 | 0321d56, r21, FIGURE latency_cycles |
+| Size | about 33,000 cells planned, limit 1.5 x 66,000 | 73,534 logic cells, 13,230 flip-flops, 1.193 mm2; `size` passes | 0321d56, r21 |
+| Utilization at the floorplan | 52% | 51.87% at the floorplan, 63.54% routed | 0321d56, r21, `make utilization` |
+| Outline | 1.5 to 1 | core 2710.08 x 1806.84 um, die 2744.64 x 1829.52 um (1.5002 to 1); `make check` | 0321d56, r21 |
+| Line and branch coverage | 90% each | `coverage` passes | 0321d56, r21 |
+| Mutants | 26 of 30 and 14 of 20 | `mutants` passes; survivors 15, 101 and 110 proved equivalent (`make mutant-proofs`) | 0321d56, r21 |
+| Arbiter reserve for revision B | 0.5 ns after routing | met: decision stage 1.069 ns, compare stage 2.822 ns, extracted at slow | 0321d56, r21, `make arbiter-reserve` |
+| Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.63% of routed cells, 49 of 49 sites, 612 spare flops on clock leaves and chains | 0321d56, r21, `make spares` |
+| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,836 flops, on the final netlist | 0321d56, r21, `make scan-shift` |
+| Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | 0321d56, r21, `make reset-x` |
+| Static IR drop | 3% per rail, of which the block takes 1% | 0.30% on VDD, 0.17% on VSS, with the TopMetal1 pins as ideal sources; power 168 mW on the sustained workload | 0321d56, r21, `ir`, `power` |
+| Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | 0321d56, r21 |
+| LVS | clean | not met: 1 short between `_09467_` and `_11035_` in lane 1 (9 of 10 items pass); the kit's SRAM as a black box | 0321d56, r21, `lvs` |
+| DRC | clean | not known: the deck had not finished when this landed (run r13 passed 862 rules with no marker) | 0321d56, r21, `drc` |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | 0321d56, r21 |
+| Electrical limits | Liberty slew, capacitance, fanout | not met: no slew miss; 1 capacitance miss at slow (macro B_DOUT[25], 68.6 fF against 64 fF); 3 buffers with 9 to 11 loads against 8, at every corner | 0321d56, r21, `electrical` |
+| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: port-register skew 0.140 ns; `clocks` failed only on its pending row, which had nothing left under it and is removed | 0321d56, r21, `clocks` |
+| Port registers, own check | within 0.21 ns of the register mean | met: -0.131 to +0.010 ns at slow, -0.094 ns worst at fast | 0321d56, r21, `make clock-skew` |
+| Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | not met: 0.267 to 0.284 ns on three lane 1 macros, 0.352 to 0.570 ns on nine, at slow; met at fast | 0321d56, r21, `make clock-skew` |
+| Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 | 0321d56, r21, `make net-compare` |
+| TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | 0321d56, r21, `make tm2` |
 | Revision B function | close pairs kept, bin overflow flags, revision 0xB | RTL patch passes the bench (12 of 12 runs, 128, 4 and 176 cycles on the sustained workload), mutants (survivors 15, 101, 110 as in revision A) and 4 of 4 faults of the patch | 1edff11, r16 |
-| Revision B layout | metal-only, equivalent | not started; resources in `doc/revision_b.rst` | |
+| Revision B layout | metal-only, equivalent | not made. Trial on run r15: close-pair rule from one spare A21OI at each of 17 sites, routed clean, compare stage 2.463 ns and decision stage 1.133 ns; flags need spare resources that revision A lacks | r22 |
+| CI time | about 20 minutes | 2527 s on the last landing, before the benches ran beside the flow; not measured since | |
 
 ## Building
 
@@ -91,7 +97,7 @@ and does not copy.
 | `make cts` | clock trees, early macro clocks, repair after the tree |
 | `make groute` | tracks, macro antenna diodes, global routing, then slew, capacitance, setup and hold repair on the global routes |
 | `make route` | filler cells and detailed routing (`ROUTE_THREADS`, 8) |
-| `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds |
+| `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; not yet in the chain to `make final`, since one round has been tried (run r17) |
 | `make final` | final database, netlist, DEF and GDS |
 | `make views` | abstract LEF, Liberty and SPEF for each corner (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
 | `make signoff` | clean build, the whole sign-off run (its figures go to `runs/signoff.csv`), then every own check and its bad-input test |
@@ -100,6 +106,9 @@ and does not copy.
 | `make mutant-proofs` | formal proofs that survivor mutants 15, 101 and 110 change no output (`doc/mutant_proofs.rst`); `make mutant-proofs-bad` is its bad-input test |
 | `make base-layer-xor REVB_GDS=FILE` | XOR of `build/longbill_tf/final.gds` (or `REVA_GDS`) against revision B on every layer outside the Metal1 to TopMetal2 stack |
 | `make net-parts` | signal nets that the wire ordering before extraction splits into several trees, described shape by shape |
+| `make net-compare` | global routes against detailed routes and the sign-off's extraction on the nets of the worst setup paths (run record r18) |
+| `make place FENCES=1` | placement with a fence for each unit (run r19); off by default |
+| `make revb-eco`, `make revb-cones` | the trial metal-only ECO of the close-pair rule on a routed database, and the check that every changed share cone has revision B's function (run r22) |
 | `make -j2 ci` | the test command (below) |
 | `make revb-sources` | revision B: `eco/rtl_revb.patch` applied to a copy of `rtl/` and its design description, in `build/longbill_tf/revb/` |
 | `make revb-bench`, `make revb-mutants` | sign-off's bench, or mutants, on revision B (`signoff/longbill_tf_revb.toml`) |

@@ -92,11 +92,11 @@ if {[dict size $entries] != 16} {
 
 set anchors {}
 dict for {entry insts} $entries {
-    lappend anchors [list arbiter_entry$entry {*}[centre $insts] clk]
+    lappend anchors [list arbiter_entry$entry {*}[centre $insts]]
 }
 dict for {unit insts} $units {
     if {![string match lane* $unit]} {
-        lappend anchors [list $unit {*}[centre $insts] clk]
+        lappend anchors [list $unit {*}[centre $insts]]
         continue
     }
     # several clusters along each lane, one per segment of its span
@@ -107,62 +107,19 @@ dict for {unit insts} $units {
         dict lappend segments $index $inst
     }
     foreach index [lsort -integer [dict keys $segments]] {
-        lappend anchors [list ${unit}_segment$index {*}[centre [dict get $segments $index]] clk]
+        lappend anchors [list ${unit}_segment$index {*}[centre [dict get $segments $index]]]
     }
-}
-
-# Revision B's overflow flags (run r22): the status bits 3, 7 and 8 in
-# the ring chain, the reserved clear bits of CUT_CHI, the ring's status
-# image, the core's snapshot register and copy gate, and each binner's
-# overflow event. The ring's clusters have their flip-flop on ring_clk,
-# so that it sits on a ring clock leaf and on the ring's scan chain.
-set flag_sites {
-    status_bit3  {^u_ring\.u_chain\.chain\[99\]}           ring_clk
-    status_bit7  {^u_ring\.u_chain\.chain\[103\]}          ring_clk
-    status_bit8  {^u_ring\.u_chain\.chain\[104\]}          ring_clk
-    clear_bits   {^u_ring\.u_chain\.cut_chi\[1[23]\]}      ring_clk
-    status_image {^u_ring\.u_chain\.drain_image}            ring_clk
-    snapshot     {^u_ring\.snap_hold\[256\]}                clk
-    copy_gate    {^u_ring\.u_core\.u_copy_gate}             clk
-}
-foreach {label pattern clock} $flag_sites {
-    set insts {}
-    foreach inst [$block getInsts] {
-        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
-            lappend insts $inst
-        }
-    }
-    if {[llength $insts] == 0} {
-        error "spares: no placed cells for the $label site"
-    }
-    lappend anchors [list $label {*}[centre $insts] $clock]
-}
-foreach plane {1 2} {
-    set net [$block findNet bin_overflow$plane]
-    if {$net eq "NULL"} {
-        error "spares: no net bin_overflow$plane"
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend driver [$iterm getInst]
-        }
-    }
-    if {[llength $driver] == 0} {
-        error "spares: bin_overflow$plane has no driver"
-    }
-    lappend anchors [list overflow$plane {*}[centre $driver] clk]
 }
 
 # ------------------------------------------------------------------
 # Clusters
 # ------------------------------------------------------------------
 
+set clock_net       [[$block findBTerm clk] getNet]
 set cluster_masters [concat $spare_gates [list $spare_flop sg13g2_tielo sg13g2_tiehi]]
 
-proc add_cluster {block x y index {clock_port clk}} {
-    upvar #0 cluster_masters masters spare_flop flop
-    set clock [[$block findBTerm $clock_port] getNet]
+proc add_cluster {block x y index} {
+    upvar #0 cluster_masters masters spare_flop flop clock_net clock
     set db [ord::get_db]
     set prefix spare_$index
     set low_net  [odb::dbNet_create $block ${prefix}_low]
@@ -211,8 +168,8 @@ foreach name $cluster_masters {
 set clusters 0
 set spare_gates_placed {}
 foreach anchor $anchors {
-    lassign $anchor label x y clock_port
-    lappend spare_gates_placed {*}[add_cluster $block $x $y $clusters $clock_port]
+    lassign $anchor label x y
+    lappend spare_gates_placed {*}[add_cluster $block $x $y $clusters]
     incr clusters
 }
 

@@ -139,13 +139,14 @@ flip-flop is on the ring clock (all of them are on ``clk`` and its scan
 chains), the status bits 3, 7 and 8 are constants that synthesis folded
 into the chain's load gates, with the nearest spare gates 46 to 144 um
 from those registers, one cluster serves both binners' overflow events,
-and ``copy_load`` is no net of its own. Revision A's spare placement
-now anchors a cluster at each of the status bits' chain registers, the
-reserved clear bits, the status image, the snapshot register, the copy
-gate and each binner's overflow register, the ring's with their
-flip-flop on ``ring_clk`` (run r23, at placement). The ECO must still
-rebuild ``copy_load`` and the status bits' load gates from those spare
-gates, since the RTL keeps no net for either.
+and ``copy_load`` is no net of its own. Anchoring a cluster at each of
+the status bits' chain registers, the reserved clear bits, the status
+image, the snapshot register, the copy gate and each binner's overflow
+register, the ring's with their flip-flop on ``ring_clk``, gave every
+flag site spare gates and a flip-flop within 40 um (run r23, at
+placement), but moved an arbiter entry's cluster to 43 um, so that
+change is not yet in the flow. Until it is, revision A lacks the
+flags' resources.
 
 5. Sites and their clusters
 ===========================

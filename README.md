@@ -36,9 +36,9 @@ printed no verdict when this landed, because its DRC had not finished,
 so DRC has no figure from r21 (r13's passed) and `runs/signoff.csv`
 still holds r13's record. Revision B's function passes the bench as an
 RTL patch, and a trial metal-only ECO made the close-pair rule from
-spare cells (run r22). The overflow flags needed spare resources that
-revision A did not place, and the flow now places them (run r23, at
-placement only), so revision B's layout is not made yet. Three lanes are
+spare cells (run r22). The overflow flags need spare resources that
+revision A does not yet place (run r23 tried them at placement), so
+revision B's layout is not made yet. Three lanes are
 used, although the plan's sizing rule (the lane count nearest 33,000
 cells) would pick two; the specification's size table gives the counts
 and the reason.

@@ -30,10 +30,12 @@ RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.ar
 # A stage reruns when the sha256 of its inputs changes, not their
 # dates. Each stamp is rewritten only when its content changes, and the
 # stage's checkpoint depends on the stamp alone.
+# The new stamp takes the shell's process number, so that the two
+# revisions' sign-off branches can check one stamp at the same time.
 define stamp
 	@mkdir -p $(OUT) $(LOGS)
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@sha256sum $(2) > $(1).new.$$$$ && \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # time and log of one stage
@@ -47,7 +49,7 @@ define run
 	fi
 endef
 
-.PHONY: FORCE all synth floorplan pdn place cts groute route postroute final views timing check check-bad check-place check-place-bad fences-bad postroute-bad fanout-bad bench validate early signoff ci ci-targets clean
+.PHONY: FORCE all synth floorplan pdn place cts groute route postroute final views timing check check-bad check-place check-place-bad fences-bad postroute-bad fanout-bad bench validate early signoff signoff-revision-a signoff-revision-b ci ci-targets clean
 
 all: check timing
 
@@ -77,8 +79,8 @@ $(OUT)/pdn.odb: $(OUT)/pdn.stamp
 # the fence switch, kept in a file so that the stamp sees it change
 $(OUT)/place.vars: FORCE
 	@mkdir -p $(OUT)
-	@echo "FENCES=$(FENCES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "FENCES=$(FENCES)" > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(OUT)/place.stamp: $(OUT)/pdn.odb $(OUT)/place.vars FORCE
 	$(call stamp,$@,$< $(OUT)/place.vars flow/place.tcl flow/fences.tcl flow/spares.tcl flow/scan.tcl flow/corners.tcl constraints/func.sdc)
@@ -857,13 +859,15 @@ reset-x-revision-bad:
 # Sign-off
 # ------------------------------------------------------------------
 
-# A clean build of every stage, the whole sign-off run, which writes
-# its figures to runs/signoff.csv for the next run to be compared with,
-# then the project's own checks and their bad-input tests. Revision B
-# follows by the ECO on that database, with its own sign-off run and
-# checks. Every check runs even when an earlier one fails, and any
-# failure fails the target.
-SIGNOFF_JOBS   ?= 10
+# A clean build of every stage, then two branches side by side. The
+# first is revision A's whole sign-off run, which writes its figures to
+# runs/signoff.csv for the next run to be compared with, then the
+# project's own checks and their bad-input tests. The second builds
+# revision B by the ECO on revision A's final database, with its own
+# sign-off run and checks. Every check runs even when an earlier one
+# fails, and any failure fails the target. Each sign-off run takes 7 of
+# the 15 cores, since both are bound by their DRC run.
+SIGNOFF_JOBS   ?= 7
 SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad fences-bad postroute-bad fanout-bad $(OWN_CHECKS_BAD)
 
 # Each step notes its failure in SIGNOFF_FAILED and the last line fails
@@ -876,14 +880,21 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final views
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/longbill_tf.toml --record --out build/signoff/full -j $(SIGNOFF_JOBS) || echo "sign-off run of revision A" >> $(SIGNOFF_FAILED)
-	$(MAKE) -k -j 4 $(SIGNOFF_CHECKS) || echo "own checks of revision A" >> $(SIGNOFF_FAILED)
-	$(MAKE) revb || echo "revision B layout" >> $(SIGNOFF_FAILED)
-	signoff run signoff/longbill_tf_revb.toml --record --out build/signoff/revb -j $(SIGNOFF_JOBS) || echo "sign-off run of revision B" >> $(SIGNOFF_FAILED)
-	$(MAKE) revb-checks || echo "own checks of revision B" >> $(SIGNOFF_FAILED)
-	$(MAKE) revb-checks-bad || echo "bad-input tests of revision B's checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 signoff-revision-a signoff-revision-b
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every step passed"
+
+signoff-revision-a:
+	signoff run signoff/longbill_tf.toml --record --out build/signoff/full -j $(SIGNOFF_JOBS) > build/signoff/full.log 2>&1 || echo "sign-off run of revision A" >> $(SIGNOFF_FAILED)
+	@tail -3 build/signoff/full.log
+	$(MAKE) -k -j 4 $(SIGNOFF_CHECKS) || echo "own checks of revision A" >> $(SIGNOFF_FAILED)
+
+signoff-revision-b:
+	$(MAKE) revb || echo "revision B layout" >> $(SIGNOFF_FAILED)
+	signoff run signoff/longbill_tf_revb.toml --record --out build/signoff/revb -j $(SIGNOFF_JOBS) > build/signoff/revb.log 2>&1 || echo "sign-off run of revision B" >> $(SIGNOFF_FAILED)
+	@tail -3 build/signoff/revb.log
+	$(MAKE) revb-checks || echo "own checks of revision B" >> $(SIGNOFF_FAILED)
+	$(MAKE) revb-checks-bad || echo "bad-input tests of revision B's checks" >> $(SIGNOFF_FAILED)
 
 CI_TARGETS := validate bench revb-sources-bad revb-cases-bad revb-bench check-place check-place-bad check check-bad fences-bad timing early
 

@@ -166,11 +166,14 @@ dict for {unit insts} $units {
 # image, the core's snapshot register and copy gate, and each binner's
 # overflow event. The ring's clusters have their flip-flop on ring_clk,
 # so that it sits on a ring clock leaf and on the ring's scan chain.
+# Each clear bit has a cluster of its own, because revision B's two
+# holding flip-flops cut_hold[64] and [65] both load there (run r29d).
 set flag_sites {
     status_bit3  {^u_ring\.u_chain\.chain\[99\]}           ring_clk
     status_bit7  {^u_ring\.u_chain\.chain\[103\]}          ring_clk
     status_bit8  {^u_ring\.u_chain\.chain\[104\]}          ring_clk
-    clear_bits   {^u_ring\.u_chain\.cut_chi\[1[23]\]}      ring_clk
+    clear_bit12  {^u_ring\.u_chain\.cut_chi\[12\]}         ring_clk
+    clear_bit13  {^u_ring\.u_chain\.cut_chi\[13\]}         ring_clk
     status_image {^u_ring\.u_chain\.drain_image}            ring_clk
     snapshot     {^u_ring\.snap_hold\[256\]}                clk
     copy_gate    {^u_ring\.u_core\.u_copy_gate}             clk

@@ -98,7 +98,8 @@ set flag_sites {
     status_bit3  {^u_ring\.u_chain\.chain\[99\]}
     status_bit7  {^u_ring\.u_chain\.chain\[103\]}
     status_bit8  {^u_ring\.u_chain\.chain\[104\]}
-    clear_bits   {^u_ring\.u_chain\.cut_chi\[1[23]\]}
+    clear_bit12  {^u_ring\.u_chain\.cut_chi\[12\]}
+    clear_bit13  {^u_ring\.u_chain\.cut_chi\[13\]}
     status_image {^u_ring\.u_chain\.drain_image}
     snapshot     {^u_ring\.snap_hold\[256\]}
     copy_gate    {^u_ring\.u_core\.u_copy_gate}

@@ -887,6 +887,36 @@ foreach label {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 prior} {
     }
 }
 
+# The spare flops' output nets take their registers' RTL names, as
+# synthesis gives every other register's output. Sign-off's rtl check
+# pairs registers by name, and with the spares' own names it left
+# registers that synthesis had merged, in units the change does not
+# touch, without a partner (run r32).
+set register_names {
+    cut_hold64     u_ring.cut_hold[64]
+    cut_hold65     u_ring.cut_hold[65]
+    overflow_flag0 u_ring.u_core.overflow_flag[0]
+    overflow_flag1 u_ring.u_core.overflow_flag[1]
+    snap_hold257   u_ring.snap_hold[257]
+    snap_hold258   u_ring.snap_hold[258]
+    flag_image0    u_ring.u_chain.flag_image[0]
+    flag_image1    u_ring.u_chain.flag_image[1]
+}
+dict for {label name} $register_names {
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[$block findNet $escaped] ne "NULL"} {
+        fail "a net $name exists before the change"
+    }
+    set output [[lindex [dict get $flop_plan $label] 0] findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block $escaped]
+        touch $net
+        $output connect $net
+    } else {
+        [$output getNet] rename $escaped
+    }
+}
+
 # flag registers
 foreach label {cut_hold64 cut_hold65 overflow_flag0 overflow_flag1 snap_hold257 snap_hold258 flag_image0 flag_image1} {
     lassign [dict get $flop_plan $label] inst reach anchor

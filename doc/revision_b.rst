@@ -179,6 +179,12 @@ Register             Spare                   Reach   Clock branch
 ``flag_image[1]``    ``spare_66_sdfrbpq_1``  11.1 um 12.6 um
 ==================== ======================= ======= ============
 
+The ECO renames each of these spare flops' output nets after its
+register (``u_ring.cut_hold[64]`` and so on), as synthesis names every
+other register's output, so that sign-off's rtl check pairs them by
+name. With the spares' own names the check left registers that
+synthesis had merged elsewhere without a partner (run r32).
+
 ``copy_load`` is rebuilt by a spare nor2 12.4 um from the handshake
 registers, with revision A's inverter of ``cut_req_sync``. Each flag
 takes a nand2, an a21oi and an inverter at its drop event (11.7 to

@@ -13,7 +13,9 @@ decided something is in this folder under the run's name.
 written by ``signoff run --record`` in ``make signoff``. Run r16
 checked revision B's function in simulation and ran no flow stage, so
 it has a record and no row. Run r18 measured the routes of runs r13 and r15
-and built nothing, so it too has a record and no row.
+and built nothing, so it too has a record and no row. Run r32 traced
+revision B's ``rtl`` check on the files of run r29c and built no
+layout, so it has a record and no row.
 
 .. list-table::
    :header-rows: 1

@@ -42,10 +42,13 @@ one antenna violation on a spare flop's clock pin, and the committed
 script with the fix then routed with no violation and no antenna (run
 r29c), with a zero-difference base-layer comparison against revision A
 and sign-off's equivalence of its netlist with revision B's RTL. Part of
-revision B's sign-off ran on it: its `rtl` check (88 registers in
-untouched units, not traced), two fanout misses from the ECO's extra
-loads and the frozen clock tree (six spare flops moved onto gated
-clocks, now excepted with a reason) are open. The fanout misses are
+revision B's sign-off ran on it. Its `rtl` check failed on 88
+registers in untouched units because the flag registers' spare flops
+kept their own names, and it passes on the same database once their
+output nets carry the RTL names, which the script now gives them (run
+r32). Two fanout misses from the ECO's extra loads and the frozen
+clock tree (six spare flops moved onto gated clocks, now excepted with
+a reason) are open. The fanout misses are
 mended in the script since, and its next run on r28's layout (r29d) was
 refused for one antenna violation on the 800 um data wire of a spare
 flop that stands far from its site, because revision A places only one
@@ -91,7 +94,7 @@ timing step across levels.
 | Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 | 0321d56, r21, `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | 4f8d809, r28, `make tm2` |
 | Revision B function | close pairs kept, bin overflow flags, revision 0xB | RTL patch passes the bench (12 of 12 runs, 128, 4 and 176 cycles on the sustained workload), mutants (survivors 15, 101, 110 as in revision A) and 4 of 4 faults of the patch | 1edff11, r16 |
-| Revision B layout | metal-only, equivalent, signed off | both changes from 38 spares within 31.3 um of their sites on r28's final database, one spare flop's clock from a leaf 684 um away; routed with 0 violations and 0 antennas, base layers equal to revision A's, `equiv` passes; `rtl`, `frozen` and `electrical` (2 fanout misses) fail, the rest of sign-off not run | 983a4c7, r29c |
+| Revision B layout | metal-only, equivalent, signed off | both changes from 38 spares within 31.3 um of their sites on r28's final database, one spare flop's clock from a leaf 684 um away; routed with 0 violations and 0 antennas, base layers equal to revision A's, `equiv` and `gatesim` pass; `frozen` and `electrical` (2 fanout misses) fail; `rtl` fails as written and passes with the flag registers' RTL net names (13,322 of 13,325 registers), the rest of sign-off not run | 983a4c7, r29c and r32 |
 | CI time | about 20 minutes | 1518 s on the last landing's CI run (fe316f8), with the benches beside the flow | fe316f8 |
 
 ## Building

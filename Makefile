@@ -533,14 +533,24 @@ revb-plan:
 	@grep -q 'plan only' $(REVB_DIR)/plan.log || { echo "revb-plan: FAIL the mapping did not finish"; exit 1; }
 
 # A database that already carries the change has no share cone of
-# revision A's form, so the mapping must refuse it.
+# revision A's form, so the mapping must refuse it. A revision A
+# database with a net of a flag register's name must be refused too,
+# since the flag registers' output nets take those names.
 revb-plan-bad:
 	@mkdir -p $(REVB_DIR)/plan_bad
 	@if ECO_IN=$(REVB_DIR)/revb_eco.odb ECO_OUT=/dev/null ECO_DEF=/dev/null ECO_PLAN_ONLY=1 REPORT_DIR=$(REVB_DIR)/plan_bad \
 	    ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb_eco.tcl > $(REVB_DIR)/plan_bad.log 2>&1 && grep -q 'plan only' $(REVB_DIR)/plan_bad.log; then \
 	    echo "revb-plan-bad: the mapping accepted a changed database"; exit 1; fi
 	@grep 'revb_eco: FAIL' $(REVB_DIR)/plan_bad.log
-	@echo "revb-plan-bad: the changed database was refused"
+	NAME_IN=$(REVB_IN) NAME_OUT=$(REVB_DIR)/plan_bad/name_taken.odb $(OPENROAD) tests/revb/take_name.tcl \
+	    > $(REVB_DIR)/plan_bad/take_name.log 2>&1
+	@if ECO_IN=$(REVB_DIR)/plan_bad/name_taken.odb ECO_OUT=/dev/null ECO_DEF=/dev/null ECO_PLAN_ONLY=1 REPORT_DIR=$(REVB_DIR)/plan_bad \
+	    ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) eco/revb_eco.tcl > $(REVB_DIR)/plan_bad_name.log 2>&1 && grep -q 'plan only' $(REVB_DIR)/plan_bad_name.log; then \
+	    echo "revb-plan-bad: the mapping reused a taken register net name"; exit 1; fi
+	@grep -q 'FAIL a net u_ring.cut_hold\[64\] exists before the change' $(REVB_DIR)/plan_bad_name.log || \
+	    { echo "revb-plan-bad: the taken name was not reported"; exit 1; }
+	@grep 'revb_eco: FAIL' $(REVB_DIR)/plan_bad_name.log
+	@echo "revb-plan-bad: the changed database and the taken net name were refused"
 
 revb-eco:
 	$(call need,openroad)

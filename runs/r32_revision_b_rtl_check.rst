@@ -101,10 +101,18 @@ affected.
 The script was run in its plan-only mode on r28's final database, with
 and without the change, each writing its netlist. The two netlists
 differ in exactly 26 pins, each of which is on the same net under its
-new name, and both runs report 38 spares and 159 changed nets. The
-whole ECO with the change was not rerun. The committed script's last
-run on r28, r29d, was refused for an antenna violation on a data wire,
-which a net name does not affect.
+new name, and both runs report 38 spares and 159 changed nets.
+``make revb-plan-bad`` now also builds a copy of r28's final database
+with a net named ``u_ring.cut_hold[64]`` and expects the mapping to
+refuse it, and it passed with r29c's database as the changed one::
+
+    revb_eco: FAIL net u_arbiter.match0[0] has 2 loads, expected one
+    revb_eco: FAIL a net u_ring.cut_hold[64] exists before the change
+    revb-plan-bad: the changed database and the taken net name were refused
+
+The whole ECO with the change was not rerun. The committed script's
+last run on r28, r29d, was refused for an antenna violation on a data
+wire, which a net name does not affect.
 
 3. Results
 ==========
@@ -148,4 +156,3 @@ eight registers more.
   ``fit_hits``, ``best_distance`` and ``fit_id1`` cones differently in
   the two revisions, from the same source and with the same leaf
   registers. This did not matter here and was not followed up.
-* ``make revb-plan-bad`` was not run with the changed script.

@@ -95,7 +95,7 @@ timing step across levels.
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | 4f8d809, r28, `make tm2` |
 | Revision B function | close pairs kept, bin overflow flags, revision 0xB | RTL patch passes the bench (12 of 12 runs, 128, 4 and 176 cycles on the sustained workload), mutants (survivors 15, 101, 110 as in revision A) and 4 of 4 faults of the patch | 1edff11, r16 |
 | Revision B layout | metal-only, equivalent, signed off | both changes from 38 spares within 31.3 um of their sites on r28's final database, one spare flop's clock from a leaf 684 um away; routed with 0 violations and 0 antennas, base layers equal to revision A's, `equiv` and `gatesim` pass; `frozen` and `electrical` (2 fanout misses) fail; `rtl` fails as written and passes with the flag registers' RTL net names (13,322 of 13,325 registers), the rest of sign-off not run | 983a4c7, r29c and r32 |
-| CI time | about 20 minutes | 1518 s on the last landing's CI run (fe316f8), with the benches beside the flow | fe316f8 |
+| CI time | about 20 minutes | 1193 s on the last landing's CI run (00ddb2b), with the benches beside the flow | 00ddb2b |
 
 ## Building
 
@@ -116,7 +116,7 @@ and does not copy.
 | `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28) |
 | `make final` | final database, netlist, DEF and GDS, from the repaired routed database |
 | `make views` | abstract LEF, Liberty and SPEF for the slow, typical and fast corners (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
-| `make signoff` | clean build, the whole sign-off run (its figures go to `runs/signoff.csv`), then every own check and its bad-input test; then revision B by the ECO, its sign-off run (`build/signoff/revb`) and its checks |
+| `make signoff` | clean build, then two branches side by side on 7 cores each: revision A's whole sign-off run (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) and its checks |
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve |
 | `make mutant-proofs` | formal proofs that survivor mutants 15, 101 and 110 change no output (`doc/mutant_proofs.rst`); `make mutant-proofs-bad` is its bad-input test |

@@ -733,7 +733,9 @@ proc touch {net} {
     }
 }
 
+set moved_inputs {}
 proc move {iterm net} {
+    global moved_inputs
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
@@ -742,6 +744,9 @@ proc move {iterm net} {
     if {$net ne "NULL"} {
         touch $net
         $iterm connect $net
+        if {[$iterm isInputSignal]} {
+            lappend moved_inputs $iterm
+        }
     }
 }
 
@@ -956,6 +961,77 @@ foreach bit {3 7 8} {
 }
 
 # ------------------------------------------------------------------
+# Relays on long wires
+# ------------------------------------------------------------------
+
+# A new wire of several hundred um into one gate input broke the
+# antenna rule in runs r29d and r33 (cut_hold[64], 1,160 um to its
+# clear gate), and the ECO may add no diode. Each new connection longer
+# than relay_span is therefore cut by pairs of free spare inverters
+# along the line from its driver to its load.
+set relay_span  250.0
+set relay_reach 80.0
+set relay_rows  {}
+set relay_count 0
+
+proc nearest_inverter {x y} {
+    global free relay_reach
+    set best ""
+    dict for {name entry} $free {
+        lassign $entry cluster kind inst
+        if {$kind ne "inv"} continue
+        lassign [centre $inst] cell_x cell_y
+        set gap [expr {hypot($cell_x - $x, $cell_y - $y)}]
+        if {$gap <= $relay_reach && ($best eq "" || $gap < [lindex $best 0])} {
+            set best [list $gap $name $inst]
+        }
+    }
+    return $best
+}
+
+foreach iterm $moved_inputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK RESET_B}} continue
+    set source [driver_or_null $net]
+    if {$source eq "NULL"} continue
+    set load [$iterm getInst]
+    set length [distance [$source getInst] $load]
+    if {$length <= $relay_span} continue
+
+    set relays [expr {int(ceil($length / $relay_span)) - 1}]
+    set relays [expr {$relays + $relays % 2}]
+    lassign [centre [$source getInst]] from_x from_y
+    lassign [centre $load] to_x to_y
+    set current $net
+    for {set step 1} {$step <= $relays} {incr step} {
+        set x [expr {$from_x + ($to_x - $from_x) * $step / ($relays + 1.0)}]
+        set y [expr {$from_y + ($to_y - $from_y) * $step / ($relays + 1.0)}]
+        set pick [nearest_inverter $x $y]
+        if {$pick eq ""} {
+            fail [format "no free spare inverter within %.0f um of (%.1f, %.1f) for the wire of %s" $relay_reach $x $y [plain $net]]
+        }
+        lassign $pick reach name inverter
+        dict unset free $name
+        $inverter setDoNotTouch 0
+        spare_pin $inverter A $current
+        set current [odb::dbNet_create $block eco_revb_relay_$relay_count]
+        incr relay_count
+        spare_pin $inverter Y $current
+        $inverter setDoNotTouch 1
+        lappend relay_rows [list $name $reach [format "relay %d of %d, %s to %s/%s, %.0f um" \
+            $step $relays [plain $net] [plain $load] [[$iterm getMTerm] getName] $length]]
+    }
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    move $iterm $current
+    $load setDoNotTouch $kept
+}
+foreach row $relay_rows {
+    puts [format "revb_eco: %-22s %6.1f um  %s" {*}$row]
+}
+puts "revb_eco: [llength $relay_rows] relay inverters on long wires"
+
+# ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
 
@@ -964,6 +1040,10 @@ puts $channel [format "%-22s %-16s %8s  %-40s %s" spare master reach_um site fun
 foreach row $rows {
     lassign $row name master text anchor reach
     puts $channel [format "%-22s %-16s %8.1f  %-40s %s" $name $master $reach $anchor $text]
+}
+foreach row $relay_rows {
+    lassign $row name reach text
+    puts $channel [format "%-22s %-16s %8.1f  %-40s %s" $name sg13g2_inv_1 $reach "line point" $text]
 }
 close $channel
 

@@ -496,15 +496,16 @@ arbiter-reserve:
 	$(call timed,RESERVE_ODB=$(RESERVE_ODB) RESERVE_SPEF=$(RESERVE_SPEF) RESERVE_SDC=constraints/func.sdc \
 	    REPORT_DIR=$(OWN) timeout $(OWN_SECONDS) $(OPENROAD) scripts/arbiter_reserve.tcl,$(OWN)/arbiter_reserve.log)
 
-# The same layout against a 6.0 ns clock must leave the decision stage
-# short, and a missing SPEF must fail.
+# The same layout against a 4.0 ns clock must leave the decision stage
+# short, and a missing SPEF must fail. A 6.0 ns clock was not short
+# enough once the stage kept 1.9 ns (run r33).
 arbiter-reserve-bad:
 	@mkdir -p $(OWN)/arbiter_reserve_bad
-	sed 's/-period  7.0 \[get_ports clk\]/-period  6.0 [get_ports clk]/' constraints/func.sdc > $(OWN)/arbiter_reserve_bad/fast_clock.sdc
-	@grep -q 'period  6.0' $(OWN)/arbiter_reserve_bad/fast_clock.sdc || { echo "arbiter-reserve-bad: clock not changed"; exit 1; }
+	sed 's/-period  7.0 \[get_ports clk\]/-period  4.0 [get_ports clk]/' constraints/func.sdc > $(OWN)/arbiter_reserve_bad/fast_clock.sdc
+	@grep -q 'period  4.0' $(OWN)/arbiter_reserve_bad/fast_clock.sdc || { echo "arbiter-reserve-bad: clock not changed"; exit 1; }
 	@if RESERVE_ODB=$(RESERVE_ODB) RESERVE_SPEF=$(RESERVE_SPEF) RESERVE_SDC=$(OWN)/arbiter_reserve_bad/fast_clock.sdc \
 	    REPORT_DIR=$(OWN)/arbiter_reserve_bad $(OPENROAD) scripts/arbiter_reserve.tcl > $(OWN)/arbiter_reserve_bad.log 2>&1; then \
-	    echo "arbiter-reserve-bad: the check passed a 6.0 ns clock"; exit 1; fi
+	    echo "arbiter-reserve-bad: the check passed a 4.0 ns clock"; exit 1; fi
 	@grep -q 'FAIL decision' $(OWN)/arbiter_reserve_bad.log || { echo "arbiter-reserve-bad: decision stage not reported"; exit 1; }
 	@if RESERVE_ODB=$(RESERVE_ODB) RESERVE_SPEF=$(OWN)/missing.spef RESERVE_SDC=constraints/func.sdc \
 	    REPORT_DIR=$(OWN)/arbiter_reserve_bad $(OPENROAD) scripts/arbiter_reserve.tcl > $(OWN)/arbiter_reserve_missing.log 2>&1; then \

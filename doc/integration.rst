@@ -407,9 +407,13 @@ revision B's extracted layout (``make arbiter-reserve``), both in
 
 Revision B's timing and parasitic views can differ from revision A's on
 the arbiter's and the ring's paths, so the chip must be timed with the
-views of the revision that it carries. No revision B layout has been
-made yet. Its figures will come from the release run, which builds and
-signs off both revisions with ``make signoff``.
+views of the revision that it carries. Both revisions' views come from
+the release run r33 (``build/longbill_tf/views`` and
+``build/longbill_tf_revb/views``). Revision B uses 38 spare cells for
+its function and 14 spare inverters as relays on its long new wires,
+and its spare flip-flops keep their clock leaves except the six flag
+registers on the ring's and core's gated clocks (Longbill-TF revision
+B readiness, section 4, gives each).
 
 10. Open items
 ==============

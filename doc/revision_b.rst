@@ -20,9 +20,8 @@ interface specification (section 4.1) define revision B's behaviour.
 Its function is written as a patch of revision A's RTL, applied to a
 copy by ``make revb-sources``, and has passed the bench and the mutation
 check in simulation (run record r16). Both changes were mapped and
-routed on run r28's final layout by ``eco/revb_eco.tcl`` (run r29,
-section 4). That run was refused for one antenna violation, and trial
-r29b, with the long clock branch on a trunk net, routed clean.
+routed by ``eco/revb_eco.tcl`` on run r28's final layout (run r29)
+and on the release run's (run r33, section 4).
 
 2. Resources in revision A
 ==========================
@@ -160,21 +159,21 @@ r27). The clock tree stage moves the copy gate's clock-gate cell about
 600 um from its cluster, so that site keeps only whatever spares lie
 near its new place.
 
-Run r29 built the flags on run r28's final database from 8 spare flops
-and 13 spare gates, each within 40 um of its site, farthest 31.3 um
-(the inverter of plane 1's next flag). The following table gives the
-spare flops, with the distance to their site and to the clock leaf
+The release run r33 built the flags on its own final database from 8
+spare flops and 13 spare gates, each within 40 um of its site, farthest
+28.1 um (the inverter of the revision field). The following table gives
+the spare flops, with the distance to their site and to the clock leaf
 that each joins.
 
 ==================== ======================= ======= ============
 Register             Spare                   Reach   Clock branch
 ==================== ======================= ======= ============
-``cut_hold[64]``     ``spare_68_sdfrbpq_1``  9.0 um  74.8 um
-``cut_hold[65]``     ``spare_67_sdfrbpq_1``  24.7 um 684.4 um
-``overflow_flag[0]`` ``spare_32_sdfrbpq_1``  13.7 um unchanged
-``overflow_flag[1]`` ``spare_72_sdfrbpq_1``  4.0 um  unchanged
-``snap_hold[257]``   ``spare_70_sdfrbpq_1``  7.7 um  7.7 um
-``snap_hold[258]``   ``spare_529_sdfrbpq_1`` 26.6 um 26.6 um
+``cut_hold[64]``     ``spare_68_sdfrbpq_1``  9.0 um  71.0 um
+``cut_hold[65]``     ``spare_69_sdfrbpq_1``  12.1 um 98.7 um
+``overflow_flag[0]`` ``spare_73_sdfrbpq_1``  8.3 um  unchanged
+``overflow_flag[1]`` ``spare_74_sdfrbpq_1``  9.0 um  unchanged
+``snap_hold[257]``   ``spare_71_sdfrbpq_1``  7.7 um  7.7 um
+``snap_hold[258]``   ``spare_530_sdfrbpq_1`` 26.6 um 26.6 um
 ``flag_image[0]``    ``spare_65_sdfrbpq_1``  9.4 um  14.0 um
 ``flag_image[1]``    ``spare_66_sdfrbpq_1``  11.1 um 12.6 um
 ==================== ======================= ======= ============
@@ -185,25 +184,44 @@ other register's output, so that sign-off's rtl check pairs them by
 name. With the spares' own names the check left registers that
 synthesis had merged elsewhere without a partner (run r32).
 
-``copy_load`` is rebuilt by a spare nor2 12.4 um from the handshake
+``copy_load`` is rebuilt by a spare nor2 11.6 um from the handshake
 registers, with revision A's inverter of ``cut_req_sync``. Each flag
-takes a nand2, an a21oi and an inverter at its drop event (11.7 to
-31.3 um), and each status bit an a21oi or nor2 and an inverter at its
-chain register (3.8 to 20.3 um). The close-pair rule took one a21oi at
-each of its 17 sites, at 2.2 to 15.2 um.
+takes a nand2, an a21oi and an inverter at its drop event (4.0 to 18.7
+um), and each status bit an a21oi or nor2 and an inverter at its chain
+register (3.8 to 28.1 um). The close-pair rule took one a21oi at each
+of its 17 sites, at 2.2 to 15.3 um.
 
-Only one ring-clock spare flop lies by the ring's hold clock tree, and
-the flags need two registers on that clock. ``cut_hold[65]`` therefore
-sits by the plane 2 flag, 684 um from the nearest leaf of that tree.
-On that leaf its clock branch broke the antenna rule on Metal4
-(cumulative ratio 505 against 200), and since no diode may be added and
-the router's jumper-only repair does not act on a routed block, run r29
-was refused. In trial r29b the branch hangs on the trunk net ahead of
-that leaf, whose clock buffer inputs add gate area, and the change
-routed with no router or antenna violation. The script now reaches
-every gated clock that way, and its plan on r28 equals r29b's edits.
-A second ring-clock cluster anchored at ``cut_chi[13]`` would remove
-the long branch altogether. The layers below Metal1 match revision A
+The clear bits lie near the core's middle, at about (830, 983) um,
+and the flags at the binners' drop events in the west strip, so six of
+the new connections are 335 to 832 um long. In run r29d such a wire (the D input of
+``cut_hold[65]``, about 800 um) broke the antenna rule, and in the
+release run's first ECO the 1,160 um route of ``cut_hold[64]`` to its
+clear gate did the same (cumulative ratio 516 on Metal4 against 200).
+No diode may be added and the router's jumper-only repair does not act
+on a routed block. The script therefore cuts every new connection
+longer than 250 um with pairs of free spare inverters placed along the
+line from driver to load. The table gives the 14 inverters of run r33.
+
+=========================== ========= ========== ======================
+Connection                  Length    Inverters  Distance to the line
+=========================== ========= ========== ======================
+``cut_hold[64]`` to clear   832 um    4          11.3 to 68.6 um
+``cut_hold[65]`` to clear   530 um    2          29.5 and 64.3 um
+``copy_load`` to clear 0    335 um    2          28.1 and 33.7 um
+``overflow_flag[0]`` to     354 um    2          20.8 and 44.0 um
+``snap_hold[257]``
+``snap_hold[257]`` to       400 um    2          12.4 and 51.7 um
+``flag_image[0]``
+``snap_hold[258]`` to       367 um    2          67.6 and 74.5 um
+``flag_image[1]``
+=========================== ========= ========== ======================
+
+The lengths are straight-line distances between the cells. With the
+relays the change routed with no router or antenna violation (709 s).
+Each clear bit now has a ring-clock spare cluster of its own, so both
+``cut_hold`` registers sit within 12.1 um of their bits and their
+clock branches are 71.0 and 98.7 um long, where run r29 had to clock
+``cut_hold[65]`` over 684 um. The layers below Metal1 match revision A
 (``make base-layer-xor``), and the flag cones, share cones and flag
 registers' clocks and resets of the changed netlist follow revision B
 (``make revb-flags``, ``make revb-cones``).

@@ -199,19 +199,19 @@ The cases below were shown to fail.
      - Revision B loads CUT_CHI bits 12 and 13 into two new ring-domain holding flip-flops (``cut_hold`` bits 64 and 65, revision B readiness, section 4), but the clear-bit site has one ring-clock spare flip-flop within 40 um. On run r27's global routes the two bits lie at (856, 981) and (811, 985) um, and ``spare_68``'s flip-flop lies 12 um from bit 12. Of the other four ring-clock spares, three lie at the status bits and one at the status image, and the two image flip-flops need two of them. The second holding bit therefore takes ``spare_69`` at the status image, 784 um from bit 13
      - medium
      - A second ring-clock cluster is anchored at the clear bits, one for each of CUT_CHI bits 12 and 13, and the flag-spares table counts each site's ring-clock flip-flops against the flip-flops that revision B needs there
-     - Open. ``make flag-spares`` prints the counts and sets no bar
+     - Run r33: each clear bit has a ring-clock cluster of its own (``make flag-spares`` at placement counts two ring-clock flip-flops within 40 um of bit 12 and one of bit 13), and ``cut_hold[65]`` took ``spare_69`` 12.1 um from its bit, with a clock branch of 98.7 um. The table sets no bar
    * - R4-3
      - The specification keeps the clock tree's buffers at most 200 um apart (section 13.1), while a macro tap may now lie 950 um from its buffer. In run r26's second trial lane 1's mem_p2_even buffer is 948 um from ``clkbuf_3_0_0_clk_regs``, whose net then carries 235 fF of wire. The slews of 0.180 ns at the buffer and 0.103 ns at the macro clock pin are within the Liberty limits of 2.507 ns and 0.595 ns, so the fault is in the document
      - low
      - The specification states that the 200 um spacing applies to the balanced tree, and that a macro tap's wire of up to 950 um is held to the slew limits by the timer's slew check
-     - Run r26, second trial, on the global routes. Sign-off's slew check on a routed layout with such a tap is open
+     - Run r26, second trial, on the global routes, and run r33's routed layout, where sign-off's slew checks (``electrical`` and ``clocks``, clock-pin slew 113 ps) pass
    * - R4-4
      - Lane 2's mem_p1_odd and mem_p2_odd stay on ``clknet_2_2_2_clk_regs`` through every round of run r26 and end at 0.725 ns on the global routes, 0.215 ns from the 0.51 ns aim, and the stage goes on without a message. Less the plan's allowance of 0.06 ns they would read 0.665 ns after routing, over the 0.60 ns ceiling, and only the 0.155 to 0.158 ns that run r21 lost on this tap puts them near 0.56 ns. Over run r21's differences of 0.010 to 0.158 ns, only a global-route advance of 0.46 to 0.61 ns keeps a macro in the window after routing
      - low
      - The global-route stage reports every macro that the rounds leave outside 0.46 to 0.61 ns, and the specification says that such a macro is judged by the routed check alone
-     - ``make clock-skew`` on a routed layout, open for the changed flow (run r26 was not routed)
+     - Run r33, ``make clock-skew`` on the routed layout: every macro 0.365 to 0.561 ns ahead at slow, and ahead at fast
    * - R4-5
      - The specification says that the read data goes straight into flip-flops beside the macro pins (section 13). On run r26's global routes 103 of the 384 read data outputs reach a flip-flop more than 100 um away, the farthest 1,056 um through four buffers (lane 2's mem_p2_even), and the worst read path spends 0.64 ns in such buffers. The buffers that the changed flow puts on outputs above 41.6 fF add about 0.12 ns more
      - low
      - The specification gives the read path as laid out, with the read data crossing the lane channel through buffers, and a buffer beside each pin whose net is long. The slack stays positive, 0.36 ns at slow on the global routes and at least 0.35 ns estimated on the buffered nets
-     - Run r26, second trial, on the global routes, and the setup WNS of run r25 with the buffers (+0.057 ns). Sign-off slack on the changed flow is open
+     - Run r26, second trial, on the global routes, and run r33's sign-off slack with the buffers, +0.333 ns at slow

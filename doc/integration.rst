@@ -198,6 +198,23 @@ the block's registers, not from the clock pin. The chip's clock tree
 must therefore drive ``clk`` early by the block's insertion delay, which
 is known only once the block's clock tree is built.
 
+The insertion delays of the release run r33 are given below, as the
+mean arrival at the registers from the clock pin, extracted, in both
+modes.
+
+=========== ========== ========== ==========
+Clock       Slow (ns)  Typ (ns)   Fast (ns)
+=========== ========== ========== ==========
+clk         2.730      1.798      1.265
+ring_clk    1.919      1.226      0.835
+=========== ========== ========== ==========
+
+The twelve macros take their clock from an earlier point of the tree,
+0.365 to 0.561 ns ahead of the register mean at slow and ahead at fast
+in run r33, within the window of 0.30 to 0.60 ns that the macros' read
+path and address hold need. The port registers of every interface lie
+within 0.079 ns of the register mean at slow.
+
 5.2 Resets
 ----------
 
@@ -418,6 +435,21 @@ B readiness, section 4, gives each).
 10. Open items
 ==============
 
-The block is not signed off. The table of targets and measured results
-in the repository's README and the sign-off pending list give every
-open item with its figure and the run that measured it.
+The block is not signed off. In the release run r33 every sign-off
+check of revision A passed but one, and revision B's results are in
+the README's table. The open item is given below.
+
+============================ =================================================
+Item                         State in run r33
+============================ =================================================
+Extraction of two spare tie  ``spare_423_low`` and ``spare_521_low``, the
+nets, both revisions         tie-low nets of two unused spare clusters, have
+                             no or partial parasitics in the sign-off
+                             extraction. Each is joined in metal and passes
+                             LVS, and the extraction's wire ordering splits
+                             it. The nets carry a constant, so no timing path
+                             of the chip goes through them
+============================ =================================================
+
+The README's table of targets and measured results and the sign-off
+pending list give every figure with the run that measured it.

@@ -91,7 +91,7 @@ before its test existed, and each test was then run on the RTL.
      - The 0.5 ns reserve for the close-pair rule covered only the decision stage, while the new gates go into the compare stage
      - medium
      - Per-plane match nets are kept as separate nets, and the compare stage is held to the same reserve
-     - Run r22, a trial ECO on run r15's routed database: the close-pair rule on all 16 entries and the candidate in the loop stage takes one spare a21oi a site, farthest 31.9 um, routes with no violation, and leaves the compare stage 2.463 ns and the decision stage 1.133 ns at slow (own extraction). The overflow flags can't be made from revision A's spares: no spare flip-flop is on the ring clock, the status bits 3, 7 and 8 are constants folded into the chain's load gates with the nearest spare gates 46 to 144 um away, one cluster serves both binners' overflow events, and ``copy_load`` is not a net. Clusters anchored at the flag sites, the ring's with a ring-clock flip-flop, reached every site within 40 um (run r23, at placement), but entry 5's reference point then jumped 107 um between its two groups of match drivers and ended 43 um from a cluster. A second cluster at each entry's other near driver keeps every entry within 12.7 um of a cluster after repair and 18.9 um on the global routes, with the flag sites as in r23 (run r27, to global routes). The clock tree stage moves the copy gate's clock-gate cell about 600 um from its cluster (runs r21 and r27), so that site has no anchored cluster after the tree. Run r29 mapped both changes on run r28's final database with ``eco/revb_eco.tcl``: 38 spares, farthest 31.3 um from its site, routed with no router violation and the layers below Metal1 unchanged, and the changed netlist's flag and share cones follow revision B. Run r29 was refused for one antenna violation on the 684 um clock branch of ``cut_hold[65]``, because only one ring-clock spare flop lies by the ring's hold clock tree and the installed router's jumper-only repair does not act on a routed block; trial r29b, with that branch on the trunk net ahead of its leaf, routed with no router or antenna violation, and the script now does so. On r28's own extraction the decision stage is 0.159 ns in revision A and 0.158 ns in revision B, short of the 0.5 ns reserve before the change, and the compare stage 2.196 ns. The committed script then routed clean on r28's final database (944 s), sign-off's equivalence of the ECO's netlist with revision B's resynthesized RTL passed, and the base layers stayed equal; the decision stage's shortfall was traced to hold delay cells of revision A's global-route repair, which the repair stage removes (0.709 ns, run r31). The case stays open until revision B passes sign-off on the release layout, where the ``rtl`` check's failure is still open, and until a second ring-clock spare at the clear bits removes the 800 um data wire of ``cut_hold[65]``, which broke the antenna rule in run r29d after the script had mended r29c's two fanout misses (run records r22, r23, r27, r29 and r31)
+     - Run r22, a trial ECO on run r15's routed database: the close-pair rule on all 16 entries and the candidate in the loop stage takes one spare a21oi a site, farthest 31.9 um, routes with no violation, and leaves the compare stage 2.463 ns and the decision stage 1.133 ns at slow (own extraction). The overflow flags can't be made from revision A's spares: no spare flip-flop is on the ring clock, the status bits 3, 7 and 8 are constants folded into the chain's load gates with the nearest spare gates 46 to 144 um away, one cluster serves both binners' overflow events, and ``copy_load`` is not a net. Clusters anchored at the flag sites, the ring's with a ring-clock flip-flop, reached every site within 40 um (run r23, at placement), but entry 5's reference point then jumped 107 um between its two groups of match drivers and ended 43 um from a cluster. A second cluster at each entry's other near driver keeps every entry within 12.7 um of a cluster after repair and 18.9 um on the global routes, with the flag sites as in r23 (run r27, to global routes). The clock tree stage moves the copy gate's clock-gate cell about 600 um from its cluster (runs r21 and r27), so that site has no anchored cluster after the tree. Run r29 mapped both changes on run r28's final database with ``eco/revb_eco.tcl``: 38 spares, farthest 31.3 um from its site, routed with no router violation and the layers below Metal1 unchanged, and the changed netlist's flag and share cones follow revision B. Run r29 was refused for one antenna violation on the 684 um clock branch of ``cut_hold[65]``, because only one ring-clock spare flop lies by the ring's hold clock tree and the installed router's jumper-only repair does not act on a routed block; trial r29b, with that branch on the trunk net ahead of its leaf, routed with no router or antenna violation, and the script now does so. On r28's own extraction the decision stage is 0.159 ns in revision A and 0.158 ns in revision B, short of the 0.5 ns reserve before the change, and the compare stage 2.196 ns. The committed script then routed clean on r28's final database (944 s), sign-off's equivalence of the ECO's netlist with revision B's resynthesized RTL passed, and the base layers stayed equal; the decision stage's shortfall was traced to hold delay cells of revision A's global-route repair, which the repair stage removes (0.709 ns, run r31). In the release run r33 the ECO built both changes on the release layout, with a ring-clock cluster at each clear bit (``cut_hold[65]`` 12.1 um from its bit), 38 spares farthest 28.1 um from their sites, and 14 spare inverters as relays on six new wires of 335 to 832 um, after its first pass broke the antenna rule on the 1,160 um route of ``cut_hold[64]``. Revision B's sign-off passed every check but ``parasitics`` (the same two spare tie nets as revision A, a fault of the command), ``rtl`` and ``frozen`` included, and the reserve kept 2.311 ns in the compare stage and 1.876 ns in the decision stage (run records r22, r23, r27, r29, r31, r32 and r33)
    * - R2-3
      - A hit or end-of-frame on the marker's own edge had no defined frame
      - medium
@@ -194,7 +194,7 @@ The cases below were shown to fail.
      - The revision B ECO (``make revb-eco``) routes its changed nets with the kit's cut spacing of 0.22 um, because the route and post-route stages raise it to 0.23 um and the ECO does not. Two cuts of different nets 0.22 um apart are joined by the layout extraction's via closing, as ``_09467_`` and ``_11035_`` were in run r21's LVS (run record r24), so revision B's layout can fail LVS in the same way
      - medium
      - The ECO raises the Via1 to Via4 spacing to 0.23 um before its detailed routing, as the route stage does, and sets the kit's values back before it writes its database
-     - Open. No revision B layout has been routed with the margin, and sign-off's LVS has not been run on one
+     - Run r33: revision B's layout, whose changed nets the ECO routed with the 0.23 um margin, passes sign-off's LVS (10 of 10 items, no short)
    * - R4-2
      - Revision B loads CUT_CHI bits 12 and 13 into two new ring-domain holding flip-flops (``cut_hold`` bits 64 and 65, revision B readiness, section 4), but the clear-bit site has one ring-clock spare flip-flop within 40 um. On run r27's global routes the two bits lie at (856, 981) and (811, 985) um, and ``spare_68``'s flip-flop lies 12 um from bit 12. Of the other four ring-clock spares, three lie at the status bits and one at the status image, and the two image flip-flops need two of them. The second holding bit therefore takes ``spare_69`` at the status image, 784 um from bit 13
      - medium

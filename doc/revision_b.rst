@@ -105,10 +105,15 @@ Run r15, routed, own extraction             2.755 ns  1.125 ns
 Run r22, close-pair trial on r15            2.463 ns  1.133 ns
 Run r28, revision A, own extraction         2.600 ns  0.159 ns
 Runs r29, r29b, revision B, own extraction  2.196 ns  0.158 ns
+Run r33, revision A, sign-off extraction    2.563 ns  1.908 ns
+Run r33, revision B, sign-off extraction    2.311 ns  1.876 ns
 =========================================== ========= =========
 
-On run r28 the decision stage is short of the reserve before the
-change, and the change costs it 0.001 ns. The cause was not traced.
+On run r28 the decision stage was short of the reserve before the
+change, behind hold delay cells of the global-route repair, which the
+repair stage on the routed layout now avoids. On the release run r33
+the change costs the compare stage 0.252 ns and the decision stage
+0.032 ns, and both keep the reserve.
 
 4. Overflow flags
 =================

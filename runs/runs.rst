@@ -317,3 +317,21 @@ layout, so it has a record and no row.
      - not read
      - 0 router violations, 1 antenna violation (``spare_67_sdfrbpq_1/D``)
      - unchanged (no instance added)
+   * - r33
+     - c48e109 and 2efecfc (no revision A input changed), the release ``make signoff`` (record r33)
+     - sign-off, own checks
+     - +0.333 (extracted; +0.071 on the global routes)
+     - 0.000 (extracted)
+     - +0.052 (extracted, fast)
+     - 0
+     - 0 router markers; DRC 0 markers
+     - 1.957 (routed standard cells)
+   * - r33, revision B
+     - fd68247, revision B's ECO with relay inverters on r33's final database, its sign-off and own checks (record r33, section 4)
+     - ECO, sign-off, own checks
+     - +0.332 (extracted)
+     - 0.000 (extracted)
+     - +0.011 (extracted, fast)
+     - not read
+     - 0 router violations, 0 antennas; DRC 0 markers
+     - unchanged (no instance added)

@@ -12,90 +12,84 @@ block is one flat hard macro, `longbill_tf`, in IHP SG13G2 at 7.0 ns.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design of run r28 (commit 4f8d809), with its
-filler cells: the twelve macros in three lane bands, the outer rows on
-the core's north and south edges, the gaps between the macros free of
-cells, the front end in the west strip, and the fit units, arbiter and
-output buffer in the east strip. `doc/layout_units.png` shows run r21's
-placement coloured by unit.
+The picture is revision A's routed design from the release run r33
+(commits c48e109 and 2efecfc), with its filler cells: the twelve macros
+in three lane bands, the outer rows on the core's north and south
+edges, the gaps between the macros free of cells, the front end in the
+west strip, and the fit units, arbiter and output buffer in the east
+strip. `doc/layout_units.png` shows run r21's placement coloured by
+unit.
 
-**Status: not signed off.** Run r28 is one clean `make signoff` of
-commit 4f8d809 (run record r28). It ended SIGNOFF FAIL on one real
-miss, hold at the fast corner by 0.020 ns on seven scan inputs of lane
-0's fit unit. Setup is met at slow (+0.159 ns), DRC and LVS are clean,
-every net is extracted, and there is no slew, capacitance or fanout
-miss. Two own checks miss: the clock advance of two of the twelve
-macros (0.620 and 0.625 ns against the ceiling of 0.60 ns) and the
-arbiter's decision-stage reserve for revision B (0.159 ns against 0.5
-ns, behind hold delay cells). The repair stage on the routed layout,
-run on a copy of r28's layout afterwards (run r31), met hold (+0.048
-ns), setup (+0.212 ns) and the reserve (0.709 ns) under sign-off's
-timing checks, and it is now in the chain to `make final`, but no whole
-run has gone through it yet. `signoff/pending` lists each open item
-with its figure. The macro advance has missed in three different
-attempts and stays listed with its cause.
+**Status: not signed off.** This is release 1.0. Its release run r33 is
+one clean `make signoff` (run record r33). Revision A passed 28 of
+sign-off's checks and every own check: setup +0.333 ns at slow and hold
++0.052 ns at fast, extracted, in both modes; DRC and LVS clean; no slew,
+capacitance or fanout miss; the macro clock advance within its window
+and the arbiter's reserve for revision B kept (1.908 ns). It ended
+SIGNOFF FAIL on one check, `parasitics`, because the extraction's wire
+ordering splits two tie-low nets of unused spare clusters that are
+joined in metal and pass LVS. That is listed in `signoff/pending` as a
+fault of the command, with `make net-parts` and LVS standing in, as in
+runs r13 and r21. Revision B, made by the ECO on that database, passed
+30 of its checks, `equiv`, `rtl`, `frozen`, DRC and LVS among them, and
+every own check, the base-layer XOR with no difference included. It
+failed only `parasitics`, on the same two nets. Revision B's branch of
+the run was made three times: its first ECO broke the antenna rule, and
+its second sign-off run was stopped by the machine running out of
+memory. One bad-input test, `arbiter-reserve-bad`, failed because its
+6.0 ns clock no longer shortened the decision stage enough, and its bad
+input is now a 4.0 ns clock.
 
-Revision B's function passes the bench as an RTL patch (run r16). Its
-metal-only ECO makes both changes from revision A's spare cells on
-r28's final database (run r29): the committed script was refused for
-one antenna violation on a spare flop's clock pin, and the committed
-script with the fix then routed with no violation and no antenna (run
-r29c), with a zero-difference base-layer comparison against revision A
-and sign-off's equivalence of its netlist with revision B's RTL. Part of
-revision B's sign-off ran on it. Its `rtl` check failed on 88
-registers in untouched units because the flag registers' spare flops
-kept their own names, and it passes on the same database once their
-output nets carry the RTL names, which the script now gives them (run
-r32). Two fanout misses from the ECO's extra loads and the frozen
-clock tree (six spare flops moved onto gated clocks, now excepted with
-a reason) are open. The fanout misses are
-mended in the script since, and its next run on r28's layout (r29d) was
-refused for one antenna violation on the 800 um data wire of a spare
-flop that stands far from its site, because revision A places only one
-ring-clock spare at the clear bits. `make signoff` now builds and signs
-off both revisions but has not yet run so. Three lanes are used, although
-the plan's sizing rule (the lane count nearest 33,000 cells) would pick
-two; the specification's size table gives the counts and the reason.
+Revision B makes the close-pair rule and the two sticky overflow flags
+from revision A's spare cells by the metal-only ECO `eco/revb_eco.tcl`
+on revision A's final database: 38 spares for the function, farthest
+28.1 um from its site, and 14 spare inverters that cut its six new
+wires of 335 to 832 um, since a long new wire broke the antenna rule
+and the ECO may add no diode (run r33, section 4). The layers below
+Metal1 equal revision A's. Three lanes are used, although the plan's
+sizing rule (the lane count nearest 33,000 cells) would pick two; the
+specification's size table gives the counts and the reason.
 
 ## Targets and measured results
 
-Figures of run r28 come from commit 4f8d809 (`build/signoff/full` of
-that run), those of run r31 from the repair stage of the same commit
-on a copy of r28's routed layout. The block is flat, so sign-off has no
-timing step across levels.
+Every figure comes from the release run r33 (run record r33).
+Revision A was built from commits c48e109 and 2efecfc, which differ in
+no file that revision A's stages read, and signed off in
+`build/signoff/full`. Revision B was made by the ECO of commit fd68247
+on that database and signed off in `build/signoff/revb`. The block is
+flat, so sign-off has no timing step across levels.
 
-| Target | Specification | Measured | Commit, run |
-|---|---|---|---|
-| Core clock, global routes | 7.0 ns | WNS +0.003 ns (global-route parasitics with the fitted Metal5 capacitance) | 4f8d809, r28 |
-| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | met: setup WNS +0.159 ns at slow, recovery +2.062 ns; +0.212 ns after the repair stage | 4f8d809, r28 and r31, `slack` |
-| Hold, sign-off | met at every corner | not met in r28: -0.020 ns at fast on 7 endpoints, +0.021 ns at slow, +0.017 ns at typical; met after the repair stage, +0.048 ns at fast | 4f8d809, r28 and r31, `slack` |
-| Frame spacing | 128 cycles at most | 128 | 4f8d809, r28, FIGURE frame_cycles |
-| Seed rate | 4 cycles a seed at most | 4 | 4f8d809, r28, FIGURE seed_cycles |
-| Output latency | 176 cycles exactly | 176 | 4f8d809, r28, FIGURE latency_cycles |
-| Size | about 33,000 cells planned, limit 1.5 x 66,000 | 73,528 logic cells, 13,224 flip-flops; `size` passes | 4f8d809, r28 |
-| Utilization at the floorplan | 52% | 51.87% at the floorplan, 63.59% routed | 4f8d809, r28, `make utilization` |
-| Outline | 1.5 to 1 | core 2710.08 x 1806.84 um, die 2744.64 x 1829.52 um (1.5002 to 1); `make check` | 4f8d809, r28 |
-| Line and branch coverage | 90% each | 100% and 100%; `coverage` passes | 4f8d809, r28 |
-| Mutants | 26 of 30 and 14 of 20 | 96.7% and 90%; `mutants` passes; survivors 15, 101 and 110 proved equivalent (`make mutant-proofs`) | 4f8d809, r28 |
-| Arbiter reserve for revision B | 0.5 ns after routing | not met in r28: decision stage 0.159 ns, compare stage 2.600 ns; decision stage 0.709 ns after the repair stage | 4f8d809, r28 and r31, `make arbiter-reserve` |
-| Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.63% of routed cells, 49 of 49 places, 612 spare flops on clock leaves and chains | 4f8d809, r28, `make spares` |
-| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,836 flops, on the final netlist | 4f8d809, r28, `make scan-shift` |
-| Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | 4f8d809, r28, `make reset-x` |
-| Static IR drop | 3% per rail, of which the block takes 1% | 0.29% (3.5 mV) with the TopMetal1 pins as ideal sources; power 169 mW on the sustained workload | 4f8d809, r28, `ir`, `power` |
-| Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | 4f8d809, r28 and r31 |
-| LVS | clean | met; the kit's SRAM as a black box | 4f8d809, r28, `lvs` |
-| DRC | clean | met: 862 KLayout rules, no marker; the GDS holds every database shape | 4f8d809, r28, `drc` |
-| Parasitics | every loaded net extracted | met: no net in two parts | 4f8d809, r28 and r31, `parasitics` |
-| Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | 4f8d809, r28 |
-| Electrical limits | Liberty slew, capacitance, fanout | met: no miss at any corner | 4f8d809, r28 and r31, `electrical` |
-| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: `clocks` passes, clock slew 104 ps | 4f8d809, r28 and r31, `clocks` |
-| Port registers, own check | within 0.21 ns of the register mean | met: within 0.110 ns at slow, 0.059 ns at fast | 4f8d809, r28, `make clock-skew` |
-| Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | not met: 0.620 to 0.625 ns on lane 2's two odd macros, 0.320 to 0.597 ns on ten, at slow; met at fast | 4f8d809, r28, `make clock-skew` |
-| Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 | 0321d56, r21, `make net-compare` |
-| TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | 4f8d809, r28, `make tm2` |
-| Revision B function | close pairs kept, bin overflow flags, revision 0xB | RTL patch passes the bench (12 of 12 runs, 128, 4 and 176 cycles on the sustained workload), mutants (survivors 15, 101, 110 as in revision A) and 4 of 4 faults of the patch | 1edff11, r16 |
-| Revision B layout | metal-only, equivalent, signed off | both changes from 38 spares within 31.3 um of their sites on r28's final database, one spare flop's clock from a leaf 684 um away; routed with 0 violations and 0 antennas, base layers equal to revision A's, `equiv` and `gatesim` pass; `frozen` and `electrical` (2 fanout misses) fail; `rtl` fails as written and passes with the flag registers' RTL net names (13,322 of 13,325 registers), the rest of sign-off not run | 983a4c7, r29c and r32 |
-| CI time | about 20 minutes | 1193 s on the last landing's CI run (00ddb2b), with the benches beside the flow | 00ddb2b |
+| Target | Specification | Revision A | Revision B | Check |
+|---|---|---|---|---|
+| Core clock, global routes | 7.0 ns | WNS +0.071 ns | as revision A | flow, `groute_timing.rpt` |
+| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | met: setup WNS +0.333 ns at slow, recovery +2.574 ns | met: setup WNS +0.332 ns at slow, recovery +2.574 ns | `slack` |
+| Hold, sign-off | met at every corner | met: +0.052 ns at fast, +0.117 ns at slow, +0.110 ns at typical | met: +0.011 ns at fast (a moved spare flop into the next scan cell), +0.117 ns at slow, +0.084 ns at typical | `slack` |
+| Frame spacing | 128 cycles at most | 128 | 128 | FIGURE frame_cycles |
+| Seed rate | 4 cycles a seed at most | 4 | 4 | FIGURE seed_cycles |
+| Output latency | 176 cycles exactly | 176 | 176 | FIGURE latency_cycles |
+| Size | about 33,000 cells planned, limit 1.5 x 66,000 | 73,528 logic cells, 13,224 flip-flops; `size` passes | 73,943 logic cells, 13,232 flip-flops in its resynthesis; `size` passes | `size` |
+| Utilization at the floorplan | 52% | 51.87% at the floorplan, 63.55% routed | 63.55% routed, no cell added | `make utilization` |
+| Outline | 1.5 to 1 | core 2710.08 x 1806.84 um, die 2744.64 x 1829.52 um (1.5002 to 1) | unchanged | `make check` |
+| Line and branch coverage | 90% each | 100% and 100% | 100% and 100% | `coverage` |
+| Mutants | 85% and 70% | 100% (30 of 30) and 90% (18 of 20); survivors proved equivalent (`make mutant-proofs`) | 96.7% (29 of 30) and 90% (18 of 20) on the patched RTL | `mutants` |
+| Arbiter reserve for revision B | 0.5 ns after routing | met: decision stage 1.908 ns, compare stage 2.563 ns | met: decision stage 1.876 ns, compare stage 2.311 ns | `make arbiter-reserve` |
+| Spares | 3% of the routed cell area, two gates and a flop within 40 um | 3.63% of routed cells, 49 of 49 places, 612 spare flops on clock leaves and chains | 52 spares used, 49 of 49 places still served | `make spares` |
+| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,836 flops | 9 of 9 chains, 13,836 flops | `make scan-shift` |
+| Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | none unknown, revision field 0xB | `make reset-x` |
+| Static IR drop | 3% per rail, of which the block takes 1% | 0.23% (2.8 mV) with the TopMetal1 pins as ideal sources; power 168.4 mW on the sustained workload | 0.23% (2.8 mV); power 168.2 mW | `ir`, `power` |
+| Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | ECO 0 router and 0 antenna violations; `routing` and `antenna` pass | `routing`, `antenna` |
+| LVS | clean | met; the kit's SRAM as a black box | met | `lvs` |
+| DRC | clean | met: 862 KLayout rules, no marker | met: 862 KLayout rules, no marker | `drc` |
+| Parasitics | every loaded net extracted | not met: 2 of 104,091 nets split by the extraction's wire ordering, spare tie nets joined in metal (`make net-parts`) and passing LVS; listed as a fault of the command | not met: the same two spare tie nets, which the ECO does not touch; listed as a fault of the command | `parasitics` |
+| Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | `equiv` against the resynthesized patched RTL, `rtl` against the patched RTL and `gatesim` pass | `equiv`, `rtl`, `gatesim` |
+| Electrical limits | Liberty slew, capacitance, fanout | met: no miss at any corner | met: no miss at any corner | `electrical` |
+| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: port registers within 0.193 ns, clock slew 113 ps | met: port registers within 0.193 ns, clock slew 113 ps | `clocks` |
+| Port registers, own check | within 0.21 ns of the register mean | met: within 0.079 ns at slow | met at both corners | `make clock-skew` |
+| Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | met: 0.365 to 0.561 ns at slow, ahead at fast | met at both corners | `make clock-skew` |
+| Metal-only change | no instance added, moved or resized; base layers equal | not applicable | met: no cell added, removed, moved or resized, clock tree kept but for the six spare flops excepted with a reason, 205 nets rerouted; base-layer XOR no difference | `frozen`, `make base-layer-xor` |
+| Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 (run r21, commit 0321d56) | not measured | `make net-compare` |
+| TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |
+| CI time | about 20 minutes | 1193 s on the last landing's CI run (00ddb2b), with the benches beside the flow | | `.ci/run` |
 
 ## Building
 

@@ -20,8 +20,8 @@ west strip, and the fit units, arbiter and output buffer in the east
 strip. `doc/layout_units.png` shows run r21's placement coloured by
 unit.
 
-**Status: not signed off.** This is release 1.0. Its release run r33 is
-one clean `make signoff` (run record r33). Revision A passed 28 of
+**Status: not signed off.** Release 1.0 is commit 6f83af2. Its release
+run r33 is one clean `make signoff` (run record r33). Revision A passed 28 of
 sign-off's checks and every own check: setup +0.333 ns at slow and hold
 +0.052 ns at fast, extracted, in both modes; DRC and LVS clean; no slew,
 capacitance or fanout miss; the macro clock advance within its window
@@ -56,8 +56,10 @@ Every figure comes from the release run r33 (run record r33).
 Revision A was built from commits c48e109 and 2efecfc, which differ in
 no file that revision A's stages read, and signed off in
 `build/signoff/full`. Revision B was made by the ECO of commit fd68247
-on that database and signed off in `build/signoff/revb`. The block is
-flat, so sign-off has no timing step across levels.
+on that database and signed off in `build/signoff/revb`. Release 1.0
+(6f83af2) differs from fd68247 only in the documents, the run records,
+the pending list and the bad input of `arbiter-reserve-bad`. The block
+is flat, so sign-off has no timing step across levels.
 
 | Target | Specification | Revision A | Revision B | Check |
 |---|---|---|---|---|

@@ -101,7 +101,7 @@ $(OUT)/cts.odb: $(OUT)/cts.stamp
 	$(call run,cts,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/cts.tcl)
 
 $(OUT)/groute.stamp: $(OUT)/cts.odb FORCE
-	$(call stamp,$@,$< flow/groute.tcl flow/electrical.tcl flow/clock_taps.tcl flow/rc.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/groute.tcl flow/electrical.tcl flow/spare_reach.tcl scripts/spare_survey.tcl flow/clock_taps.tcl flow/rc.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/groute.odb: $(OUT)/groute.stamp
 	$(call run,groute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/groute.tcl)

@@ -7,6 +7,7 @@ set threads $::env(THREADS)
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/electrical.tcl
+source [file dirname [info script]]/spare_reach.tcl
 read_db $out_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -241,6 +242,22 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# ------------------------------------------------------------------
+# Spare reach
+# ------------------------------------------------------------------
+
+# The places' reference cells are settled by now, so any that lacks two
+# spare gates and a spare flop within 35 um, or any cell within 10 um
+# as near its centroid, gets a grid cluster moved beside it. The
+# clusters keep their clock leaf and scan chain.
+global_route -start_incremental
+set spares_moved [serve_spare_places $block 35.0 10.0]
+puts "groute: $spares_moved spare clusters moved"
+if {$spares_moved > 0} {
+    detailed_placement
+}
+global_route -end_incremental
+
 repair_antennas sg13g2_antennanp -iterations 3
 
 # ------------------------------------------------------------------
@@ -293,6 +310,12 @@ for {set round 1} {1} {incr round} {
 
 check_placement -verbose
 check_antennas -report_file $out_dir/groute_antennas.rpt
+
+# places that the layout check would find without spares
+set channel [open $out_dir/groute_spares.rpt w]
+puts $channel "spare clusters moved: $spares_moved"
+puts $channel "places without spares within 40 um: [serve_spare_places $block 40.0 0.0 1]"
+close $channel
 
 # ------------------------------------------------------------------
 # Timing on global routes

@@ -287,6 +287,10 @@ foreach anchor $anchors {
     incr clusters
 }
 
+# The clusters so far stand at named places and revision B's sites. The
+# global-route stage may move only those after them (flow/spare_reach.tcl).
+odb::dbIntProperty_create $block spare_site_clusters $clusters
+
 # Spread the rest over the rows on a square grid, coarse enough to
 # reach the share with the clusters it holds. The share is taken of the
 # area that repair, the clock tree and hold buffers will have grown to,

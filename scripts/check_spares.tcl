@@ -6,7 +6,6 @@
 
 set spare_share   3.0
 set spare_reach  40.0
-set lane_segment 200.0
 
 set failures 0
 proc fail {message} {
@@ -61,33 +60,19 @@ dict for {index insts} $clusters {
 # The places are those at which the flow put the clusters: binners at
 # the centroid of their cells, lanes at the centroid of their cells in
 # each 200 um slice of the band, arbiter entries at their match gates.
-set members {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^(u_outer|u_inner[12])\.} $name -> unit]} {
-        dict lappend members $unit $inst
-    } elseif {[regexp {^g_lane\[(\d)\]\.u_lane\.} $name -> lane]} {
-        set box [$inst getBBox]
-        set slice [expr {int([survey_microns $block [$box xMin]] / $lane_segment)}]
-        dict lappend members "lane $lane, slice $slice" $inst
-    }
-}
-set anchors {}
+set members [survey_places $block]
 foreach needed {u_outer u_inner1 u_inner2} {
     if {![dict exists $members $needed]} {
         fail "no cells of $needed"
     }
 }
+set entries [dict size [dict filter $members key {arbiter entry *}]]
+if {$entries != 16} {
+    fail "found $entries arbiter entries, expected 16"
+}
+set anchors {}
 dict for {unit insts} $members {
     dict set anchors $unit [survey_centre $block $insts]
-}
-set entries [survey_entries $block]
-if {[dict size $entries] != 16} {
-    fail "found [dict size $entries] arbiter entries, expected 16"
-}
-dict for {entry point} $entries {
-    dict set anchors "arbiter entry $entry" $point
 }
 set lanes [dict size [dict filter $anchors key {lane *}]]
 if {$lanes == 0} {

@@ -73,7 +73,7 @@ proc survey_spares {block} {
 
 # Each arbiter entry sits at the gates that drive its four per-plane
 # match nets, where the revision B share rule attaches.
-proc survey_entries {block} {
+proc survey_entry_drivers {block} {
     set drivers {}
     foreach net [$block getNets] {
         set name [string map {\\ {}} [$net getName]]
@@ -86,7 +86,38 @@ proc survey_entries {block} {
     }
     set entries {}
     foreach entry [lsort -integer [dict keys $drivers]] {
-        dict set entries $entry [survey_centre $block [dict get $drivers $entry]]
+        dict set entries $entry [dict get $drivers $entry]
     }
     return $entries
+}
+
+proc survey_entries {block} {
+    set entries {}
+    dict for {entry insts} [survey_entry_drivers $block] {
+        dict set entries $entry [survey_centre $block $insts]
+    }
+    return $entries
+}
+
+# The places that need spares and the cells that set each reference:
+# binners by their cells, lanes by their cells in each 200 um slice of
+# the band, arbiter entries by their match gates.
+proc survey_places {block} {
+    set lane_segment 200.0
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^(u_outer|u_inner[12])\.} $name -> unit]} {
+            dict lappend places $unit $inst
+        } elseif {[regexp {^g_lane\[(\d)\]\.u_lane\.} $name -> lane]} {
+            set box [$inst getBBox]
+            set slice [expr {int([survey_microns $block [$box xMin]] / $lane_segment)}]
+            dict lappend places "lane $lane, slice $slice" $inst
+        }
+    }
+    dict for {entry insts} [survey_entry_drivers $block] {
+        dict set places "arbiter entry $entry" $insts
+    }
+    return $places
 }

@@ -876,9 +876,11 @@ reset-x-revision-bad:
 # project's own checks and their bad-input tests. The second builds
 # revision B by the ECO on revision A's final database, with its own
 # sign-off run and checks. Every check runs even when an earlier one
-# fails, and any failure fails the target. Each sign-off run takes 7 of
-# the 15 cores, since both are bound by their DRC run.
+# fails, and any failure fails the target. The two sign-off runs take
+# turns under one lock, because side by side their DRC and LVS runs
+# outgrew the machine's 47 GB and revision B's run was killed (run r36).
 SIGNOFF_JOBS   ?= 7
+SIGNOFF_LOCK   := build/signoff/run.lock
 SIGNOFF_CHECKS := check check-place timing $(OWN_CHECKS) check-bad check-place-bad fences-bad postroute-bad fanout-bad $(OWN_CHECKS_BAD)
 
 # Each step notes its failure in SIGNOFF_FAILED and the last line fails
@@ -896,13 +898,13 @@ signoff:
 	@echo "signoff: every step passed"
 
 signoff-revision-a:
-	signoff run signoff/longbill_tf.toml --record --out build/signoff/full -j $(SIGNOFF_JOBS) > build/signoff/full.log 2>&1 || echo "sign-off run of revision A" >> $(SIGNOFF_FAILED)
+	flock $(SIGNOFF_LOCK) signoff run signoff/longbill_tf.toml --record --out build/signoff/full -j $(SIGNOFF_JOBS) > build/signoff/full.log 2>&1 || echo "sign-off run of revision A" >> $(SIGNOFF_FAILED)
 	@tail -3 build/signoff/full.log
 	$(MAKE) -k -j 4 $(SIGNOFF_CHECKS) || echo "own checks of revision A" >> $(SIGNOFF_FAILED)
 
 signoff-revision-b:
 	$(MAKE) revb || echo "revision B layout" >> $(SIGNOFF_FAILED)
-	signoff run signoff/longbill_tf_revb.toml --record --out build/signoff/revb -j $(SIGNOFF_JOBS) > build/signoff/revb.log 2>&1 || echo "sign-off run of revision B" >> $(SIGNOFF_FAILED)
+	flock $(SIGNOFF_LOCK) signoff run signoff/longbill_tf_revb.toml --record --out build/signoff/revb -j $(SIGNOFF_JOBS) > build/signoff/revb.log 2>&1 || echo "sign-off run of revision B" >> $(SIGNOFF_FAILED)
 	@tail -3 build/signoff/revb.log
 	$(MAKE) revb-checks || echo "own checks of revision B" >> $(SIGNOFF_FAILED)
 	$(MAKE) revb-checks-bad || echo "bad-input tests of revision B's checks" >> $(SIGNOFF_FAILED)

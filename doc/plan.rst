@@ -694,6 +694,18 @@ that its wire ordering split in two in three runs, while a two-pin net
 has no branch to lose. The spare share counts the gates and flip-flops
 only, not their tie cells.
 
+A place's reach is measured from its reference cell, the cell nearest
+the centroid of its cells, with a lane taken in slices of 200 um along
+its band. Repair and legalization move that cell. Where a slice has its
+cells in two rows along the macro pins of its channel, the centroid
+lies in the empty middle and the reference can move from one row to the
+other. After the last timing repair on the global routes, every cell
+within 10 um of the nearest distance to a centroid that lacks two spare
+gates and a spare flip-flop within 35 um therefore gets the nearest grid
+cluster that serves no place. The cluster moves whole with its tie
+cells and keeps its clock leaf and its place in the scan chain. The
+clusters at the places and at revision B's sites never move.
+
 12. Floorplan
 =============
 

@@ -98,28 +98,34 @@ Every own check and every bad-input test passed except ``make spares``.
     spares: 48 of 49 places have two spare gates and a spare flop within 40.0 um (30 lane slices)
 
 A slice's place is its cell nearest the centroid of its cells. Lane
-2's cells in the sixth 200 um slice lie on both sides of its plane 2
-even macro, so the centroid, at (1296, 316) um, lies on the macro and
-every cell is about 100 um from it. The table follows the reference
-cell through the stages.
+2's cells in the sixth 200 um slice lie in two rows across its channel,
+one along the pins of its plane 2 even macro on the south (y about 210
+um) and one along those of its plane 1 even macro on the north (y about
+415 um). The centroid, at (1296, 316) um, lies in the empty middle of
+the channel, and the two rows are almost equally far from it. The table
+follows the reference cell through the stages.
 
 ============== =========================================== ========== ==================
 Database       Cell nearest the centroid                   From the   Nearest spare
                                                            centroid   gates, flop
 ============== =========================================== ========== ==================
-Placement      ``p2_chain_data[22]`` at (1292, 210) um     104 um     4.0, 5.4, 9.0 um
-Clock tree     a repair cell at (1309, 217) um             96 um      14.0, 18.9, 9.7 um
-Global route   a repair cell at (1301, 414) um             98 um      41.0, 42.8, 41.6 um
+Placement      ``p2_chain_data[22]`` at (1292, 210) um     103.9 um   4.0, 5.4, 9.0 um
+Clock tree     a tie cell at (1309, 217) um                96.1 um    14.0, 18.9, 9.7 um
+Global route   a tie cell at (1301, 414) um                98.0 um    41.0, 42.8, 41.6 um
 and final
 ============== =========================================== ========== ==================
 
-Placement put the slice's cluster by the south-side cell, and a cell
-that repair on the global routes added on the north side
-(``p1_chain_data[22]$_DFF_P__29484``) then became the reference. A
-trial after the run gave every slice whose nearest cell lay more than
-30 um from its centroid a second cluster at the nearest cell on the
-other side, when that was within 20 um as near, as the flow already
-does for the arbiter entries (section 6).
+Placement put the slice's cluster by the south row's cell. The north
+row's nearest cell, the tie cell of ``p1_chain_data[22]``, was 104.2 um
+from the centroid at placement, 0.3 um farther than the south row's,
+and after legalization on the global routes it became the reference.
+The first reading of this case, in this record's first version, put the
+centroid on a macro. A probe of run r36's databases (record r36) showed
+the two rows and the empty channel. A trial after the run gave every
+slice whose nearest cell lay more than 30 um from its centroid a second
+cluster at the nearest cell on the other side, when that was within 20
+um as near, as the flow already does for the arbiter entries (section
+6).
 
 The other own checks gave these figures: scan shift through all nine
 chains (13,924 flops), no unknown control output after reset on the
@@ -244,8 +250,7 @@ Setup WNS, global routes       +0.005 ns      -0.148 ns
 The misses on the trial's global routes were lane 0 slice 11 (no
 spare within 40 um) and lane 1 slice 10 (nine gates and no flop). The
 change was not kept. The reference of a lane slice, its cell nearest
-the centroid, can move by about 100 um wherever the slice's cells lie
-on both sides of a macro, so a cluster placed once at placement can't
-follow it. The next attempt must place lane clusters where the
-reference can't jump, for example by slices that do not straddle a
-macro row.
+the centroid, can move by about 200 um wherever the slice's cells lie
+in two rows, so a cluster placed once at placement can't follow it.
+Run r36 moves clusters to the references once they have settled, after
+the last timing repair on the global routes.

@@ -198,22 +198,22 @@ the block's registers, not from the clock pin. The chip's clock tree
 must therefore drive ``clk`` early by the block's insertion delay, which
 is known only once the block's clock tree is built.
 
-The insertion delays of the release run r35 are given below, as the
+The insertion delays of the release run r36 are given below, as the
 mean arrival at the registers from the clock pin, extracted, in both
 modes.
 
 =========== ========== ========== ==========
 Clock       Slow (ns)  Typ (ns)   Fast (ns)
 =========== ========== ========== ==========
-clk         2.673      1.754      1.231
-ring_clk    1.932      1.234      0.841
+clk         2.697      1.774      1.248
+ring_clk    1.908      1.220      0.832
 =========== ========== ========== ==========
 
 The twelve macros take their clock from an earlier point of the tree,
-0.385 to 0.581 ns ahead of the register mean at slow and ahead at fast
-in run r35, within the window of 0.30 to 0.60 ns that the macros' read
+0.384 to 0.581 ns ahead of the register mean at slow and ahead at fast
+in run r36, within the window of 0.30 to 0.60 ns that the macros' read
 path and address hold need. The port registers of every interface lie
-within 0.064 ns of the register mean at slow.
+within 0.072 ns of the register mean at slow.
 
 5.2 Resets
 ----------
@@ -425,7 +425,7 @@ revision B's extracted layout (``make arbiter-reserve``), both in
 Revision B's timing and parasitic views can differ from revision A's on
 the arbiter's and the ring's paths, so the chip must be timed with the
 views of the revision that it carries. Both revisions' views come from
-the release run r35 (``build/longbill_tf/views`` and
+the release run r36 (``build/longbill_tf/views`` and
 ``build/longbill_tf_revb/views``). Revision B uses 38 spare cells for
 its function and 42 inverting spare cells as relays on its long new
 wires and on the far branches of the nets that it reroutes,

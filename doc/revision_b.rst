@@ -21,7 +21,8 @@ Its function is written as a patch of revision A's RTL, applied to a
 copy by ``make revb-sources``, and has passed the bench and the mutation
 check in simulation (run record r16). Both changes were mapped and
 routed by ``eco/revb_eco.tcl`` on run r28's final layout (run r29)
-and on the release runs' (run r33, section 4, and run r35, section 4).
+and on the release runs' (run r33, section 4, run r35, section 4, and
+run r36, section 5).
 
 2. Resources in revision A
 ==========================
@@ -112,14 +113,17 @@ Run r33, revision A, sign-off extraction    2.563 ns  1.908 ns
 Run r33, revision B, sign-off extraction    2.311 ns  1.876 ns
 Run r35, revision A, sign-off extraction    2.601 ns  1.574 ns
 Run r35, revision B, sign-off extraction    2.342 ns  1.552 ns
+Run r36, revision A, sign-off extraction    2.556 ns  1.558 ns
+Run r36, revision B, sign-off extraction    2.317 ns  1.545 ns
 =========================================== ========= =========
 
 On run r28 the decision stage was short of the reserve before the
 change, behind hold delay cells of the global-route repair, which the
 repair stage on the routed layout now avoids. On the release run r33
 the change costs the compare stage 0.252 ns and the decision stage
-0.032 ns, and on the release run r35, with relays on eight of its
-inputs, 0.259 ns and 0.022 ns. Both stages keep the reserve.
+0.032 ns, and on the release runs r35 and r36, with relays on eight of
+its inputs, 0.259 and 0.022 ns, and 0.239 and 0.013 ns. Both stages
+keep the reserve.
 
 4. Overflow flags
 =================
@@ -170,8 +174,8 @@ r27). The clock tree stage moves the copy gate's clock-gate cell about
 600 um from its cluster, so that site keeps only whatever spares lie
 near its new place.
 
-The release run r35 built the flags on its own final database from 8
-spare flops and 13 spare gates, each within 40 um of its site, farthest
+The release runs r35 and r36 each built the flags on their own final
+database from the same 8 spare flops and 13 spare gates, each within 40 um of its site, farthest
 33.5 um (the nor2 of ``copy_load``). The following table gives the
 spare flops, with the distance to their site and to the clock leaf
 that each joins.
@@ -200,7 +204,8 @@ registers, with revision A's inverter of ``cut_req_sync``. Each flag
 takes a nand2, an a21oi and an inverter at its drop event (4.0 to 29.2
 um), and each status bit an a21oi or nor2 and an inverter at its chain
 register (3.8 to 22.9 um). The close-pair rule took one a21oi at each
-of its 17 sites, at 3.9 to 19.5 um.
+of its 17 sites, at 3.9 to 19.5 um in run r35 and 3.9 to 22.7 um in
+run r36.
 
 The clear bits lie near the core's middle, at about (830, 983) um, and
 the flags at the binners' drop events in the west strip, so several new
@@ -219,8 +224,9 @@ input on the net's new trunk to a ring counter 294 um away (ratio
 of 246 um broke it on Metal3 and Metal4 (ratios 209 and 226). Every
 net that the ECO reroutes is routed from scratch, so the script now
 cuts every new connection and every far branch of a rerouted net that
-is longer than 150 um. The table gives the 42 relays of run r35, 4.2
-to 64.3 um from their points on the line.
+is longer than 150 um. The table gives the 42 relays of runs r35 and
+r36, on the same connections, 4.2 to 64.3 um from their points on the
+line.
 
 =============================================== ========= ======
 Connection                                      Length    Relays
@@ -241,7 +247,8 @@ Eight close-pair inputs from match nets         155 to    16
 The lengths are straight-line distances between the cells. The
 ``snap_hold[258]`` connection has a second pair ahead of its first
 relay, which lay 153 um from the register. With the relays the change
-routed with no router or antenna violation (820 s). Each clear bit has
+routed with no router or antenna violation (820 s in run r35, 968 s
+in one pass in run r36). Each clear bit has
 a ring-clock spare cluster of its own, so both ``cut_hold`` registers
 sit within 12.1 um of their bits. The layers below Metal1 match
 revision A (``make base-layer-xor``), and the flag cones, share cones

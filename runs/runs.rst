@@ -371,3 +371,12 @@ layout, so it has a record and no row.
      - not read
      - 0 router violations, 0 antennas; DRC 0 markers
      - unchanged (no instance added)
+   * - r36
+     - b399072, the release ``make signoff`` with spare clusters moved to the settled references on the global routes (record r36)
+     - sign-off (SIGNOFF PASS), own checks (all pass)
+     - +0.207 (extracted; +0.005 on the global routes)
+     - 0.000 (extracted)
+     - +0.052 (extracted, fast)
+     - 0
+     - 0 router markers; DRC 0 markers
+     - 2.023 (routed standard cells)

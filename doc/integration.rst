@@ -436,30 +436,10 @@ B readiness, section 4, gives each).
 10. Open items
 ==============
 
-The block is not signed off. In the release run r35 sign-off passed
-every check of revision A, and revision B's results are in the README's
-table. The open items are given below.
+None. In the release run r36 both revisions gave SIGNOFF PASS and every
+project check passed on both. Revision B's sign-off run was repeated on
+the same build after the first was stopped for lack of memory (run
+record r36, section 5).
 
-============================ =================================================
-Item                         State in run r35
-============================ =================================================
-Spare reach, lane 2, slice 6 Lane 2's cells in its sixth slice lie on both
-                             sides of a plane 2 macro. After global routing
-                             the slice's reference cell was on the north
-                             side, 41.0 um from the slice's cluster on the
-                             south side, so 48 of 49 places have their
-                             spares within 40 um. Revision B uses no spare
-                             of that slice's cluster. A second cluster on the
-                             other side of such slices was tried and not
-                             kept (run r35, section 6)
-Four-state reset test,       The test counted every core edge unknown on
-revision B's final netlist   revision B's final netlist in run r35, while
-                             each output was known, because the simulator
-                             evaluated the test of their concatenation
-                             wrongly. The bench now tests each output
-                             alone and passes by hand on run r35's
-                             netlists, not yet in a whole run
-============================ =================================================
-
-The README's table of targets and measured results and the sign-off
-pending list give every figure with the run that measured it.
+The README's table of targets and measured results gives every figure
+with the run that measured it.

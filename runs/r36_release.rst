@@ -145,3 +145,62 @@ TopMetal2 shape, port registers within 0.077 ns of the register mean
 at fast and 0.072 ns at slow, the macro clock advance 0.384 to 0.581 ns
 at slow and 0.154 to 0.280 ns at fast, and the arbiter reserve 1.558 ns
 in the decision stage and 2.556 ns in the compare stage.
+
+5. Revision B
+=============
+
+Revision B's ECO ran once, on r36's final database, in 983 s. It used
+the same 8 spare flops and 13 spare gates for the flags as run r35, 17
+spare a21oi gates for the close-pair rule (3.9 to 22.7 um from their
+sites), and 42 relays on the same connections as run r35, and left::
+
+    revb_eco: 38 spares used, farthest 33.5 um from its site, 301 nets changed
+    revb_eco: 0 router violations, 0 antenna violations, global 21 s, total 968 s
+
+None of the seven moved clusters was used. Every own check of revision
+B and every bad-input test passed: 49 of 49 spare places, scan shift
+through all nine chains, no unknown control output after reset on the
+synthesized and final netlists (revision field 0xB), utilization
+64.90%, no TopMetal2 shape, port registers within 0.077 ns of the mean
+at fast and 0.072 ns at slow, the macro advance 0.383 to 0.581 ns at
+slow, the arbiter reserve 1.545 ns in the decision stage and 2.317 ns
+in the compare stage, all 17 share cones of the close-pair rule, and
+no base-layer difference from revision A. The four-state reset test,
+which failed on revision B's final netlist in run r35, passed in this
+whole run with each output tested alone.
+
+Revision B's sign-off run did not finish in ``make signoff``. It ran
+beside revision A's, and at 16:29 UTC, with both in their DRC and LVS
+runs, the machine's 47 GB ran out and the kernel killed revision B's
+run after 2,491 s (its checks so far had passed). Its DRC processes
+kept running without their parent and were stopped by hand. A second
+run, started at 16:51 beside revision A's last DRC decks, was killed
+the same way at 16:56. It ran with the kernel's OOM score at its
+maximum, so that the kernel would take it before revision A's run. The
+third run, started at 17:12 once revision A's DRC had only two decks
+left, on the same build folder, ended::
+
+    PASS  drc          3 of 3 items passed, 5965 s
+    SIGNOFF PASS longbill_tf_revb: 31 passed; not applicable: rebuilt, levels, record
+
+Setup was +0.207 ns at slow, hold +0.052 ns at fast, +0.194 ns at slow
+and +0.118 ns at typical, recovery +2.715 ns, and ``frozen`` found no
+change to ports, pins, outline, placement, base layers or clock tree
+beyond the listed spare flops. Power was 168.9 mW and the IR drop 0.17%.
+
+``make signoff`` now runs the two sign-off runs in turn under one lock,
+which lengthens it from about four and a half to about six and a half
+hours.
+
+6. Not checked, and weaknesses
+==============================
+
+- Cluster 662 moved 173 um, and its flop's clock leaf now spans 274 um
+  with eight sinks. The clock-pin slew stayed at 108 ps at typical
+  (limit 150 ps), but the move lengthens the leaf's other sinks' clock
+  wire.
+- The spare reach step runs once on the global routes. Repair on the
+  routed layout could still move a reference; in runs r35 and r36 no
+  reference moved after global routing.
+- Revision B's sign-off ran outside ``make signoff``, on the same build
+  folder and commit, after two runs were killed for memory.

@@ -173,7 +173,7 @@ Revision B's sign-off run did not finish in ``make signoff``. It ran
 beside revision A's, and at 16:29 UTC, with both in their DRC and LVS
 runs, the machine's 47 GB ran out and the kernel killed revision B's
 run after 2,491 s (its checks so far had passed). Its DRC processes
-kept running without their parent and were stopped by hand. A second
+kept running without their parent and were stopped. A second
 run, started at 16:51 beside revision A's last DRC decks, was killed
 the same way at 16:56. It ran with the kernel's OOM score at its
 maximum, so that the kernel would take it before revision A's run. The

@@ -381,7 +381,7 @@ layout, so it has a record and no row.
      - 0 router markers; DRC 0 markers
      - 2.023 (routed standard cells)
    * - r36, revision B
-     - b399072, revision B's ECO on r36's final database, its own checks, and its sign-off run, killed for memory inside ``make signoff`` and again when repeated by hand beside revision A's run, then run a third time by hand on the same build (record r36, section 5)
+     - b399072, revision B's ECO on r36's final database, its own checks, and its sign-off run, killed for memory inside ``make signoff`` and again when repeated beside revision A's run, then run a third time outside ``make signoff`` on the same build (record r36, section 5)
      - ECO, sign-off (SIGNOFF PASS), own checks (all pass)
      - +0.207 (extracted)
      - 0.000 (extracted)

@@ -19,7 +19,7 @@ gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: signed off, revision B's sign-off run repeated by hand on the same build.** The release run r36 is one clean
+**Status: signed off, revision B's sign-off run repeated outside `make signoff` on the same build.** The release run r36 is one clean
 `make signoff` of commit b399072 (run record r36). Sign-off gave
 SIGNOFF PASS for revision A, with all 29 of its checks passing: setup
 +0.207 ns at slow and hold +0.052 ns at fast, extracted, in both modes;
@@ -31,7 +31,7 @@ also gave SIGNOFF PASS, with all 31 of its checks passing, `equiv`,
 `rtl`, `frozen`, DRC and LVS among them, and every own check passed on
 it. Inside `make signoff` its sign-off run was killed by the kernel for
 lack of memory while it ran beside revision A's, so `make signoff`
-itself ended in failure. The run that passed was started by hand on
+itself ended in failure. The run that passed was started outside it, with the same command, on
 the same build folder and commit once revision A's had nearly ended.
 `make signoff` now runs the two in turn.
 

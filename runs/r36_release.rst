@@ -200,7 +200,11 @@ hours.
   (limit 150 ps), but the move lengthens the leaf's other sinks' clock
   wire.
 - The spare reach step runs once on the global routes. Repair on the
-  routed layout could still move a reference; in runs r35 and r36 no
-  reference moved after global routing.
+  routed layout could still move a reference. In runs r35 and r36 no
+  lane slice's reference moved after global routing; the binners' and
+  arbiter entries' references were not compared between the stages.
+- ``make signoff`` on b399072 itself ended in failure, on revision B's
+  killed sign-off run alone. The lock that now makes the two sign-off
+  runs take turns has not yet been through a whole ``make signoff``.
 - Revision B's sign-off ran outside ``make signoff``, on the same build
   folder and commit, after two runs were killed for memory.

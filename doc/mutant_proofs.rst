@@ -15,7 +15,7 @@ The three mutations are listed below as the sign-off report gives them.
 ====== ============================ ============================================
 Mutant Place                        Change
 ====== ============================ ============================================
-15     ``longbill_tf.sv``, line 505 bit 1 of the A input of the last
+15     ``longbill_tf.sv``, line 511 bit 1 of the A input of the last
                                     ``count_inc[11]`` adder (lane 2) stuck at 0
 101    ``link_rx.sv``, line 141     ``hit_joined`` stuck at 1 as the load
                                     enable of link 1's ``hit_data``

@@ -677,6 +677,41 @@ copy and the three cut sets) behind nine further gates, which costs less
 than an enable multiplexer on every bit. A gate whose registers have a
 reset value also opens while its domain is in reset.
 
+The binners, the seed issuer, the arbiter and the output buffer keep the
+register banks that load in a small share of cycles behind 62 more gates,
+each inside its unit and with ``scan_en`` on its test enable. Each
+enable is taken from its bank's load condition, so a gated register
+loads in the same cycles as it would behind an enable multiplexer. The
+table below lists the gates, with their flip-flop counts from the RTL.
+
+============== ================================= ======== ===========================
+Unit           Registers and gates               Flops    Enable
+============== ================================= ======== ===========================
+Outer binners  Hit bank entry k of each outer    32 each  Hit kept at count k
+               plane, 32 gates
+Outer binners  Both read banks, one gate         1,024    Bank switch at edge 4
+Inner binners  Occupancy bank b of each inner    256 each Hit written into bank b,
+               plane, six gates                           bank b cleared
+Seed issuer    Pass matrix write bank and its    272      Row or column pass write,
+               row bits, one gate                         first pair pass, bank
+                                                          switch
+Seed issuer    Pass matrix read bank, frame      262      Bank switch at edge 4
+               number and bank index, one gate
+Seed issuer    Seed registers of lane l, three   78 each  Seed issued to lane l
+               gates
+Arbiter        Payload, chi-square and hit       84 each  Candidate in the loop
+               identities of entry k, 16 gates            stage, with entry k the
+                                                          lowest free, sharing a hit
+                                                          or the table closing
+Output buffer  Frame buffer, one gate            964      Table close at edge 151
+Output buffer  Pending entries and next entry,   32       Table close or a track
+               one gate                                   launched
+============== ================================= ======== ===========================
+
+The arbiter's enable covers every cycle in which the entry loads, and
+the entry keeps its load enable, so the decision stage still ends at
+the entry registers. The other gated banks have no enable multiplexer.
+
 11.1 Spares
 -----------
 

@@ -153,7 +153,7 @@ diff -ru a/rtl/ring_core.sv b/rtl/ring_core.sv
 diff -ru a/rtl/track_arbiter.sv b/rtl/track_arbiter.sv
 --- a/rtl/track_arbiter.sv
 +++ b/rtl/track_arbiter.sv
-@@ -118,7 +118,7 @@
+@@ -119,7 +119,7 @@
      // The candidate is compared with every entry as the table stands, and
      // with the candidate in the loop stage, whose write is not yet in the
      // table. The per-plane matches are kept as separate nets for the
@@ -162,7 +162,7 @@ diff -ru a/rtl/track_arbiter.sv b/rtl/track_arbiter.sv
      (* keep *) logic [ENTRIES-1:0] match0;
      (* keep *) logic [ENTRIES-1:0] match1;
      (* keep *) logic [ENTRIES-1:0] match2;
-@@ -148,8 +148,11 @@
+@@ -149,8 +149,11 @@
          prior_lower  = compare_chi < loop_chi;
      end
  

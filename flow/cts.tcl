@@ -181,17 +181,18 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# The lane, fit-unit and ring clock gates must come through the tree.
-# They are not made dont_touch, since repair then can't buffer their
-# enables (RSZ-3006). Being dont_use, they are never resized either.
+# The lane, fit-unit, ring and register-bank clock gates (15 and 62)
+# must come through the tree. They are not made dont_touch, since
+# repair then can't buffer their enables (RSZ-3006). Being dont_use,
+# they are never resized either.
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
         incr gates
     }
 }
-if {$gates != 15} {
-    error "cts: $gates clock gates drive a tree, expected 15"
+if {$gates != 77} {
+    error "cts: $gates clock gates drive a tree, expected 77"
 }
 
 # ------------------------------------------------------------------

@@ -7,6 +7,7 @@ module inner_binner #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
 
     // link side, cycle c+1
     input  logic                  hit_valid,
@@ -74,6 +75,7 @@ module inner_binner #(
     logic                   slot;
     logic                   accept;
     logic                   cleared;
+    logic                   core_reset;
 
     // The slot pair is read a stage early, from the bank as it stands
     // before the hit ahead writes it. When that hit goes into the same
@@ -100,20 +102,39 @@ module inner_binner #(
     assign slot         = bin_occupied[0];
     assign accept       = stage2_valid & ~(&bin_occupied);
 
+    // A bank changes only when a hit goes into it or it is cleared, so
+    // each holds behind a gate of its own. The gates also open during
+    // reset, as the ring's do, for a reset that is low from time zero.
+    assign core_reset = ~rst_n;
+
     // the cleared bank never holds the hit written at the same edge
     for (genvar b = 0; b < 3; b++) begin : g_bank
-        for (genvar n = 0; n < 128; n++) begin : g_bin
-            assign occupancy_set[b][n][0] = accept & stage2_bank[b] & stage2_bin[n] & ~slot;
-            assign occupancy_set[b][n][1] = accept & stage2_bank[b] & stage2_bin[n] & slot;
-        end
-        assign occupancy_keep[b] = {256{~(ev_open & (in_bank3 == 2'(b)))}};
-    end
+        logic bank_write;
+        logic bank_clear;
+        logic bank_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            occupancy <= '0;
-        end else begin
-            occupancy <= (occupancy | occupancy_set) & occupancy_keep;
+        assign bank_write = accept & stage2_bank[b];
+        assign bank_clear = ev_open & (in_bank3 == 2'(b));
+
+        for (genvar n = 0; n < 128; n++) begin : g_bin
+            assign occupancy_set[b][n][0] = bank_write & stage2_bin[n] & ~slot;
+            assign occupancy_set[b][n][1] = bank_write & stage2_bin[n] & slot;
+        end
+        assign occupancy_keep[b] = {256{~bank_clear}};
+
+        clock_gate u_bank_gate (
+            .clk     (clk),
+            .enable  (bank_write | bank_clear | core_reset),
+            .scan_en (scan_en),
+            .gclk    (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                occupancy[b] <= '0;
+            end else begin
+                occupancy[b] <= (occupancy[b] | occupancy_set[b]) & occupancy_keep[b];
+            end
         end
     end
 

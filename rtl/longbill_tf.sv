@@ -236,6 +236,7 @@ module longbill_tf #(
     outer_binner u_outer (
         .clk             (clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .hit0_valid      (hit_valid[0]),
         .hit0_data       (hit_data[0]),
         .hit3_valid      (hit_valid[3]),
@@ -266,6 +267,7 @@ module longbill_tf #(
     ) u_inner1 (
         .clk          (clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .hit_valid    (hit_valid[1]),
         .hit_data     (hit_data[1]),
         .in_bank3     (in_bank3),
@@ -288,6 +290,7 @@ module longbill_tf #(
     ) u_inner2 (
         .clk          (clk),
         .rst_n        (core_reset_n),
+        .scan_en      (scan_en),
         .hit_valid    (hit_valid[2]),
         .hit_data     (hit_data[2]),
         .in_bank3     (in_bank3),
@@ -314,6 +317,7 @@ module longbill_tf #(
     ) u_issuer (
         .clk             (clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .row_valid       (row_valid),
         .row_index       (row_index),
         .row_vector      (row_vector),
@@ -455,6 +459,7 @@ module longbill_tf #(
     ) u_arbiter (
         .clk             (clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .cand_valid      (cand_valid),
         .cand_track      (cand_track),
         .cand_id0        (cand_id0),
@@ -473,6 +478,7 @@ module longbill_tf #(
     track_output u_output (
         .clk           (clk),
         .rst_n         (core_reset_n),
+        .scan_en       (scan_en),
         .closed_valid  (closed_valid),
         .closed_tracks (closed_tracks),
         .closed_mask   (closed_mask),

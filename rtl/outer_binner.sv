@@ -5,6 +5,7 @@
 module outer_binner (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
 
     // planes 0 and 3, cycle c+1
     input  logic              hit0_valid,
@@ -177,6 +178,21 @@ module outer_binner (
     endfunction
 
     // ------------------------------------------------------------------
+    // Read bank gate
+    // ------------------------------------------------------------------
+
+    // Both read banks load only at stage2_end, so they share one gate
+    // in place of an enable mux on every bit.
+    logic                  read_clk;
+
+    clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (stage2_end),
+        .scan_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    // ------------------------------------------------------------------
     // Banks and compare of each side
     // ------------------------------------------------------------------
 
@@ -226,14 +242,27 @@ module outer_binner (
             end
         end
 
-        always_ff @(posedge clk) begin
-            bank <= bank_next;
+        // each entry loads once a frame, behind a gate of its own
+        for (genvar k = 0; k < 16; k++) begin : g_entry
+            logic entry_load;
+            logic entry_clk;
+
+            assign entry_load = keep[s] & (count[3:0] == 4'(k));
+
+            clock_gate u_entry_gate (
+                .clk     (clk),
+                .enable  (entry_load),
+                .scan_en (scan_en),
+                .gclk    (entry_clk)
+            );
+
+            always_ff @(posedge entry_clk) begin
+                bank[k] <= stage2_hit[s];
+            end
         end
 
-        always_ff @(posedge clk) begin
-            if (stage2_end) begin
-                bank_read <= bank_next;
-            end
+        always_ff @(posedge read_clk) begin
+            bank_read <= bank_next;
         end
 
         // Each hit is compared one stage early, against the other side's

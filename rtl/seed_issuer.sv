@@ -7,6 +7,7 @@ module seed_issuer #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // pass writes, plane 0 by row and plane 3 by column
     input  logic                   row_valid,
@@ -88,6 +89,35 @@ module seed_issuer #(
     endfunction
 
     // ------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------
+
+    // The banks change only on a pass write or at the swap edge, so they
+    // hold behind gates rather than enable muxes. Both gates also open
+    // during reset, since their registers have reset values.
+    logic core_reset;
+    logic write_load;
+    logic write_clk;
+    logic read_clk;
+
+    assign core_reset = ~rst_n;
+    assign write_load = ev_swap | row_valid | column_valid | first_pair_pass;
+
+    clock_gate u_write_gate (
+        .clk     (clk),
+        .enable  (write_load | core_reset),
+        .scan_en (scan_en),
+        .gclk    (write_clk)
+    );
+
+    clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (ev_swap | core_reset),
+        .scan_en (scan_en),
+        .gclk    (read_clk)
+    );
+
+    // ------------------------------------------------------------------
     // Write bank
     // ------------------------------------------------------------------
 
@@ -117,7 +147,7 @@ module seed_issuer #(
 
     assign write_first = lowest(write_rows_next);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_bank <= '0;
             write_rows <= 16'd0;
@@ -148,16 +178,22 @@ module seed_issuer #(
         if (!rst_n) begin
             window_active <= 1'b0;
             window_count  <= 7'd0;
-            frame_number  <= 4'd0;
-            frame_bank3   <= 2'd0;
         end else if (ev_swap) begin
             window_active <= 1'b1;
             window_count  <= 7'd0;
-            frame_number  <= ev_frame;
-            frame_bank3   <= ev_bank3;
         end else if (window_active) begin
             window_active <= (window_count != 7'd127);
             window_count  <= window_count + 7'd1;
+        end
+    end
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_number <= 4'd0;
+            frame_bank3  <= 2'd0;
+        end else begin
+            frame_number <= ev_frame;
+            frame_bank3  <= ev_bank3;
         end
     end
 
@@ -237,16 +273,22 @@ module seed_issuer #(
         end
     end
 
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_bank <= '0;
+        end else begin
+            read_bank <= write_next;
+        end
+    end
+
     // the swap edge starts the closing frame's walk and ends the last one
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_bank <= '0;
             rows_left <= 16'd0;
             seed_row  <= 16'd0;
             row_bits  <= 16'd0;
             pending   <= 1'b0;
         end else if (ev_swap) begin
-            read_bank <= write_next;
             rows_left <= write_rows_next & ~write_first;
             seed_row  <= write_first;
             row_bits  <= first_bits;
@@ -289,17 +331,27 @@ module seed_issuer #(
         end
     end
 
-    // data holds until the lane's next seed
-    always_ff @(posedge clk) begin
-        for (int l = 0; l < LANES; l++) begin
-            if (take && slot == 2'(l)) begin
-                seed_hit0[l]   <= seed_word0;
-                seed_hit3[l]   <= seed_word3;
-                seed_index0[l] <= encode(seed_row);
-                seed_index3[l] <= encode(seed_column);
-                seed_frame[l]  <= frame_number;
-                seed_bank3[l]  <= frame_bank3;
-            end
+    // data holds until the lane's next seed, behind the lane's own gate
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+        logic seed_load;
+        logic seed_clk;
+
+        assign seed_load = take & (slot == 2'(l));
+
+        clock_gate u_seed_gate (
+            .clk     (clk),
+            .enable  (seed_load),
+            .scan_en (scan_en),
+            .gclk    (seed_clk)
+        );
+
+        always_ff @(posedge seed_clk) begin
+            seed_hit0[l]   <= seed_word0;
+            seed_hit3[l]   <= seed_word3;
+            seed_index0[l] <= encode(seed_row);
+            seed_index3[l] <= encode(seed_column);
+            seed_frame[l]  <= frame_number;
+            seed_bank3[l]  <= frame_bank3;
         end
     end
 

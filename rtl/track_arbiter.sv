@@ -7,6 +7,7 @@ module track_arbiter #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
     input  logic [LANES-1:0]       cand_valid,
     input  logic [LANES-1:0][63:0] cand_track,
     input  logic [LANES-1:0][3:0]  cand_id0,
@@ -229,14 +230,35 @@ module track_arbiter #(
 
     assign table_load = ev_close ? close_write : load;
 
-    always_ff @(posedge clk) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-            if (table_load[entry]) begin
-                entry_payload[entry] <= loop_payload;
-                entry_chi[entry]     <= loop_chi;
-                entry_ids[entry]     <= loop_ids;
+    // Entry gates
+    // An entry's gate opens for a candidate in the loop stage when the
+    // entry is the lowest free one, shares a hit with it or is closing,
+    // which covers every table_load. The enable is taken ahead of the
+    // decision and table_load still selects the data, so the decision
+    // stage keeps its endpoints at the entry registers.
+    for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+        logic entry_enable;
+        logic entry_clk;
+
+        assign entry_enable = loop_valid & (first_free[k] | hit[k] | ev_close);
+
+        clock_gate u_entry_gate (
+            .clk     (clk),
+            .enable  (entry_enable),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            if (table_load[k]) begin
+                entry_payload[k] <= loop_payload;
+                entry_chi[k]     <= loop_chi;
+                entry_ids[k]     <= loop_ids;
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
         if (loop_valid) begin
             table_frame <= loop_frame;
         end

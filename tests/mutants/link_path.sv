@@ -8,6 +8,7 @@
 module NAME #(parameter int LANES = 3) ( \
     input  logic                  clk, \
     input  logic                  rst_n, \
+    input  logic                  scan_en, \
     input  logic                  link_valid, \
     input  logic [31:0]           link_data, \
     input  logic                  link_eof, \

@@ -10,7 +10,7 @@ import sys
 # edit must match exactly once. The module is renamed so that the copy
 # can stand beside the original in one design.
 MUTATIONS = {
-    # rtl/longbill_tf.sv:505, bit 1 of the A input of the last
+    # rtl/longbill_tf.sv:511, bit 1 of the A input of the last
     # count_inc[11] adder (lane 2) stuck at 0
     "15": {
         "file": "rtl/longbill_tf.sv",

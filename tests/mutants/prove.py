@@ -37,7 +37,8 @@ PROOFS = {
     "link_101": {
         "mutant": "101", "prep": "prep.tcl", "sby": "miter.sby", "expect": "PASS",
         "tops": ["link_path", "link_path_mutant"],
-        "files": ["rtl/link_rx.sv", "@mutant", "rtl/inner_binner.sv", "tests/mutants/link_path.sv"],
+        "files": ["tests/mutants/cell_models.sv", "rtl/clock_gate.sv", "rtl/link_rx.sv", "@mutant",
+                  "rtl/inner_binner.sv", "tests/mutants/link_path.sv"],
         "miter": ["--qualify", "wr_odd=wr_valid", "--qualify", "wr_address=wr_valid",
                   "--qualify", "wr_data=wr_valid"],
     },

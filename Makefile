@@ -95,13 +95,13 @@ $(OUT)/place.odb: $(OUT)/repair.stamp
 	$(call run,repair,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/repair.tcl)
 
 $(OUT)/cts.stamp: $(OUT)/place.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl flow/clock_taps.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/cts.tcl flow/clock_taps.tcl flow/tree_sizing.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/cts.odb: $(OUT)/cts.stamp
 	$(call run,cts,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/cts.tcl)
 
 $(OUT)/groute.stamp: $(OUT)/cts.odb FORCE
-	$(call stamp,$@,$< flow/groute.tcl flow/electrical.tcl flow/spare_reach.tcl scripts/spare_survey.tcl flow/clock_taps.tcl flow/rc.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/groute.tcl flow/electrical.tcl flow/spare_reach.tcl scripts/spare_survey.tcl flow/clock_taps.tcl flow/tree_sizing.tcl flow/rc.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/groute.odb: $(OUT)/groute.stamp
 	$(call run,groute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/groute.tcl)

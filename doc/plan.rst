@@ -843,11 +843,32 @@ read data goes straight into flip-flops beside the pins.
 13.1 Clock tree
 ---------------
 
-``clk`` enters on the north edge over the west strip. The tree has
-leaves of at most eight sinks, since the cells' fanout limit of 8 holds
-on clock nets too, and buffers at most 200 um apart. Three kinds of
-sink are taken off the balanced tree and hung on an earlier or later
-point of it instead, each through a buffer of its own beside the sinks.
+``clk`` enters on the north edge over the west strip. Each tree is an
+H-tree from its root (the clock port or a clock gate's output) with
+buffers at most 200 um apart, and ends in leaf buffers of at most eight
+sinks within 60 um, since the cells' fanout limit of 8 holds on clock
+nets too. A leaf of eight clock pins and about 100 um of wire loads its
+buffer with about 40 fF. The buffers are sized by the sinks below them
+and by their load at the slow corner, as the table below gives. The
+first row holds the root and the upper H-tree levels of ``clk``, whose
+repeater chains carry the macro taps. Each load limit is the load at
+which the cell gives 0.12 ns of slew at slow from a 0.15 ns input, less
+a fifth for the extraction's higher wire capacitance, so the clock-pin
+limit of 150 ps at typical is met at the slow corner as well.
+
+=============================== ============= ==============
+Buffer                          Cell          Load at slow
+=============================== ============= ==============
+256 sinks or more below it      sg13g2_buf_16 any
+Any other, leaves included      sg13g2_buf_4  up to 50 fF
+Any other                       sg13g2_buf_8  up to 105 fF
+Any other                       sg13g2_buf_16 above 105 fF
+=============================== ============= ==============
+
+Once the taps below are hung, a tree buffer with a load pin over 0.15
+ns of slew at slow is taken one size up. Three kinds of sink are taken
+off the balanced tree and hung on an earlier or later point of it
+instead, each through a buffer of its own beside the sinks.
 
 =========================== =========================================== ===========================
 Sinks                       Tap                                         Wanted arrival, slow

@@ -49,8 +49,16 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 # Leaves of 8 sinks at most, since the Liberty fanout limit of 8 holds
 # on clock nets too. The default non-default rule is left off, because
 # repair after the tree then stops with ODB-0445.
+# Left to infer its cells, the builder took the largest buffer for root
+# and leaves and characterized only the cells between the two, so every
+# buffer was buf_16. The H-tree keeps buf_16, the leaves take buf_4, and
+# the trunk is sized after the tree.
 estimate_parasitics -placement
 clock_tree_synthesis \
+    -buf_list                     sg13g2_buf_16 \
+    -root_buf                     sg13g2_buf_16 \
+    -tree_buf                     sg13g2_buf_16 \
+    -sink_clustering_buffer       sg13g2_buf_4 \
     -sink_clustering_enable \
     -sink_clustering_size         8 \
     -sink_clustering_max_diameter 60 \
@@ -61,6 +69,14 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Tree buffers by cone and load
+# ------------------------------------------------------------------
+
+source [file dirname [info script]]/tree_sizing.tcl
+size_tree_buffers $block
+global_connect
 
 # ------------------------------------------------------------------
 # Early macro clocks
@@ -173,6 +189,26 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
+# Tree slew with the taps
+# ------------------------------------------------------------------
+
+# The macro and port taps hang on nets that were sized without them, so
+# a tree buffer whose loads now read over 0.15 ns at slow is taken one
+# size up.
+for {set round 0} {$round < 2} {incr round} {
+    set changes [tree_slew_misses $block 0.15]
+    puts "cts: [expr {[llength $changes] / 2}] clock tree buffers one size up"
+    if {[llength $changes] == 0} break
+    foreach {inst master} $changes {
+        $inst swapMaster $master
+    }
+    global_connect
+    fence_join $block
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------
 # Constraints after the tree
 # ------------------------------------------------------------------
 
@@ -233,6 +269,7 @@ foreach inst [$block getInsts] {
 }
 puts $report ""
 puts $report "spare flops on the clk root net: $spares_off_leaf"
+puts $report "tree buffers: [tree_cell_counts $block]"
 close $report
 report_cts -out_file $out_dir/cts_builder.rpt
 report_clock_skew -setup >> $out_dir/cts_builder.rpt
@@ -305,5 +342,10 @@ close $channel
 report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# repair must leave the tree's cells as sized
+set report [open $out_dir/cts_tree.rpt a]
+puts $report "tree buffers after repair: [tree_cell_counts $block]"
+close $report
 
 write_db $out_dir/cts.odb

@@ -8,6 +8,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/fences.tcl
 source [file dirname [info script]]/electrical.tcl
 source [file dirname [info script]]/spare_reach.tcl
+source [file dirname [info script]]/tree_sizing.tcl
 read_db $out_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -187,6 +188,26 @@ global_connect
 fence_join $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/groute_congestion_design.rpt
+
+# The taps chosen on the routes hang up to 700 um of wire on tree nets
+# that were sized without it. A tree buffer whose loads read over 0.15
+# ns at slow on the routes is taken one size up before the macro taps
+# are measured.
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    set changes [tree_slew_misses $block 0.15]
+    puts "groute: [expr {[llength $changes] / 2}] clock tree buffers one size up"
+    if {[llength $changes] == 0} break
+    global_route -start_incremental
+    foreach {inst master} $changes {
+        $inst swapMaster $master
+    }
+    global_connect
+    fence_join $block
+    detailed_placement
+    global_route -end_incremental
+}
 
 # Run r21 left five macros outside the window on these routes after
 # one choice, so the choice repeats on the routed taps.

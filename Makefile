@@ -89,7 +89,7 @@ $(OUT)/place_global.odb: $(OUT)/place.stamp
 	$(call run,place,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/place.tcl)
 
 $(OUT)/repair.stamp: $(OUT)/place_global.odb FORCE
-	$(call stamp,$@,$< flow/repair.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/repair.tcl flow/ties.tcl flow/fences.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/place.odb: $(OUT)/repair.stamp
 	$(call run,repair,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/repair.tcl)
@@ -113,16 +113,27 @@ $(OUT)/route.stamp: $(OUT)/groute.odb FORCE
 $(OUT)/route.odb: $(OUT)/route.stamp
 	$(call run,route,openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
+# A net that the wire ordering splits into several trees loses part of
+# its parasitics, which sign-off finds hours later (runs r13, r21 and
+# r33). Each routed database is checked before the next stage starts.
+$(OUT)/route.parts: $(OUT)/route.odb
+	$(call run,route_parts,NET_PARTS_ODB=$< openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py)
+	@touch $@
+
+$(OUT)/postroute.parts: $(OUT)/postroute.odb
+	$(call run,postroute_parts,NET_PARTS_ODB=$< openroad -no_init -python -threads $(THREADS) -exit scripts/net_parts.py)
+	@touch $@
+
 # Repair on extracted parasitics, rerouting on ROUTE_THREADS. Run r28's
 # routed layout missed hold by 20 ps at fast on seven scan inputs, which
 # one round of this stage mended.
-$(OUT)/postroute.stamp: $(OUT)/route.odb FORCE
+$(OUT)/postroute.stamp: $(OUT)/route.odb $(OUT)/route.parts FORCE
 	$(call stamp,$@,$< flow/postroute.tcl flow/cut_spacing.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/postroute.odb: $(OUT)/postroute.stamp
 	$(call run,postroute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/postroute.tcl)
 
-$(OUT)/final.stamp: $(OUT)/postroute.odb FORCE
+$(OUT)/final.stamp: $(OUT)/postroute.odb $(OUT)/postroute.parts FORCE
 	$(call stamp,$@,$< flow/final.tcl flow/stream_gds.py flow/corners.tcl)
 
 $(OUT)/final.odb: $(OUT)/final.stamp
@@ -354,8 +365,8 @@ RESERVE_SPEF   ?= build/signoff/full/parasitics/slow_1p08V_125C.spef
 
 OWN_SECONDS    := 1800
 
-OWN_CHECKS     := scan-shift reset-x spares utilization clock-skew tm2 arbiter-reserve
-OWN_CHECKS_BAD := scan-shift-bad reset-x-bad spares-bad utilization-bad clock-skew-bad tm2-bad arbiter-reserve-bad
+OWN_CHECKS     := scan-shift reset-x spares utilization clock-skew tm2 arbiter-reserve net-parts
+OWN_CHECKS_BAD := scan-shift-bad reset-x-bad spares-bad utilization-bad clock-skew-bad tm2-bad arbiter-reserve-bad net-parts-bad
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(OWN_CHECKS_BAD) base-layer-xor base-layer-xor-bad net-parts net-parts-bad
 
@@ -933,6 +944,7 @@ REVB_CHECK_FILES = OWN=$(REVB_OUT)/own \
     SKEW_ODB=$(REVB_OUT)/final.odb \
     TM2_GDS=$(REVB_OUT)/final.gds \
     RESERVE_ODB=$(REVB_OUT)/final.odb RESERVE_SPEF=$(REVB_SPEF) \
+    NET_PARTS_ODB=$(REVB_OUT)/final.odb \
     REVA_GDS=$(OUT)/final.gds REVB_GDS=$(REVB_OUT)/final.gds \
     REVB_NETLIST=$(REVB_OUT)/final.v REVA_NETLIST=$(OUT)/final.v REVB_DIR=$(REVB_OUT)/own/cones
 

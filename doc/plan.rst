@@ -688,11 +688,28 @@ those at the inner binners and the ring serve its sticky bin-overflow
 flags. About 3.6% of the placed cell area is inserted so that at least 3%
 remains once the clock tree and the repair buffers have been added. The
 spare flip-flops are on clock leaves and scan chains from revision A on.
-Every tied input has a tie cell of its own, as the logic's ties do. A
-tie net shared by a whole cluster gave the extraction a twelve-pin net
-that its wire ordering split in two in three runs, while a two-pin net
-has no branch to lose. The spare share counts the gates and flip-flops
-only, not their tie cells.
+Every tied input of a spare cell has a tie cell of its own. A tie net
+shared by a whole cluster gave the extraction a twelve-pin net that its
+wire ordering split in two in three runs, while a two-pin net has no
+branch to lose. The spare share counts the gates and flip-flops only,
+not their tie cells.
+
+The logic's and the macros' tied inputs share tie cells once placement
+is legal. The tied pins of one polarity are taken in order along each
+row, or along a macro's pin edge, and up to eight of them (the library's
+fanout limit) share one tie cell when they span at most 60 um, no two
+lie closer than 2 um and no standard cell has two of them. In a row the
+tie cell is placed in the loads' own row at the middle of the span, so
+that every load lies within 30 um of it. A macro's tie cell stays in the
+first row outside the 20 um cut around the macro, just beyond the first
+pin of its span. Each such net needs only one trunk with a tap for each
+pin, and so no point where more than three wire ends meet. The split
+spare nets of run r13 broke where four wire ends met at a pin's via,
+among the thirteen pins of one cluster with up to three pins on one
+gate. The spare cells keep their own tie cells, because revision B finds
+a free input by the name of its tie net. Every routed database is
+checked for nets that the wire ordering splits before the next stage
+starts.
 
 A place's reach is measured from its reference cell, the cell nearest
 the centroid of its cells, with a lane taken in slices of 200 um along

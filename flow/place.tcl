@@ -79,7 +79,8 @@ unset_dont_use $weak_buffers
 # Ties, spare cells and scan chains
 # ------------------------------------------------------------------
 
-# one tie cell for each load, next to it
+# one tie cell for each load, next to it, shared after legalization
+# (ties.tcl)
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 

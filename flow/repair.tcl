@@ -81,6 +81,14 @@ unset_dont_use $weak_buffers
 set block [ord::get_db_block]
 fence_join $block
 detailed_placement
+
+# ------------------------------------------------------------------
+# Shared ties
+# ------------------------------------------------------------------
+
+# once every load sits in its row
+source [file dirname [info script]]/ties.tcl
+
 fence_report $block $out_dir/fences_repair.rpt
 check_placement -verbose
 

@@ -214,7 +214,7 @@ foreach plane {1 2} {
 
 set cluster_masters [concat $spare_gates [list $spare_flop]]
 
-# One tie-low cell for each tied input, as for the logic's own ties.
+# One tie-low cell for each tied input, unlike the logic's shared ties.
 # With one tie net for the whole cluster, the extraction's wire
 # ordering split two of the 612 twelve-pin tie nets into two trees in
 # runs r13, r21 and r33, although each was joined in metal. A two-pin

@@ -109,12 +109,12 @@ and does not copy.
 | Command | Result |
 |---|---|
 | `make synth` | `build/longbill_tf/synth.v` and the cell report by unit |
-| `make place` | floorplan, power grid, scan, spares, placement and repair |
+| `make place` | floorplan, power grid, scan, spares, placement and repair, with the logic's and the macros' tie cells shared along the rows (`ties.rpt` lists every shared net) |
 | `make timing` | placed timing of both modes at both corners |
 | `make cts` | clock trees, early macro clocks, repair after the tree |
 | `make groute` | tracks, macro antenna diodes, global routing, the clock taps again on the routes (the macro taps measured and retapped up to three times), then slew, capacitance, setup and hold repair on the global routes; `groute_clocks.rpt` gives every macro's clock advance |
-| `make route` | filler cells and detailed routing with Via1 to Via4 cuts 0.23 um apart (`ROUTE_THREADS`, 12) |
-| `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28) |
+| `make route` | filler cells and detailed routing with Via1 to Via4 cuts 0.23 um apart (`ROUTE_THREADS`, 12); the next stage starts only once `scripts/net_parts.py` finds no net that the wire ordering splits (`logs/route_parts.log`) |
+| `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28); the wire-order check again before `make final` (`logs/postroute_parts.log`) |
 | `make final` | final database, netlist, DEF and GDS, from the repaired routed database |
 | `make views` | abstract LEF, Liberty and SPEF for the slow, typical and fast corners (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
 | `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The flow took 2 h 20 min and revision A's sign-off run 2 h 9 min in run r37 |
@@ -122,7 +122,7 @@ and does not copy.
 | `make spare-references` | each spare place's reference cell at global routing against the final layout |
 | `make accounting` | cell count and area by class at each stage, and sign-off's power table by clock tree level, flip-flops by unit (gated or free-running), macros, logic and spares (`make accounting-bad` is its bad-input test) |
 | `make check` | floorplan, pin, macro, layer and scan targets |
-| `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve |
+| `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve, wire order (`make net-parts`) |
 | `make mutant-proofs` | formal proofs that survivor mutants 15, 101 and 110 change no output (`doc/mutant_proofs.rst`); `make mutant-proofs-bad` is its bad-input test |
 | `make base-layer-xor REVB_GDS=FILE` | XOR of `build/longbill_tf/final.gds` (or `REVA_GDS`) against revision B on every layer outside the Metal1 to TopMetal2 stack |
 | `make net-parts` | signal nets that the wire ordering before extraction splits into several trees, described shape by shape |

@@ -96,6 +96,19 @@ proc tree_nets {block} {
     return $nets
 }
 
+# A macro taps the trunk alone. A buf_4 leaf net with a tap wire of up
+# to 700 um on it changes its own delay by more than the advance window.
+proc trunk_nets {nets} {
+    set trunk {}
+    foreach candidate $nets {
+        set driver [driver_of [lindex $candidate 0]]
+        if {[[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} {
+            lappend trunk $candidate
+        }
+    }
+    return $trunk
+}
+
 # tap buffers named by pattern, each with the pins that it clocks
 proc tap_buffers {block pattern} {
     set buffers {}
@@ -291,7 +304,7 @@ proc retap_all {block advance} {
     foreach buffer [concat $macro_buffers $port_buffers] {
         $buffer setDoNotTouch 0
     }
-    set moved [retap $block $macro_buffers $macro_sinks [expr {$register_mean - $advance}] $nets]
+    set moved [retap $block $macro_buffers $macro_sinks [expr {$register_mean - $advance}] [trunk_nets $nets]]
     incr moved [retap $block $port_buffers $port_sinks $register_mean $nets]
     foreach buffer [concat $macro_buffers $port_buffers] {
         $buffer setDoNotTouch 1
@@ -343,7 +356,7 @@ proc settle_macro_taps {block advance band rounds} {
         foreach buffer $outside {
             $buffer setDoNotTouch 0
         }
-        retap $block $outside $outside_sinks [expr {$register_mean - $advance}] [tree_nets $block] 1
+        retap $block $outside $outside_sinks [expr {$register_mean - $advance}] [trunk_nets [tree_nets $block]] 1
         foreach buffer $outside {
             $buffer setDoNotTouch 1
         }

@@ -51,8 +51,11 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off clk"
 # repair after the tree then stops with ODB-0445.
 # Left to infer its cells, the builder took the largest buffer for root
 # and leaves and characterized only the cells between the two, so every
-# buffer was buf_16. The H-tree keeps buf_16, the leaves take buf_4, and
-# the trunk is sized after the tree.
+# buffer was buf_16. The trunk keeps buf_16 and the leaves take buf_4.
+# Trunks sized down by load put the tree at 3.6 ns of insertion at slow
+# against 2.9 ns and moved the macro taps (trial T1 of run record r39).
+# The dummy loads that balance the branches are left out, since they
+# only burn power (940 cells in run r38).
 estimate_parasitics -placement
 clock_tree_synthesis \
     -buf_list                     sg13g2_buf_16 \
@@ -64,19 +67,14 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers     200 \
     -balance_levels \
+    -dont_use_dummy_load \
     -apply_ndr none \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ------------------------------------------------------------------
-# Tree buffers by cone and load
-# ------------------------------------------------------------------
-
 source [file dirname [info script]]/tree_sizing.tcl
-size_tree_buffers $block
-global_connect
 
 # ------------------------------------------------------------------
 # Early macro clocks
@@ -94,8 +92,8 @@ set register_mean [mean [register_arrivals clk arrival_max_rise]]
 set wanted        [expr {$register_mean - $macro_advance - $macro_buffer_delay}]
 puts [format "cts: clk register mean %.3f ns, macro buffer inputs wanted at %.3f ns" $register_mean $wanted]
 
-set nets [tree_nets $block]
-puts "cts: [llength $nets] clk tree nets with room for a load"
+set nets [trunk_nets [tree_nets $block]]
+puts "cts: [llength $nets] clk trunk nets with room for a load"
 
 set index 0
 # The macros go in name order. Their handles are addresses, whose

@@ -63,8 +63,16 @@ puts [format "cell area %.0f um2, row area %.0f um2, target density %.2f" $cell_
 # their fences. The rebuffering also stopped with RSZ-2008 (wire step
 # options empty) on core_reset_n, which reaches every fence, so both
 # reset nets are kept out of it and left to repair.tcl.
+#
+# Its repair took sg13g2_buf_8 for 7,110 of the fanout trees' buffers
+# (0.168 mm2 in trial T1 of run record r39), where the fanout limit of
+# 8 sets the load and sg13g2_buf_4 is enough, so the two largest
+# buffers are barred as well. Setup repair sizes up the ones
+# on slow paths.
 set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+set strong_buffers [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16}]
 set_dont_use $weak_buffers
+set_dont_use $strong_buffers
 set placer_options {}
 set reset_nets [get_nets {core_reset_n ring_reset_n}]
 if {$::env(FENCES)} {
@@ -74,6 +82,7 @@ if {$::env(FENCES)} {
 global_placement -density $density -pad_left 1 -pad_right 1 -timing_driven -routability_driven {*}$placer_options
 unset_dont_touch $reset_nets
 unset_dont_use $weak_buffers
+unset_dont_use $strong_buffers
 
 # ------------------------------------------------------------------
 # Ties, spare cells and scan chains

@@ -143,8 +143,20 @@ proc reach_leaves {block net} {
     return $leaves
 }
 
-# Tree nets that drive only buffers, one level above the leaves or
-# higher, with room for a load
+proc reach_is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[survey_kind [$iterm getInst]] ne "flop" || [[$iterm getMTerm] getName] ne "CLK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Tree nets that drive only leaf buffers, with room for a load. A net
+# higher up runs early by its levels: the balancing delay chain at the
+# root of clk_regs took a spare flop's clock 2.7 ns ahead of the
+# register mean in trial T1 of run record r39.
 proc reach_branches {block root max_fanout} {
     set branches {}
     set frontier [list $root]
@@ -160,6 +172,9 @@ proc reach_branches {block root max_fanout} {
                     set output [[$inst findITerm X] getNet]
                     if {$output ne "NULL"} {
                         lappend next $output
+                        if {![reach_is_leaf $output]} {
+                            incr others
+                        }
                     }
                     incr buffers
                 } else {

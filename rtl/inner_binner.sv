@@ -75,7 +75,6 @@ module inner_binner #(
     logic                   slot;
     logic                   accept;
     logic                   cleared;
-    logic                   core_reset;
 
     // The slot pair is read a stage early, from the bank as it stands
     // before the hit ahead writes it. When that hit goes into the same
@@ -103,10 +102,8 @@ module inner_binner #(
     assign accept       = stage2_valid & ~(&bin_occupied);
 
     // A bank changes only when a hit goes into it or it is cleared, so
-    // each holds behind a gate of its own. The gates also open during
-    // reset, as the ring's do, for a reset that is low from time zero.
-    assign core_reset = ~rst_n;
-
+    // each holds behind a gate of its own. The gate stays shut in reset,
+    // since the asynchronous reset clears the bank without an edge.
     // the cleared bank never holds the hit written at the same edge
     for (genvar b = 0; b < 3; b++) begin : g_bank
         logic bank_write;
@@ -124,7 +121,7 @@ module inner_binner #(
 
         clock_gate u_bank_gate (
             .clk     (clk),
-            .enable  (bank_write | bank_clear | core_reset),
+            .enable  (bank_write | bank_clear),
             .scan_en (scan_en),
             .gclk    (bank_clk)
         );

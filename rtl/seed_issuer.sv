@@ -93,26 +93,24 @@ module seed_issuer #(
     // ------------------------------------------------------------------
 
     // The banks change only on a pass write or at the swap edge, so they
-    // hold behind gates rather than enable muxes. Both gates also open
-    // during reset, since their registers have reset values.
-    logic core_reset;
+    // hold behind gates rather than enable muxes. Both gates stay shut in
+    // reset, since every register behind them resets asynchronously.
     logic write_load;
     logic write_clk;
     logic read_clk;
 
-    assign core_reset = ~rst_n;
     assign write_load = ev_swap | row_valid | column_valid | first_pair_pass;
 
     clock_gate u_write_gate (
         .clk     (clk),
-        .enable  (write_load | core_reset),
+        .enable  (write_load),
         .scan_en (scan_en),
         .gclk    (write_clk)
     );
 
     clock_gate u_read_gate (
         .clk     (clk),
-        .enable  (ev_swap | core_reset),
+        .enable  (ev_swap),
         .scan_en (scan_en),
         .gclk    (read_clk)
     );

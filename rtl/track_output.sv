@@ -49,7 +49,6 @@ module track_output (
     logic [15:0] pending_next;
     logic [59:0] next_track;
     logic        launch;
-    logic        core_reset;
     logic        send_clk;
 
     assign launch = (ev_send | sending) & (|pending);
@@ -71,12 +70,11 @@ module track_output (
 
     // pending and next change only at a close or a launch, since next is
     // always the lowest pending bit. Both sit behind a gate that opens
-    // only then and during reset, so pending_next needs no hold term.
-    assign core_reset = ~rst_n;
+    // only then, so pending_next needs no hold term.
 
     clock_gate u_send_gate (
         .clk     (clk),
-        .enable  (closed_valid | launch | core_reset),
+        .enable  (closed_valid | launch),
         .scan_en (scan_en),
         .gclk    (send_clk)
     );

@@ -743,19 +743,19 @@ revb-flags-bad:
 # Each proof builds its mutated copy from rtl/ and runs SBY in a folder
 # of its own, so make -j3 runs three at once.
 MUTANT_DIR    := $(OUT)/mutants
-MUTANT_PROOFS := count_15 top_invariants link_101 lane_101 lane_110
-MUTANT_BAD    := count_15_free lane_110_free lane_late_time
+MUTANT_PROOFS := count_16 top_invariants link_103 lane_103 lane_predict_time
+MUTANT_BAD    := count_16_free lane_predict_time_free lane_late_time
 
 .PHONY: mutant-proofs mutant-proofs-bad $(addprefix proof-,$(MUTANT_PROOFS) $(MUTANT_BAD))
 
 mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS))
 
-# Mutants 15 and 110 without their assumptions and a predict_time
-# loaded three edges late must each give a counterexample, and a
-# missing RTL file must stop the build of a mutant.
+# Mutant 16 and the predict_time mutant without their assumptions, and a
+# predict_time loaded three edges late, must each give a counterexample,
+# and a missing RTL file must stop the build of a mutant.
 mutant-proofs-bad: $(addprefix proof-,$(MUTANT_BAD))
 	@mkdir -p $(MUTANT_DIR)
-	@if python3 tests/mutants/mutate.py 101 --root $(MUTANT_DIR)/no_rtl --out $(MUTANT_DIR)/no_rtl_out \
+	@if python3 tests/mutants/mutate.py 103 --root $(MUTANT_DIR)/no_rtl --out $(MUTANT_DIR)/no_rtl_out \
 	    > $(MUTANT_DIR)/missing.log 2>&1; then \
 	    echo "mutant-proofs-bad: a mutant was built without its RTL"; exit 1; fi
 	@grep FAIL $(MUTANT_DIR)/missing.log

@@ -5,23 +5,31 @@ Longbill-TF survivor mutant proofs
 1. Survivors
 ============
 
-The sign-off mutation check leaves three mutants that no bench run
-catches and that its own proof does not decide within its time limit.
-Each is proved here to change no output of ``longbill_tf``, by formal
-runs that ``make mutant-proofs`` rebuilds from ``rtl/``.
+The sign-off mutation check leaves mutants that no bench run catches
+and that its own proof does not decide within its time limit. Each one
+listed here is proved to change no output of ``longbill_tf``, by formal
+runs that ``make mutant-proofs`` rebuilds from ``rtl/``. A mutant
+carries its number in the sign-off report, but it is identified by its
+mutated text, because the numbers move whenever the RTL changes.
 
-The three mutations are listed below as the sign-off report gives them.
+The mutations are listed below as the sign-off report gives them on the
+RTL with the bank clock gates.
 
-====== ============================ ============================================
-Mutant Place                        Change
-====== ============================ ============================================
-15     ``longbill_tf.sv``, line 511 bit 1 of the A input of the last
-                                    ``count_inc[11]`` adder (lane 2) stuck at 0
-101    ``link_rx.sv``, line 141     ``hit_joined`` stuck at 1 as the load
-                                    enable of link 1's ``hit_data``
-110    ``search_lane.sv``, line 217 ``stage_valid[2]`` stuck at 1 as the load
-                                    enable of lane 2's ``predict_time``
-====== ============================ ============================================
+============ ============================ ============================================
+Mutant       Place                        Change
+============ ============================ ============================================
+16           ``longbill_tf.sv``, line 511 bit 1 of the A input of the last
+                                          ``count_inc[11]`` adder (lane 2) stuck at 0
+103          ``link_rx.sv``, line 141     ``hit_joined`` stuck at 1 as the load
+                                          enable of link 1's ``hit_data``
+predict_time ``search_lane.sv``, line 217 ``stage_valid[2]`` stuck at 1 as the load
+                                          enable of lane 2's ``predict_time``
+============ ============================ ============================================
+
+Mutant 16 survives in revision A, while revision B's check proves it
+itself. Mutant 103 survives in both revisions. The ``predict_time``
+mutant was mutant 110 on the RTL of release 1.0.1 and is no longer
+drawn, and its proof is kept for a draw that contains it again.
 
 2. Method
 =========
@@ -36,7 +44,7 @@ was not attempted. Each mutant is closed instead by a miter of the
 smallest module pair that contains it, together with invariants proved
 on the whole original design where the miter needs one. Every run is
 made by SBY with ``abc pdr``, except the combinational check of mutant
-15, which uses ``smtbmc z3``. The following conventions hold in every
+16, which uses ``smtbmc z3``. The following conventions hold in every
 run.
 
 * All inputs, resets and scan controls are free. Registers start at
@@ -56,52 +64,52 @@ run.
 
 The runs of ``make mutant-proofs`` are listed below.
 
-=============== ================================ ================================== =============================
-Run             Design                           Assumption                         Property
-=============== ================================ ================================== =============================
-count_15        ``count_inc`` process, original  at most one ``candidate`` bit set  the 16 increments are equal
-                and mutant, cut out of the top
-top_invariants  whole original design, with cut  none                               at most one ``candidate`` bit
-                points at the issuer's                                              set; no lane's ``seed_valid``
-                ``pending``, each lane's                                            within three edges of its
-                ``found`` and each fit unit's                                       last one
-                ``chi_pass``
-link_101        ``link_rx`` and the plane 1      none                               every output equal, the write
-                ``inner_binner``, original and                                      bus address, data and odd bit
-                mutant                                                              while ``wr_valid`` is set
-lane_101        two original ``search_lane``     the mutant copy's plane 1 write    every output and macro pin
-                copies                           bus equals the original's while    equal, the plane 1 chain and
-                                                 ``p1_wr_valid`` is set             the macros' ``A_ADDR`` and
-                                                                                    ``A_DIN`` while their valid
-                                                                                    or ``A_MEN`` is set
-lane_110        ``search_lane``, original and    no ``seed_valid`` within three     every output and macro pin
-                mutant                           edges of the last one              equal
-=============== ================================ ================================== =============================
+================= ================================ ================================== =============================
+Run               Design                           Assumption                         Property
+================= ================================ ================================== =============================
+count_16          ``count_inc`` process, original  at most one ``candidate`` bit set  the 16 increments are equal
+                  and mutant, cut out of the top
+top_invariants    whole original design, with cut  none                               at most one ``candidate`` bit
+                  points at the issuer's                                              set; no lane's ``seed_valid``
+                  ``pending``, each lane's                                            within three edges of its
+                  ``found`` and each fit unit's                                       last one
+                  ``chi_pass``
+link_103          ``link_rx`` and the plane 1      none                               every output equal, the write
+                  ``inner_binner``, original and                                      bus address, data and odd bit
+                  mutant                                                              while ``wr_valid`` is set
+lane_103          two original ``search_lane``     the mutant copy's plane 1 write    every output and macro pin
+                  copies                           bus equals the original's while    equal, the plane 1 chain and
+                                                   ``p1_wr_valid`` is set             the macros' ``A_ADDR`` and
+                                                                                      ``A_DIN`` while their valid
+                                                                                      or ``A_MEN`` is set
+lane_predict_time ``search_lane``, original and    no ``seed_valid`` within three     every output and macro pin
+                  mutant                           edges of the last one              equal
+================= ================================ ================================== =============================
 
 The cut points of ``top_invariants`` replace a signal by a free input,
 so the properties are proved for more behaviour than the design has.
 The issuer's ``pending`` is cut rather than ``take``, because ``take``
 carries the window gating on which the seed spacing depends.
 
-4. Mutant 15
+4. Mutant 16
 ============
 
 The mutated adder differs from the original only when ``candidate[0]``
-and ``candidate[1]`` are set in the same cycle, and ``count_15`` shows
+and ``candidate[1]`` are set in the same cycle, and ``count_16`` shows
 that the increments are equal whenever at most one candidate is set.
 ``top_invariants`` proves that the original design never sets two. The
 two designs therefore have equal state in every cycle, and the mutant
 changes no output.
 
-5. Mutant 101
+5. Mutant 103
 =============
 
 In the top, link 1's ``hit_data`` drives only the plane 1 binner, whose
 write bus passes through the three lanes' chain registers (lane 0 from
 the binner, lanes 1 and 2 from the lane before, lane 2's chain output
 unused). This connection was read in ``longbill_tf.sv`` and is not
-proved. ``link_101`` shows that the mutant changes the binner's write
-address, data and odd bit only while ``wr_valid`` is low. ``lane_101``
+proved. ``link_103`` shows that the mutant changes the binner's write
+address, data and odd bit only while ``wr_valid`` is low. ``lane_103``
 shows that a lane keeps that property from its bus input to its chain
 output and to its macros, where ``A_ADDR`` and ``A_DIN`` may differ only
 while ``A_MEN`` is low, and that nothing else in the lane changes. The
@@ -110,16 +118,16 @@ kit's behavioural model of the macro
 ``A_MEN`` and ``A_WEN`` are both high, with BIST off, so the stored words
 are the same in both designs.
 
-6. Mutant 110
-=============
+6. Mutant predict_time
+======================
 
 The mutant reloads ``predict_time`` from ``head_time`` at every gated
 clock edge. A seed's ``head_time`` stands from its capture until the
 next seed's, and ``predict_time`` is read only in the two cycles after
 the slot reads, so the extra loads copy the same value while the seed
-uses it. ``lane_110`` proves this under the lane's seed-spacing rule,
+uses it. ``lane_predict_time`` proves this under the lane's seed-spacing rule,
 and ``top_invariants`` proves that rule on the whole design. Without the
-assumption the same miter gives a counterexample (``lane_110_free``),
+assumption the same miter gives a counterexample (``lane_predict_time_free``),
 so the rule is needed.
 
 7. Bad-input tests
@@ -127,10 +135,10 @@ so the rule is needed.
 
 ``make mutant-proofs-bad`` must see four failures:
 
-* ``count_15_free``, the increments without the one-candidate
+* ``count_16_free``, the increments without the one-candidate
   assumption, gives a counterexample.
-* ``lane_110_free``, mutant 110 without the seed-spacing assumption,
-  gives a counterexample.
+* ``lane_predict_time_free``, the ``predict_time`` mutant without the
+  seed-spacing assumption, gives a counterexample.
 * ``lane_late_time``, a non-survivor that loads ``predict_time`` at
   ``stage_valid[5]``, gives a counterexample on a chosen inner-plane hit
   (``fit_hit1`` or ``fit_hit2``).

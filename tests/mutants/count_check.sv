@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// count_check.sv    Counter increments, original against mutant 15
+// count_check.sv    Counter increments, original against mutant 16
 // ------------------------------------------------------------------
 
 `define COUNT_PORTS \

@@ -12,7 +12,7 @@ import sys
 MUTATIONS = {
     # rtl/longbill_tf.sv:511, bit 1 of the A input of the last
     # count_inc[11] adder (lane 2) stuck at 0
-    "15": {
+    "16": {
         "file": "rtl/longbill_tf.sv",
         "module": "longbill_tf",
         "edits": [
@@ -23,7 +23,7 @@ MUTATIONS = {
     },
     # rtl/link_rx.sv:141, hit_joined stuck at 1 as the load enable of
     # hit_data
-    "101": {
+    "103": {
         "file": "rtl/link_rx.sv",
         "module": "link_rx",
         "edits": [
@@ -33,7 +33,7 @@ MUTATIONS = {
     },
     # rtl/search_lane.sv:217, stage_valid[2] stuck at 1 as the load
     # enable of predict_time alone
-    "110": {
+    "predict_time": {
         "file": "rtl/search_lane.sv",
         "module": "search_lane",
         "edits": [

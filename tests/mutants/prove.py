@@ -24,25 +24,25 @@ LANE_FILES = ["rtl/sram_2p_256x32.sv", "rtl/divide_by_three.sv", "rtl/window_sel
 # expect is PASS for a proof, FAIL for a run that must find a
 # counterexample
 PROOFS = {
-    "count_15": {
-        "mutant": "15", "sby": "count_check.sby", "task": "proof", "expect": "PASS",
+    "count_16": {
+        "mutant": "16", "sby": "count_check.sby", "task": "proof", "expect": "PASS",
     },
-    "count_15_free": {
-        "mutant": "15", "sby": "count_check.sby", "task": "free", "expect": "FAIL",
+    "count_16_free": {
+        "mutant": "16", "sby": "count_check.sby", "task": "free", "expect": "FAIL",
     },
     "top_invariants": {
         "prep": "top_invariants.tcl", "sby": "top_invariants.sby", "expect": "PASS",
         "files": ["tests/mutants/cell_models.sv", "@design", "tests/mutants/top_invariants.sv"],
     },
-    "link_101": {
-        "mutant": "101", "prep": "prep.tcl", "sby": "miter.sby", "expect": "PASS",
+    "link_103": {
+        "mutant": "103", "prep": "prep.tcl", "sby": "miter.sby", "expect": "PASS",
         "tops": ["link_path", "link_path_mutant"],
         "files": ["tests/mutants/cell_models.sv", "rtl/clock_gate.sv", "rtl/link_rx.sv", "@mutant",
                   "rtl/inner_binner.sv", "tests/mutants/link_path.sv"],
         "miter": ["--qualify", "wr_odd=wr_valid", "--qualify", "wr_address=wr_valid",
                   "--qualify", "wr_data=wr_valid"],
     },
-    "lane_101": {
+    "lane_103": {
         "prep": "prep.tcl", "sby": "miter.sby", "expect": "PASS",
         "tops": ["search_lane"], "same": True,
         "files": LANE_FILES,
@@ -53,14 +53,14 @@ PROOFS = {
                   "--qualify", "p1_chain_data=p1_chain_valid",
                   "--qualify", "*.A_ADDR=*.A_MEN", "--qualify", "*.A_DIN=*.A_MEN"],
     },
-    "lane_110": {
-        "mutant": "110", "prep": "prep.tcl", "sby": "miter.sby", "expect": "PASS",
+    "lane_predict_time": {
+        "mutant": "predict_time", "prep": "prep.tcl", "sby": "miter.sby", "expect": "PASS",
         "tops": ["search_lane", "search_lane_mutant"],
         "files": LANE_FILES + ["@mutant"],
         "miter": ["--gated", "gclk=busy", "--spacing", "seed_valid"],
     },
-    "lane_110_free": {
-        "mutant": "110", "prep": "prep.tcl", "sby": "miter.sby", "expect": "FAIL",
+    "lane_predict_time_free": {
+        "mutant": "predict_time", "prep": "prep.tcl", "sby": "miter.sby", "expect": "FAIL",
         "tops": ["search_lane", "search_lane_mutant"],
         "files": LANE_FILES + ["@mutant"],
         "miter": ["--gated", "gclk=busy"],

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// top_invariants.sv    Issue-order invariants behind mutants 15, 110
+// top_invariants.sv    Issue-order invariants behind mutants 16, predict_time
 // ------------------------------------------------------------------
 
 module top_invariants #(

@@ -134,7 +134,7 @@ and does not copy.
 | `make accounting` | cell count and area by class at each stage, and sign-off's power table by clock tree level, flip-flops by unit (gated or free-running), macros, logic and spares (`make accounting-bad` is its bad-input test) |
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve, wire order (`make net-parts`) |
-| `make mutant-proofs` | formal proofs that survivor mutants 15, 101 and 110 change no output (`doc/mutant_proofs.rst`); `make mutant-proofs-bad` is its bad-input test |
+| `make mutant-proofs` | formal proofs that survivor mutants 16 and 103 and the predict_time mutant (110 on release 1.0.1's RTL) change no output (`doc/mutant_proofs.rst`); `make mutant-proofs-bad` is its bad-input test |
 | `make base-layer-xor REVB_GDS=FILE` | XOR of `build/longbill_tf/final.gds` (or `REVA_GDS`) against revision B on every layer outside the Metal1 to TopMetal2 stack |
 | `make net-parts` | signal nets that the wire ordering before extraction splits into several trees, described shape by shape |
 | `make net-compare` | global routes against detailed routes and the sign-off's extraction on the nets of the worst setup paths (run record r18) |

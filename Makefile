@@ -746,26 +746,68 @@ MUTANT_DIR    := $(OUT)/mutants
 MUTANT_PROOFS := count_16 top_invariants link_103 lane_103 lane_predict_time
 MUTANT_BAD    := count_16_free lane_predict_time_free lane_late_time
 
+# bank gates whose enables may be held at 1, and one that may not
+MUTANT_OPEN     := arbiter_open occupancy_open write_open
+MUTANT_OPEN_BAD := read_open
+
 .PHONY: mutant-proofs mutant-proofs-bad $(addprefix proof-,$(MUTANT_PROOFS) $(MUTANT_BAD))
+.PHONY: $(addprefix open-,$(MUTANT_OPEN) $(MUTANT_OPEN_BAD))
 
-mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS))
+mutant-proofs: $(addprefix proof-,$(MUTANT_PROOFS)) $(addprefix open-,$(MUTANT_OPEN))
 
-# Mutant 16 and the predict_time mutant without their assumptions, and a
-# predict_time loaded three edges late, must each give a counterexample,
-# and a missing RTL file must stop the build of a mutant.
-mutant-proofs-bad: $(addprefix proof-,$(MUTANT_BAD))
+# Mutant 16 and the predict_time mutant without their assumptions, a
+# predict_time loaded three edges late and the outer read gate held open
+# must each give a counterexample, and a missing RTL file must stop the
+# build of a mutant.
+mutant-proofs-bad: $(addprefix proof-,$(MUTANT_BAD)) $(addprefix open-,$(MUTANT_OPEN_BAD))
 	@mkdir -p $(MUTANT_DIR)
 	@if python3 tests/mutants/mutate.py 103 --root $(MUTANT_DIR)/no_rtl --out $(MUTANT_DIR)/no_rtl_out \
 	    > $(MUTANT_DIR)/missing.log 2>&1; then \
 	    echo "mutant-proofs-bad: a mutant was built without its RTL"; exit 1; fi
 	@grep FAIL $(MUTANT_DIR)/missing.log
-	@echo "mutant-proofs-bad: the three counterexamples and the missing file were caught"
+	@echo "mutant-proofs-bad: the four counterexamples and the missing file were caught"
 
 $(addprefix proof-,$(MUTANT_PROOFS) $(MUTANT_BAD)): proof-%:
 	$(call need,sby)
 	$(call need,yosys)
 	@mkdir -p $(MUTANT_DIR)
 	python3 tests/mutants/prove.py $* --out $(MUTANT_DIR) 2>&1 | tee $(MUTANT_DIR)/$*.log
+
+$(addprefix open-,$(MUTANT_OPEN) $(MUTANT_OPEN_BAD)): open-%:
+	$(call need,yosys)
+	$(call need,yosys-abc)
+	@mkdir -p $(MUTANT_DIR)
+	python3 tests/equiv/gating_equiv.py --edit $* --out $(MUTANT_DIR) 2>&1 | tee $(MUTANT_DIR)/$*.log
+
+# ------------------------------------------------------------------
+# Gated units against the release
+# ------------------------------------------------------------------
+
+# Each unit with bank clock gates against its file in release 1.0.1,
+# which had none, every output and register compared with scan_en low.
+EQUIV_DIR   := $(OUT)/gating_equiv
+EQUIV_UNITS := outer_binner inner_binner seed_issuer track_arbiter track_output
+EQUIV_BAD   := send_close outer_entry bank_clear first_pair close_entry
+
+.PHONY: gating-equiv gating-equiv-bad $(addprefix equiv-,$(EQUIV_UNITS) $(EQUIV_BAD))
+
+gating-equiv: $(addprefix equiv-,$(EQUIV_UNITS))
+
+# one wrong enable in each unit must give a counterexample
+gating-equiv-bad: $(addprefix equiv-,$(EQUIV_BAD))
+	@echo "gating-equiv-bad: the five wrong enables were caught"
+
+$(addprefix equiv-,$(EQUIV_UNITS)): equiv-%:
+	$(call need,yosys)
+	$(call need,yosys-abc)
+	@mkdir -p $(EQUIV_DIR)
+	python3 tests/equiv/gating_equiv.py $* --out $(EQUIV_DIR) 2>&1 | tee $(EQUIV_DIR)/$*.log
+
+$(addprefix equiv-,$(EQUIV_BAD)): equiv-%:
+	$(call need,yosys)
+	$(call need,yosys-abc)
+	@mkdir -p $(EQUIV_DIR)
+	python3 tests/equiv/gating_equiv.py --edit $* --out $(EQUIV_DIR) 2>&1 | tee $(EQUIV_DIR)/$*.log
 
 # signoff's own checks of the sources, each run in a folder of its own
 bench:

@@ -29,7 +29,9 @@ predict_time ``search_lane.sv``, line 217 ``stage_valid[2]`` stuck at 1 as the l
 Mutant 16 survives in revision A, while revision B's check proves it
 itself. Mutant 103 survives in both revisions. The ``predict_time``
 mutant was mutant 110 on the RTL of release 1.0.1 and is no longer
-drawn, and its proof is kept for a draw that contains it again.
+drawn, and its proof is kept for a draw that contains it again. The
+enable-at-1 mutants of the redundant bank clock gates are covered in
+section 7.
 
 2. Method
 =========
@@ -44,7 +46,7 @@ was not attempted. Each mutant is closed instead by a miter of the
 smallest module pair that contains it, together with invariants proved
 on the whole original design where the miter needs one. Every run is
 made by SBY with ``abc pdr``, except the combinational check of mutant
-16, which uses ``smtbmc z3``. The following conventions hold in every
+16, which uses ``smtbmc z3``, and the gate runs of section 7. The following conventions hold in every
 run.
 
 * All inputs, resets and scan controls are free. Registers start at
@@ -130,10 +132,67 @@ and ``top_invariants`` proves that rule on the whole design. Without the
 assumption the same miter gives a counterexample (``lane_predict_time_free``),
 so the rule is needed.
 
-7. Bad-input tests
+7. Bank clock gates held open
+=============================
+
+The gates of the 16 arbiter entries, the six occupancy banks and the
+pass matrix write bank only save power. Each of their registers keeps
+its value through its own next-state logic when the gate would be shut
+(the ``table_load`` selection, the occupancy OR masked by the clear and
+``write_next``), so a mutant that holds one of these enables at 1 changes
+no output. ``make mutant-proofs`` holds every enable of a group at 1 and
+compares the unit, register by register, with the same unit of release
+1.0.1 (commit 028f9e6), which has no bank gates.
+
+The three runs are listed below.
+
+================= ================= =====================================
+Run               Unit              Enables held at 1
+================= ================= =====================================
+arbiter_open      ``track_arbiter`` ``entry_enable`` of all 16 entries
+occupancy_open    ``inner_binner``  the three ``u_bank_gate`` enables
+write_open        ``seed_issuer``   the ``u_write_gate`` enable
+================= ================= =====================================
+
+Each gate clocks only its own bank, and every register of both copies
+is compared, so a run also covers any one enable of its group held at 1
+alone. The runs use ``tests/equiv/gating_equiv.py``, which is the
+harness of ``make gating-equiv`` (section 8).
+
+8. Gated units against the release
+==================================
+
+``make gating-equiv`` compares each unit that took bank gates
+(``outer_binner``, ``inner_binner``, ``seed_issuer``, ``track_arbiter``,
+``track_output``) with the same file of commit 028f9e6, renamed. Both
+copies share every input and start from zero, ``scan_en`` is held low on
+the gated copy, and every output and every register of the same name
+must be equal in every cycle. The clock toggles at every step of the
+formal model, so that the latch of the gate model sees each low phase.
+Yosys builds the model as SBY does with ``multiclock on``, and ABC's
+``dprove`` decides it, since it pairs the registers of the two copies by
+induction before its own proof. ``abc pdr`` alone and ``smtbmc z3``
+induction of depth 4 gave no verdict on ``track_output`` and
+``inner_binner`` within several minutes. A verdict other than
+equivalent, or a time-out, fails the run.
+
+``make gating-equiv-bad`` changes one enable in each unit, and each
+run must end with a counterexample.
+
+============ ================= ==========================================
+Run          Unit              Wrong enable
+============ ================= ==========================================
+outer_entry  ``outer_binner``  entry k's gate opens at count 15 - k
+bank_clear   ``inner_binner``  bank gates without the clear
+first_pair   ``seed_issuer``   write gate without ``first_pair_pass``
+close_entry  ``track_arbiter`` entry gates without ``ev_close``
+send_close   ``track_output``  send gate without ``closed_valid``
+============ ================= ==========================================
+
+9. Bad-input tests
 ==================
 
-``make mutant-proofs-bad`` must see four failures:
+``make mutant-proofs-bad`` must see five failures:
 
 * ``count_16_free``, the increments without the one-candidate
   assumption, gives a counterexample.
@@ -142,13 +201,17 @@ so the rule is needed.
 * ``lane_late_time``, a non-survivor that loads ``predict_time`` at
   ``stage_valid[5]``, gives a counterexample on a chosen inner-plane hit
   (``fit_hit1`` or ``fit_hit2``).
+* ``read_open``, the outer binner's read gate held open, gives a
+  counterexample, because both read banks then load in every cycle.
 * A mutant whose RTL file is missing is not built.
 
-8. Limits
-=========
+10. Limits
+==========
 
 * The runs start from zero in both copies, not from any equal state, as
   the sign-off's proof does.
+* The runs of sections 7 and 8 compare units, not the whole block, and
+  hold ``scan_en`` low.
 * The top-level connections of section 5 and the macro's behaviour are
   taken from the RTL and the kit's model, not proved.
 * The clock gate model follows the Liberty function, not the kit's

@@ -261,5 +261,5 @@ until the run that covers it has been made.
    * - R5-6
      - Nine new enables include ``~rst_n`` (six occupancy banks, both pass-matrix banks, ``pending`` and ``next``), but every register behind them resets asynchronously, so the term has no effect and a mutant that holds it at 0 cannot be caught. The gates of the 16 arbiter entries, the six occupancy banks and the pass-matrix write bank are redundant by design, because their registers' next state already holds the value (the kept ``table_load`` selection, the occupancy OR masked by the clear, ``write_next``), so a mutant that holds one of their enables at 1 is equivalent as well. Such survivors count against sign-off's 26 of 30 and 14 of 20, and the nine reset terms serve no function
      - low
-     - Open a gate in reset only where its registers have no asynchronous reset, and drop the term from these nine enables. Add the enable-at-1 mutants of the 23 redundant gates to the proven survivors
+     - Open a gate in reset only where its registers have no asynchronous reset, and drop the term from these nine enables. Add the enable-at-1 mutants of the 23 redundant gates to the proven survivors. Done in the RTL: the nine terms are dropped, since every register behind those gates resets asynchronously. ``make mutant-proofs`` holds the enables of the 23 gates at 1 and finds each unit equal, register by register, to release 1.0.1's unit without gates
      - Sign-off ``mutants`` and ``make mutant-proofs``

@@ -674,8 +674,8 @@ test enable. The write-bus chain and the macros' write ports stay on the
 free-running clock. The register ring holds its event-loaded registers
 (chain, cut registers, holding registers, counter image, the core's cut
 copy and the three cut sets) behind nine further gates, which costs less
-than an enable multiplexer on every bit. A gate whose registers have a
-reset value also opens while its domain is in reset.
+than an enable multiplexer on every bit. A ring gate whose registers
+have a reset value also opens while its domain is in reset.
 
 The binners, the seed issuer, the arbiter and the output buffer keep the
 register banks that load in a small share of cycles behind 62 more gates,
@@ -711,6 +711,9 @@ Output buffer  Pending entries and next entry,   32       Table close or a track
 The arbiter's enable covers every cycle in which the entry loads, and
 the entry keeps its load enable, so the decision stage still ends at
 the entry registers. The other gated banks have no enable multiplexer.
+These 62 gates stay shut in reset. Every register behind them either
+resets asynchronously or has no reset value, so a reset term in the
+enable would add nothing that a test could observe.
 
 11.1 Spares
 -----------

@@ -711,9 +711,8 @@ Output buffer  Pending entries and next entry,   32       Table close or a track
 The arbiter's enable covers every cycle in which the entry loads, and
 the entry keeps its load enable, so the decision stage still ends at
 the entry registers. The other gated banks have no enable multiplexer.
-These 62 gates stay shut in reset. Every register behind them either
-resets asynchronously or has no reset value, so a reset term in the
-enable would add nothing that a test could observe.
+These 62 gates stay shut in reset, since every register behind them
+either resets asynchronously or has no reset value.
 
 11.1 Spares
 -----------

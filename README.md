@@ -135,7 +135,7 @@ and does not copy.
 | `make check` | floorplan, pin, macro, layer and scan targets |
 | `make own-checks` | the project's checks beside sign-off: scan shift, reset X, spares, utilization, clock skew and macro advance, TopMetal2, arbiter reserve, wire order (`make net-parts`) |
 | `make mutant-proofs` | formal proofs that survivor mutants 16 and 103 and the predict_time mutant (110 on release 1.0.1's RTL) change no output (`doc/mutant_proofs.rst`); `make mutant-proofs-bad` is its bad-input test |
-| `make gating-equiv` | each unit with bank clock gates (outer and inner binners, seed issuer, arbiter, output buffer) against its file in release 1.0.1, every output and register equal with `scan_en` low (`doc/mutant_proofs.rst`, section 8); `make gating-equiv-bad` is its bad-input test |
+| `make gating-equiv` | each unit with bank clock gates (outer and inner binners, seed issuer, arbiter, output buffer) against its file in release 1.0.1, every output and register equal with `scan_en` low (survivor mutant proofs, section 8); `make gating-equiv-bad` is its bad-input test |
 | `make base-layer-xor REVB_GDS=FILE` | XOR of `build/longbill_tf/final.gds` (or `REVA_GDS`) against revision B on every layer outside the Metal1 to TopMetal2 stack |
 | `make net-parts` | signal nets that the wire ordering before extraction splits into several trees, described shape by shape |
 | `make net-compare` | global routes against detailed routes and the sign-off's extraction on the nets of the worst setup paths (run record r18) |

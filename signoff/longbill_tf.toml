@@ -82,3 +82,16 @@ reason = "four-phase handshake and core status, each through sync_2ff"
 scheme = "qualified"
 from   = ["u_ring.cut_hold*", "u_ring.snap_hold*"]
 reason = "holding registers load only while their handshake is idle and hold while the request is up"
+
+# ------------------------------------------------------------------
+# Power and area of release 1.1
+# ------------------------------------------------------------------
+
+# sustained workload at sign-off, and routed standard cells
+[[goal]]
+figure = "power_mw"
+max    = 130
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1850000

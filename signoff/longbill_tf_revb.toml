@@ -46,6 +46,15 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# power and area of release 1.1, as revision A
+[[goal]]
+figure = "power_mw"
+max    = 130
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1850000
+
 # ------------------------------------------------------------------
 # Modes and views
 # ------------------------------------------------------------------

@@ -793,8 +793,8 @@ East strip, 420 um           Fit units at the east end of their bands, arbiter
 The outline is a rectangle, 1.5 to 1 from west to east, sized for 52%
 utilization at the floorplan. Utilization is the area of the
 scan-inserted netlist's cells plus the macros over the core area. The
-table below derives the core from the synthesized netlist (section
-12.1 gives the cell count).
+table below derives the core from the synthesized netlist at RTL
+freeze.
 
 =========================================== ==============
 Item                                        Value
@@ -806,6 +806,10 @@ Total at the floorplan                      2.540 mm2
 Core for 52%                                4.884 mm2
 Core at 1.5 to 1                            2710 x 1807 um
 =========================================== ==============
+
+The bank clock gates of release 1.1 replaced about 0.035 mm2 of hold
+multiplexers, so the floorplan now holds 2.505 mm2, 51.2% of the fixed
+core, inside the floorplan check's band of 49 to 55%.
 
 The outline is fixed at RTL freeze. The core is 2710.08 x 1806.84 um,
 a whole number of sites and rows, and the die adds a ring of 36 sites
@@ -847,28 +851,31 @@ sign-off limit of the block alone stays at the full 3%.
 12.1 Size
 ---------
 
-The table gives the synthesized netlist by unit, with ABC's buffers and
-tie cells left out, from the slow library.
+The table gives the synthesized netlist of release 1.1 by unit, with
+ABC's buffers and tie cells left out, from the slow library. Each unit
+holds its own bank clock gates. The flip-flop count of 13,230 at RTL
+freeze took six delay cells of the lanes for latches, and the frozen
+netlist held 13,224 flip-flops, as this one does.
 
 ==================================== ======== ======== ===========
 Unit                                 Cells    Flops    Area (um2)
 ==================================== ======== ======== ===========
-Outer binners (``u_outer``)          15,890   2,424    237,191
-Inner binners, each                  8,840    1,066    117,576
-Seed issuer                          4,900    813      76,330
-Search lane, each                    4,294    711      68,066
+Outer binners (``u_outer``)          14,939   2,424    221,693
+Inner binners, each                  8,944    1,066    118,260
+Seed issuer                          4,101    813      68,899
+Search lane, each                    4,318    709      68,165
 Fit unit, each                       2,477    385      38,628
-Arbiter                              7,193    1,595    127,394
-Output buffer                        3,521    1,061    80,739
+Arbiter                              7,722    1,595    130,918
+Output buffer                        2,396    1,061    63,631
 Register ring                        2,929    1,580    93,168
-Links, frame timer, resets, top      1,102    337      22,459
+Links, frame timer, resets, top      1,101    337      22,444
 Lane and fit clock gates             6        0        185
-Total, three lanes                   73,534   13,230   1,192,696
+Total, three lanes                   71,467   13,224   1,157,836
 ==================================== ======== ======== ===========
 
-A lane with its fit unit and their clock gates adds 6,773 cells, so
-two lanes would give 66,761 cells and four 80,307. The part that does
-not scale with the lanes is 53,215 cells, above the 33,000 planned, so
+A lane with its fit unit and their clock gates adds 6,797 cells, so
+two lanes would give 64,670 cells and four 78,264. The part that does
+not scale with the lanes is 51,076 cells, above the 33,000 planned, so
 no lane count reaches the plan's estimate. Three lanes are kept: they
 give the twelve macros of the statement of work, 96 seeds a frame, and
 a seed every four cycles in each lane. Synthesis maps with the flow's
@@ -901,40 +908,45 @@ read data goes straight into flip-flops beside the pins.
 H-tree from its root (the clock port or a clock gate's output) with
 buffers at most 200 um apart, and ends in leaf buffers of at most eight
 sinks within 60 um, since the cells' fanout limit of 8 holds on clock
-nets too. A leaf of eight clock pins and about 100 um of wire loads its
-buffer with about 40 fF. The buffers are sized by the sinks below them
-and by their load at the slow corner, as the table below gives. The
-first row holds the root and the upper H-tree levels of ``clk``, whose
-repeater chains carry the macro taps. Each load limit is the load at
-which the cell gives 0.12 ns of slew at slow from a 0.15 ns input, less
-a fifth for the extraction's higher wire capacitance, so the clock-pin
-limit of 150 ps at typical is met at the slow corner as well.
+nets too. The table below gives the cells. A leaf of eight clock pins
+and about 100 um of wire loads its buffer with about 40 fF, which
+sg13g2_buf_4 drives with 0.09 to 0.11 ns of slew at slow. The trunk
+keeps sg13g2_buf_16, because its nets carry up to 200 um of wire and
+the macro taps. Trunk buffers sized down by load put the register mean
+at 3.6 ns at slow against 2.9 ns and moved the macro advance out of its
+window (run record r39). The builder adds no dummy loads.
 
-=============================== ============= ==============
-Buffer                          Cell          Load at slow
-=============================== ============= ==============
-256 sinks or more below it      sg13g2_buf_16 any
-Any other, leaves included      sg13g2_buf_4  up to 50 fF
-Any other                       sg13g2_buf_8  up to 105 fF
-Any other                       sg13g2_buf_16 above 105 fF
-=============================== ============= ==============
+=============================== =============
+Buffer                          Cell
+=============================== =============
+Trunk, root included            sg13g2_buf_16
+Leaf                            sg13g2_buf_4
+Balancing delay                 sg13g2_buf_16
+=============================== =============
 
-Once the taps below are hung, a tree buffer with a load pin over 0.15
-ns of slew at slow is taken one size up. Three kinds of sink are taken
-off the balanced tree and hung on an earlier or later point of it
+The builder legalizes a buffer that it aimed at a macro into the nearest
+free row, which can lie beyond the macro row from both its driver and
+its loads. Every tree buffer more than 50 um outside the box of its
+driver and loads is therefore moved into that box and legalized again.
+Once the taps below are hung, a leaf buffer with a load pin over
+0.15 ns of slew at slow is taken one size up. Three kinds of sink are
+taken off the balanced tree and hung on an earlier or later point of it
 instead, each through a buffer of its own beside the sinks.
 
 =========================== =========================================== ===========================
 Sinks                       Tap                                         Wanted arrival, slow
 =========================== =========================================== ===========================
-Macro clock pins            A free-running tree net, one buffer a macro Register mean less 0.45 ns
+Macro clock pins            A free-running trunk net, one buffer a      Register mean less 0.45 ns
+                            macro
 Port registers              A free-running tree net, one buffer for the Register mean
                             port registers of each leaf
 Lone far registers          Their own leaf net, one buffer within 60 um Later by the buffer, 0.2 ns
 =========================== =========================================== ===========================
 
 A tap is chosen on the delays after the tree, with the buffer's own
-delay to its sinks measured, and chosen again on the global routes,
+delay to its sinks measured and 0.11 ns counted for each millimetre of
+tap wire (the twelve taps of run record r39 read 0.06 to 0.23 ns), and
+chosen again on the global routes,
 whose wires go around the macro rows. There the macro taps aim 0.06 ns
 further ahead, because the global routes read the advance that much
 above the extracted layout (median of run r21's twelve macros, run

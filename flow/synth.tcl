@@ -179,7 +179,7 @@ while {[gets $channel line] >= 0} {
         default      { set kind cells }
     }
     dict incr counts "$unit,$kind"
-    if {[string match sg13g2_*df* $type] || [string match sg13g2_dl* $type]} {
+    if {[string match sg13g2_*df* $type] || [string match {sg13g2_dl[hl]*} $type]} {
         dict incr counts "$unit,flops"
     }
     if {$kind eq "cells" && [dict exists $areas $type]} {

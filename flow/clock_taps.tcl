@@ -6,16 +6,9 @@
 # corner (specification, section 4.1), so the taps aim at the middle.
 # The port registers run with the registers' mean, from which the port
 # budgets are counted.
-#
-# A tap wire adds 0.07 to 0.23 ns a millimetre on the placement estimate
-# (median 0.13) and 0.06 to 0.16 on the global routes (median 0.09)
-# behind a buf_16, measured on the twelve taps of trial T5 of run record
-# r39. The former 0.25 ns a millimetre kept late macros on near taps.
-# Distance breaks ties at 0.02 ns a millimetre.
 set macro_advance 0.45
 set tap_reach     700.0
-set wire_delay    0.00011
-set tap_tie       0.00002
+set wire_delay    0.00025
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
@@ -152,12 +145,12 @@ proc retap {block buffers sinks wanted nets {measured 0}} {
         lassign [centre [$driver getBBox]] x y
         set arrival  [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
         set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-        set current_cost [expr {abs($arrival + $::wire_delay * $distance - $tap_wanted) + $::tap_tie * $distance}]
+        set current_cost [expr {abs($arrival + $::wire_delay * $distance - $tap_wanted) + 0.0001 * $distance}]
         # Once the tap's own wire is routed, its cost is the arrival
         # measured at the buffer, since the distance guess missed by
         # up to 0.2 ns on the routes (run r26).
         if {$measured} {
-            set current_cost [expr {abs($start - $tap_wanted) + $::tap_tie * $distance}]
+            set current_cost [expr {abs($start - $tap_wanted) + 0.0001 * $distance}]
         }
         set best      $net
         set best_cost $current_cost
@@ -167,7 +160,7 @@ proc retap {block buffers sinks wanted nets {measured 0}} {
             set room [expr {$candidate_net eq $net || $::tree_loads([$candidate_net getName]) < 8}]
             if {$distance > $::tap_reach || !$room || ![clear_path $x $y $buffer_x $buffer_y]} continue
             if {[info exists ::missed_taps([$buffer getName])] && [$candidate_net getName] in $::missed_taps([$buffer getName])} continue
-            set cost [expr {abs($arrival + $::wire_delay * $distance - $tap_wanted) + $::tap_tie * $distance}]
+            set cost [expr {abs($arrival + $::wire_delay * $distance - $tap_wanted) + 0.0001 * $distance}]
             if {$cost < $best_cost} {
                 set best      $candidate_net
                 set best_cost $cost

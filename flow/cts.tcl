@@ -120,7 +120,7 @@ foreach inst [lmap name $macro_names {$block findInst $name}] {
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         if {$distance > $tap_reach || $tree_loads([$net getName]) >= 8} continue
         if {![clear_path $x $y $pin_x $pin_y]} continue
-        set cost [expr {abs($arrival + $wire_delay * $distance - $wanted) + $tap_tie * $distance}]
+        set cost [expr {abs($arrival + $wire_delay * $distance - $wanted) + 0.0001 * $distance}]
         if {$cost < $best_cost} {
             set best $candidate
             set best_cost $cost

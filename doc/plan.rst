@@ -944,9 +944,8 @@ Lone far registers          Their own leaf net, one buffer within 60 um Later by
 =========================== =========================================== ===========================
 
 A tap is chosen on the delays after the tree, with the buffer's own
-delay to its sinks measured and 0.11 ns counted for each millimetre of
-tap wire (the twelve taps of run record r39 read 0.06 to 0.23 ns), and
-chosen again on the global routes,
+delay to its sinks measured and 0.25 ns counted for each millimetre of
+tap wire, and chosen again on the global routes,
 whose wires go around the macro rows. There the macro taps aim 0.06 ns
 further ahead, because the global routes read the advance that much
 above the extracted layout (median of run r21's twelve macros, run

@@ -72,21 +72,9 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
-source [file dirname [info script]]/tree_sizing.tcl
-
-# The builder legalizes a buffer that it aimed at a macro into the
-# nearest free row, which can lie beyond the macro row from both its
-# driver and its loads. Such buffers took two 300 um detours across a
-# lane's macros and left 400 registers 1.3 ns late on the global routes
-# (trial T3 of run record r39), so each goes back beside its own pins.
-for {set round 0} {$round < 2} {incr round} {
-    set moved [tree_buffers_home $block 50.0]
-    puts "cts: $moved tree buffers moved beside their driver and loads"
-    if {$moved == 0} break
-    fence_join $block
-    detailed_placement
-}
 estimate_parasitics -placement
+
+source [file dirname [info script]]/tree_sizing.tcl
 
 # ------------------------------------------------------------------
 # Early macro clocks

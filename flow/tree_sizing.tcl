@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# tree_sizing.tcl    Clock tree cells placed, counted and upsized
+# tree_sizing.tcl    Clock tree cells counted and upsized for slew
 # ------------------------------------------------------------------
 
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -58,42 +58,4 @@ proc tree_slew_misses {block limit} {
         }
     }
     return $misses
-}
-
-# ------------------------------------------------------------------
-# Buffers pushed across a macro row
-# ------------------------------------------------------------------
-
-# Tree and balancing buffers that lie outside the box of their driver
-# and loads by more than the reach, as the builder's legalization
-# leaves a buffer aimed at a macro in the nearest free row, each moved
-# into that box. Returns the number moved.
-proc tree_buffers_home {block reach} {
-    set dbu   [$block getDbUnitsPerMicron]
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-        set points {}
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend points [[$iterm getInst] getLocation]
-            }
-        }
-        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend points [[$iterm getInst] getLocation]
-            }
-        }
-        if {[llength $points] < 2} continue
-        set xs [lmap point $points {lindex $point 0}]
-        set ys [lmap point $points {lindex $point 1}]
-        lassign [$inst getLocation] x y
-        set home_x [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
-        set home_y [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
-        if {abs($home_x - $x) + abs($home_y - $y) <= $reach * $dbu} continue
-        $inst setLocation $home_x $home_y
-        $inst setPlacementStatus PLACED
-        incr moved
-    }
-    return $moved
 }

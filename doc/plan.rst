@@ -924,10 +924,6 @@ Leaf                            sg13g2_buf_4
 Balancing delay                 sg13g2_buf_16
 =============================== =============
 
-The builder legalizes a buffer that it aimed at a macro into the nearest
-free row, which can lie beyond the macro row from both its driver and
-its loads. Every tree buffer more than 50 um outside the box of its
-driver and loads is therefore moved into that box and legalized again.
 Once the taps below are hung, a leaf buffer with a load pin over
 0.15 ns of slew at slow is taken one size up. Three kinds of sink are
 taken off the balanced tree and hung on an earlier or later point of it

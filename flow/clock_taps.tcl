@@ -185,9 +185,12 @@ proc retap {block buffers sinks wanted nets {measured 0}} {
     return $moved
 }
 
-# Registers that capture a link or frame_mark pin, or drive a track or
-# ready pin through buffers only, grouped by their tree net. Each group
-# gets a buffer of its own beside it.
+# Registers that capture a link, frame_mark or core scan input pin, or
+# drive a track or ready pin through buffers only, grouped by their tree
+# net. Each group gets a buffer of its own beside it. Sign-off counts
+# the first register of each core scan chain among the port registers,
+# since scan_in keeps the links' budget in function mode, and trial T3
+# of run record r39 left one of them 0.9 ns late at slow.
 proc is_buffer {inst} {
     return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -197,7 +200,7 @@ proc port_registers {block} {
     foreach bterm [$block getBTerms] {
         set port [$bterm getName]
         set net  [$bterm getNet]
-        if {[regexp {^(link\d_(valid|data\[\d+\]|eof)|frame_mark)$} $port]} {
+        if {[regexp {^(link\d_(valid|data\[\d+\]|eof)|frame_mark|scan_in\[[0-7]\])$} $port]} {
             set frontier [list $net]
             while {[llength $frontier] > 0} {
                 set net [lindex $frontier 0]

@@ -131,7 +131,9 @@ set mean [expr {$sum / $count}]
 # ------------------------------------------------------------------
 
 set port_registers {}
-set inputs [get_ports {link*_valid link*_data[*] link*_eof frame_mark}]
+set inputs [get_ports {link*_valid link*_data[*] link*_eof frame_mark
+                        scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                        scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set inst [sta::Pin_instance [$end pin]]
     dict set port_registers [get_full_name $inst] capture

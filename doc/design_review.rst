@@ -236,28 +236,28 @@ until the run that covers it has been made.
    * - R5-1
      - Section 13.1 sizes the tree before the taps are hung and takes a buffer one size up after them, and the taps are chosen again only on the global routes. Any free-running net with room for a load can take a tap, and below 256 sinks those nets are now buf_4 nets sized for at most 50 fF. A macro tapped 950 um away adds about 141 fF to such a net. At slow its buf_4 then takes 0.34 ns instead of 0.19 ns, with 0.31 ns of slew at its other loads. The slew rule then takes the buffer to buf_8 (0.161 ns of slew, still over 0.15 ns) and to buf_16 (0.176 ns of delay). The tap's own load thus moves the macro's clock 0.15 ns later and the upsizing 0.16 ns earlier, and the choice sees at most one of the two steps. A macro aimed at 0.45 ns of advance lands near 0.30 ns or near 0.61 ns (0.61 ns when the choice is made on the loaded delay, as the flow's measured retap does), on or over the window's edges, and 0.61 ns is close to the 0.63 ns up to which run r26's address setup had room. Port taps chosen between the two steps shift in the same way. The tree stage's setup and hold repair works on these clocks. The sentence that the first row's repeater chains carry the macro taps is not what the tap rule does
      - medium
-     - Size each tree buffer for its load with the taps on it, then choose the taps again on that tree before the stage's repair. Taps on buf_16 nets alone are no fix, since such a net leads a macro within 300 um by 0.63 ns or more. Section 13.1 should say which nets may carry a tap and in which order sizing and tapping run
-     - ``cts_tree.rpt`` advance of every macro at slow after the slew rounds, held to 0.30 to 0.60 ns before repair, then ``groute_clocks.rpt`` and ``make clock-skew`` on the routed layout
+     - The trunk keeps buf_16 and only the leaves take buf_4, so no trunk net is sized without its taps, and a macro taps only a buf_16 trunk net. Trial T1 of run r39 showed the failing case (0.187 to 0.650 ns of advance at slow after the tree). On trial T3's routed layout eleven macros lay 0.308 to 0.553 ns ahead at slow and one 0.605 ns, 5 ps over the window, so the item stays open. The outer macro rows find few trunk nets early enough within reach and clear of the macros (run r39, section 2)
+     - Run r39: ``cts_tree.rpt`` and ``groute_clocks.rpt`` of trials T1 and T3, and ``make clock-skew`` on T3's routed layout, which failed
    * - R5-2
      - The plan gives no expected power or area for the change, so it does not show that 130 mW and 1.85 mm2 are reached. From the kit's figures (section 2) power falls to about 76 to 113 mW, which meets its target. Routed cell area falls by 0.139 to 0.206 mm2. At the low end (one branch buffer for every two leaves, hold multiplexers mapped at 14.5 um2, reset-less flip-flops sharing ties two at a time, 125 tie cells a macro) area ends at about 1.88 mm2, over 1.85 mm2. The plan's eight loads a tie cannot happen for flip-flops in a row, because sg13g2_sdfrbp_1 is 18.24 um wide and a 60 um span holds four. Delay cells on the 1,984 new register-to-register paths with no logic (``stage2_hit`` into the outer entries, the arbiter entries into the frame buffer) can add back up to 0.032 mm2
      - medium
-     - Derive both budgets in the plan from a trial build through the tree and the global routes (tree cells by size, removed multiplexers, tie cells, hold cells), and name the next area measure in case the trial misses
-     - ``make accounting`` on the trial build and the release build, and sign-off ``power`` on the sustained workload
+     - Budgets taken from trial T3 of run r39 through sign-off: 89.2 mW on the sustained workload, against 169.1 mW in run r38, and 1.863 mm2 of routed cells, against 2.021 mm2. Power meets its goal. Area misses by 0.013 mm2, mostly through 0.030 mm2 more hold delay cells behind the skew between gated and free-running banks. Both goals now stand in the sign-off configurations. The next area measures are the hold cells (skew on the global routes) and the placement buffers (run r39, section 5)
+     - ``make accounting`` and sign-off ``power`` and ``goals`` on trial T3 of run r39; the area goal failed
    * - R5-3
      - The slew rule cannot bring a long tap under its limit. With the placement estimate's clock wire (2.49 ohm and 0.145 fF per um), 950 um of tap wire gives 0.25 ns of slew at the macro buffer's input at slow behind a buf_16, while the driver's own pin sees 0.06 ns. The limit of 0.15 ns is passed at about 700 um. The wire sets this slew, so a larger driver changes nothing, and buf_16 has no larger size. Run r26 read 0.180 ns at such an input on the global routes. Taps reach 950 um, so the claim that the tree meets the limit at slow fails at these pins, and an upsizing, which helps the driver's near loads, leaves the far pin over
      - low
-     - Keep tap wires under about 600 um at the estimate or repeat them with a buf_4, or state that a tap buffer's input is held to the Liberty limit and leave such pins out of the upsizing
-     - Slew at every clock-tree pin at slow after the tree and on the routed layout (sign-off's ``clocks`` check reads clock pins at typical)
+     - Confirmed on trial T3's routed layout: the macro buffers' inputs see up to 0.256 ns of slew at slow behind taps of up to 950 um. The SDC sets no clock-path slew limit, and sign-off judges the clock pins at typical, where the worst was 141 ps against 150 ps. Left as is, since a repeated tap wire would move the macro advance that the taps are chosen for
+     - Slew query on T3's routed layout with sign-off's slow extraction (run r39, section 5), sign-off ``clocks`` at typical
    * - R5-4
      - The kit has one clock gate size, and sg13g2_slgcp_1 reaches 0.150 ns of output slew at 21.2 fF at slow and 34.6 fF at typical. Ten new gates drive 256 sinks or more (six occupancy banks, the outer read banks, both pass-matrix banks, the frame buffer), so by the sizing table their first buffer is a buf_16 with 15.9 fF of input at slow (17.1 fF at typical). Such a gate stays within 0.15 ns only if that buffer lies within 36 um of it at slow (121 um at typical). Tree buffers may be 200 um apart, the tree stage moved the copy gate about 600 um in runs r21 and r27, and the slew rule looks only at the loads of tree buffers, so a gate's own net is neither measured nor fixed. The lane and fit-unit gates are in the same position
      - low
-     - Start each gated tree with a buf_4 or buf_8 beside its gate, or place the root buffer beside the gate, and add the gates' output nets to the slew check
-     - Slew at each gate's load pin at slow and typical after the tree and on the routed layout
+     - Confirmed on trial T3's routed layout at slow: the first load of the lane 0 gate reads 0.169 ns of slew and two more gates' first loads 0.146 and 0.154 ns. No clock pin of a register is over 150 ps at typical (141 ps at worst), so sign-off's ``clocks`` passed on slew. Left as is, with the gate-output figures recorded
+     - Slew query on T3's routed layout with sign-off's slow extraction (run r39, section 5)
    * - R5-5
      - Sections 12 and 12.1 still describe the netlist before the change (1.193 mm2 of logic, 73,534 cells, six lane and fit-unit gates). Removing 2,500 hold multiplexers (36,300 to 45,400 um2) and adding 62 gates (1,900 um2) leaves 2.497 to 2.506 mm2 at the floorplan, 51.0 to 51.2% of the fixed core, against the 52% target and the 51.9% of run r09. The outline cannot follow, since it stays fixed
      - low
-     - Redo both tables from the new synthesis, state that 52% sized the outline at RTL freeze, and give the new figure and the band that the floorplan check holds
-     - ``make utilization`` and ``make check`` on the new synthesis
+     - Sections 12 and 12.1 now give release 1.1's synthesis: 71,467 cells and 1.158 mm2 of logic, 2.505 mm2 at the floorplan, 51.2% of the fixed core, inside the floorplan check's band of 49 to 55%. The outline stays as fixed at RTL freeze
+     - ``make utilization`` on trial T3 of run r39 (51.11% at the floorplan, 61.64% routed)
    * - R5-6
      - Nine new enables include ``~rst_n`` (six occupancy banks, both pass-matrix banks, ``pending`` and ``next``), but every register behind them resets asynchronously, so the term has no effect and a mutant that holds it at 0 cannot be caught. The gates of the 16 arbiter entries, the six occupancy banks and the pass-matrix write bank are redundant by design, because their registers' next state already holds the value (the kept ``table_load`` selection, the occupancy OR masked by the clear, ``write_next``), so a mutant that holds one of their enables at 1 is equivalent as well. Such survivors count against sign-off's 26 of 30 and 14 of 20, and the nine reset terms serve no function
      - low

@@ -434,3 +434,57 @@ layout, so it has a record and no row.
      - 0
      - 0 router violations, 0 antennas; DRC 0 markers
      - 2.021, unchanged (no instance added)
+   * - r39 T1
+     - b68bac5, bank clock gates, tree sized by cone and load, shared ties (record r39)
+     - global route
+     - -0.765 (global routes; +0.071 after the tree)
+     - -1.718
+     - +0.080 (fast)
+     - not read
+     - not run
+     - 1.873 (standard cells at the tree)
+   * - r39 T2
+     - 498c8ca with the tree's dummy loads left out (edit not committed)
+     - clock tree
+     - -0.049
+     - not read
+     - +0.044 (fast)
+     - not run
+     - not run
+     - not read
+   * - r39 T3
+     - b2d8c89, buf_16 trunk and buf_4 leaves, trunk taps, buf_4 fanout trees; sign-off of revision A with the goals of 9060469
+     - sign-off of revision A (SIGNOFF FAIL: clocks, goals, record; drc and lvs run apart)
+     - +0.016 (extracted; -0.070 on the global routes)
+     - 0.000 (extracted)
+     - +0.007 (extracted, fast)
+     - 0
+     - 0 router violations
+     - 1.863 (routed standard cells)
+   * - r39 T4
+     - T3's placement, a buf_8 beside each macro tap's driver (not kept)
+     - global route
+     - -0.160
+     - -0.334
+     - +0.068 (fast)
+     - not read
+     - not run
+     - not read
+   * - r39 T5
+     - b4d72bb on T3's placement, tree buffers moved back beside their pins (reverted)
+     - global route
+     - -0.042
+     - -0.042
+     - +0.080 (fast)
+     - not read
+     - not run
+     - not read
+   * - r39 T6
+     - bc58841 on T3's placement, tap wire at 0.11 ns a millimetre (reverted)
+     - global route, stopped in its repair
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not run
+     - not read

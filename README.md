@@ -19,7 +19,9 @@ gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: both revisions signed off in release run r38 (SIGNOFF PASS).** Release 1.0.1 is commit 028f9e6 and its documents; the commits after it carry the record and a change of synthesis for the next release.
+**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_4 at placement. Its trial T3 (run r39, commit b2d8c89) measured 89.2 mW on the sustained workload against 169.1 mW, and 1.863 mm2 of routed cells against 2.021 mm2 and the goal of 1.85 mm2. Its sign-off run of revision A passed slack (+0.016 ns setup, +0.007 ns hold) and failed `clocks` on one scan chain's first register, which the flow now taps as a port register (commit e020fb0, not yet rebuilt), and `goals` on the area; `make clock-skew` found one macro 0.605 ns ahead, 5 ps over its window. These items stand in `signoff/pending`.
+
+Release 1.0.1 is described below.
 Its release run r38 is one clean `make signoff` of commit 028f9e6 on a
 machine with no other build or check running (run record r38). It
 ended with `signoff: every step passed` after 4 h 36 min. Revision A
@@ -66,6 +68,27 @@ an empty build folder in a clean checkout of that commit.
 |---|---|---|---|---|---|
 | 1.0 | 6f83af2, whose flow and ECO scripts are those of fd68247, on which the release run ended | r33 | SIGNOFF FAIL, 28 passed, `parasitics` failed | SIGNOFF FAIL, 30 passed, `parasitics` failed | `parasitics` of both revisions under a pending row starting 'tool:': two spare tie-low nets, joined in metal and LVS clean, were split into two trees by the extraction's wire ordering. Closed in runs r34 and r35, where every spare input got a tie cell of its own, so that every tie net has two pins |
 | 1.0.1 | 028f9e6, whose flow, ECO and sign-off scripts are those of 9dec0e8; the record, documents and digest lists landed in later commits, and commit 026ca12 changes synthesis after the release | r38 (run r37 of 9dec0e8 passed revision A, and its machine was shut down during revision B's sign-off run) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | a second build of 028f9e6 gave another synthesized netlist (four buffer names swapped by Yosys's `insbuf`), so a rebuild does not give r38's bytes from synthesis on; pending row `repeat_build` ('tool:'), fixed in synthesis after the release (026ca12) and to be shown by the next release run |
+
+## Release 1.1 goals and trial T3
+
+Release 1.1 keeps every target below and adds two goals, which the
+sign-off configurations of both revisions hold. The figures come from
+trial T3 of run r39 (commit b2d8c89 with the goals of 9060469), built
+beside other work and not a release run, with revision A alone signed
+off.
+
+| Goal or target | Limit | Release 1.0.1 (r38) | Trial T3 (r39) | Check |
+|---|---|---|---|---|
+| Power, sustained workload | 130 mW at most | 169.1 mW | met: 89.2 mW (clock tree 31.3, flip-flops 30.2, macros 10.1) | `power`, `goals` |
+| Routed standard-cell area | 1.85 mm2 at most | 2.021 mm2 | not met: 1.863 mm2 (hold delay cells 0.051 mm2) | `goals`, `make accounting` |
+| Setup and hold, sign-off | met at every corner | +0.295 / +0.050 ns | met: +0.016 ns at slow, +0.007 ns at fast | `slack` |
+| Port registers | within 0.5 ns of the mean | 0.235 ns | not met: one scan chain's first register 0.898 ns late at slow (tapped from commit e020fb0) | `clocks` |
+| Clock-pin slew | 150 ps at typical | 111 ps | met: 141 ps | `clocks` |
+| Macro clock advance | 0.30 to 0.60 ns at slow | 0.395 to 0.573 ns | not met: 0.308 to 0.605 ns | `make clock-skew` |
+| Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | met: 3.58%, 47 of 47 places | `make spares` |
+| Utilization | 52% at the floorplan | 51.87% | 51.11%, 61.64% routed | `make utilization` |
+| Mutants | 85% and 70% | 100% and 90% | 100% and 95% | `mutants` |
+| Revision B | both revisions signed off | SIGNOFF PASS | not built | `make signoff` |
 
 ## Targets and measured results
 

@@ -1,0 +1,284 @@
+=============================================================
+Run r39: trials of the power and area change for release 1.1
+=============================================================
+
+Run r39 is a series of trials of the change for release 1.1: clock
+gates on the register banks that hold most cycles, the clock tree
+built by level, and shared tie cells. Each trial was built at three or
+four threads beside other work, so none is a release run and their
+times are not comparable with run r38's. Trial T3 went through routing
+and a whole sign-off run of revision A; the others stopped at the clock
+tree or the global routes. Release run r38 gives the figures before the
+change.
+
+1. Trials
+=========
+
+The table below lists the trials. T4, T5 and T6 started from T3's
+placement database, so they share its netlist and placement.
+
+===== ========= ======================================================= ==============
+Trial Commit    Change                                                  Stage reached
+===== ========= ======================================================= ==============
+T1    b68bac5   62 bank clock gates; every tree buffer below 256 sinks  global route
+                sized by its load, buf_4 leaves; shared logic and macro
+                tie cells
+T2    498c8ca   T1 with the builder's dummy loads left out (an edit of  clock tree
+                ``flow/cts.tcl`` that was not committed)
+T3    b2d8c89   Trunk kept at buf_16 with buf_4 leaves and no dummy     sign-off of
+                loads; macro taps on buf_16 trunk nets only; a spare    revision A
+                leaf buffer hangs one level above the leaves; global
+                placement's repair without buf_8 and buf_16
+T4    not kept  T3 with a buf_8 beside each macro tap's driver to drive global route
+                the wire to the macro
+T5    b4d72bb   T3 with every tree buffer more than 50 um outside the   global route
+                box of its driver and loads moved into it
+T6    bc58841   T5 with tap wires counted at 0.11 ns a millimetre       global route
+                instead of 0.25
+===== ========= ======================================================= ==============
+
+Commits b4d72bb and bc58841 were reverted on the way to main (8349d30
+and the commit after it), and T4's change was not kept.
+
+2. The clock tree and its taps
+==============================
+
+The table below gives the ``clk`` registers' insertion at slow and fast
+after the tree stage (``cts_tree.rpt``, placement estimate) and on the
+global routes (``groute_clocks.rpt``), with the stage's own slack.
+
+=============================== ======== ======== ======== ======== ======== ======== ========
+Figure                          r38      T1       T2       T3       T4       T5       T6
+=============================== ======== ======== ======== ======== ======== ======== ========
+Tree: mean, slow (ns)           2.887    3.601    3.595    3.431    3.418    3.402    3.402
+Tree: skew, slow / fast (ns)    0.795 /  0.971 /  0.972 /  1.169 /  1.103 /  1.029 /  1.014 /
+                                0.542    n/r      n/r      0.621    0.580    0.486    0.483
+Tree: setup, slow (ns)          +0.191   +0.071   -0.049   -0.052   -0.130   +0.059   +0.031
+Tree: hold cells                1,027    2,366    2,272    2,000    1,981    1,950    1,968
+Routes: mean, slow (ns)         3.030    3.930    n/r      3.688    3.631    3.606    n/r
+Routes: skew, slow / fast (ns)  1.113 /  3.928 /  n/r      1.848 /  1.852 /  1.711 /  n/r
+                                0.653    1.724             0.990    0.933    0.818
+Routes: setup, slow (ns)        +0.079   -0.765   n/r      -0.070   -0.160   -0.042   n/r
+Routes: macro advance, slow     0.437 to 0.291 to n/r      0.331 to 0.142 to 0.192 to n/r
+(ns)                            0.621    0.838             0.700    0.527    0.612
+=============================== ======== ======== ======== ======== ======== ======== ========
+
+(n/r: not reached or not read.)
+
+T1 sized the trunk by load, as the plan had it. The register mean rose
+by 0.7 ns, and the macro advance left its window on the tree already,
+because a buf_4 net that takes a tap's 700 um of wire slows down by
+more than the window (design review, R5-1). On the global routes the
+setup slack fell to -0.765 ns: spare cluster 601's flop had been hung
+on a leaf buffer fed from ``delaynet_67_clk``, a net of the balancing
+chain at the root of ``clk_regs``, 3.1 ns ahead of the register mean::
+
+   spare_reach: cluster 601 flop on leaf buffer spare_leaf_buffer_601 from delaynet_67_clk, ...
+   0 |  0 |  0 |  0 | +0.0% |  -2.540 |  -2.540 | spare_602_sdfrbpq_1/SCD
+
+T3 keeps the trunk at buf_16, takes macro taps from buf_16 trunk nets
+only, and gives a moved spare flop's leaf buffer a net that drives only
+leaf buffers. The insertion is still 0.5 to 0.7 ns above run r38's,
+because the 62 new gates bring trees of their own and the builder
+balances the free-running registers against them with a chain of eight
+buf_16 delay buffers at the root of ``clk_regs`` (1.0 ns at slow). The
+hold cells double for the same reason: about 2,000 register-to-register
+paths that an enable multiplexer used to separate (``stage2_hit`` into
+the outer entries, the arbiter entries into the frame buffer) now run
+from a free-running register into a gated bank whose clock arrives at
+another time (design review, R5-2).
+
+On T3's global routes 400 registers arrived 1.3 ns late. Their branch
+crosses a lane's macro row twice, because the builder's legalization
+left ``clkbuf_4_9_1_clk_regs`` at y = 431 um, between a driver and four
+loads at y = 794 to 805 um, and the tap of two macros on
+``clknet_2_2_1_clk_regs`` loaded that net with 314 fF::
+
+   clkbuf_4_9_1_clk_regs/A   sg13g2_buf_16  3.743 slew 0.516 | net clknet_4_9_0_clk_regs  fo 1 cap 302.1
+   clkbuf_6_39_0_clk_regs/A  sg13g2_buf_16  4.303 slew 0.476 | net clknet_4_9_1_clk_regs  fo 4 cap 409.0
+
+82 of T3's 3,861 tree buffers lay more than 50 um outside the box of
+their driver and loads, against 32 of 2,849 in run r38. T4 put a buf_8
+beside each macro tap's driver, so that the trunk net carries one
+buffer input. The registers below stayed late, and the macros came out
+0.14 to 0.53 ns ahead, later than in T3, so the change was dropped. T5
+moved the displaced buffers back beside their pins (64, then 10 more
+in a second round), which cut the
+skew and left setup at -0.042 ns, but four macros (lane 0's plane 1
+pair, lane 2's plane 2 pair) then found no trunk net early enough
+within reach and clear of the macro rows, and read 0.192 to 0.292 ns.
+T6 counted the tap wire at the 0.11 ns a millimetre measured on T5's
+twelve taps, and the macro taps swung from round to round (lane 0's
+plane 1 even macro read -0.126 ns in round 3 and 0.782 ns in round 4),
+because the taps that the cheaper wire made attractive lie beyond a
+macro row, where the routes detour. T5 and T6 were reverted, and the
+flow keeps T3's tree.
+
+3. Placement buffers
+====================
+
+Global placement's timing repair built the fanout trees of run r38 out
+of sg13g2_buf_8 (7,466 of them, 0.176 mm2), where the Liberty fanout
+limit of 8 sets the load and sg13g2_buf_4 serves. With buf_8 and buf_16
+barred during global placement, T3's placed and repaired database holds
+10,633 buf_4 and 80 buf_8, and its buffer area fell from 0.226 to
+0.163 mm2. Setup after the tree's repair read -0.052 ns, against
++0.071 ns in T1 with the buf_8 trees.
+
+4. Trial T3 to sign-off
+=======================
+
+T3 was routed with ``make views THREADS=4 ROUTE_THREADS=8`` beside the
+other trials, and revision A was signed off from commit 9060469, which
+adds the release's power and area goals to T3's configuration. The
+GDS was streamed after the sign-off run had started, so ``drc`` and
+``lvs`` ran again on their own (section 4.3). Revision B was not built.
+
+The stages took 330 s (placement), 177 s (repair), 360 s (tree),
+1,153 s (global route), 2,857 s (detailed route) and 1,750 s (repair on
+the extraction). The global routes had no overflow, detailed routing
+ended with 0 violations and 0 antenna violations, and the wire-order
+check found no split net after routing and after its repair. The
+repair on the extraction took setup from -0.094 to +0.016 ns at slow
+and hold from -0.002 to +0.007 ns at fast::
+
+   postroute: round 1 routed, extracted
+   slow   setup       0.016        0.000          0
+   fast   hold        0.007        0.000          0
+
+4.1 Sign-off of revision A
+--------------------------
+
+::
+
+   FAIL  clocks       13 of 16 items passed, 342 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.89788 ns (at most 0.5), g_lane[0].u_lane.p2_chain_valid$_DFF_PN0_/CLK at 4.24, mean 3.342; 1 of 213 port registers over
+   PASS  power        4 of 4 items passed, 442 s
+   FAIL  goals        9 of 10 items passed, 0 s
+           fail cell_area_um2: 1.8631e+06 (at most 1.85e+06)
+   SIGNOFF FAIL longbill_tf (not signed off): 25 passed; failed: drc, lvs, clocks, goals, record; not applicable: frozen, rebuilt, levels, faults
+
+Slack passed in both modes at every corner: setup +0.016 ns at slow
+and hold +0.007 ns at fast, extracted. Bench, coverage (100% of lines
+and branches), mutants (100% and 95%), equivalence, the gate-level
+simulation and the crossings passed on the gated netlist. The
+``record`` check compares every figure with ``runs/signoff.csv``, which
+holds run r38's, so it fails on every changed figure until a release
+run records its own.
+
+``clocks`` failed on one register. Sign-off counts 213 port registers
+in function mode, since ``scan_in[0]`` to ``scan_in[7]`` keep the
+links' budget there, and the first register of one core chain,
+``g_lane[0].u_lane.p2_chain_valid``, hung on a leaf of the late branch
+of section 2. The flow's port taps took only the link and track
+registers (206), so commit e020fb0 gives the first register of each
+core chain a port tap as well, and ``make clock-skew`` counts them.
+That change has been through the tree stage only (section 5).
+
+4.2 Power and area
+------------------
+
+The table below compares the power groups of ``make accounting`` on
+the sustained workload with run r38's.
+
+================================= ================ ==========
+Group                             r38 (mW)         T3 (mW)
+================================= ================ ==========
+Clock tree                        77.7             31.3
+Flip-flops                        62.5             30.2
+Macros                            10.1             10.1
+Buffers                           9.6              8.4
+Spare flip-flops                  4.3              4.0
+Logic, inverters, delay cells     4.8              4.9
+Clock gates                       0.05, with ties  0.2
+Total                             169.1            89.2
+================================= ================ ==========
+
+The gated flip-flops of the binners, issuer, arbiter and output buffer
+draw 0.1 to 1.0 uW each against 5.0 to 5.9 uW before, and the clock
+tree below their gates is idle in most cycles. Power is 89.2 mW against
+the goal of 130 mW.
+
+The next table gives the final cell area by class, in um2.
+
+================================= ========== ==========
+Class                             r38        T3
+================================= ========== ==========
+Flip-flops                        839,833    839,858
+Logic                             505,971    467,892
+Inverters                         38,788     37,808
+Buffers                           231,830    169,334
+Clock tree                        147,598    118,108
+Hold delay cells                  21,114     50,948
+Ties                              91,620     41,346
+Spare gates and flip-flops        71,125     66,759
+Spare ties                        66,044     61,987
+Antenna diodes                    6,891      6,722
+Clock gates                       463        2,375
+Total                             2,021,276  1,863,140
+================================= ========== ==========
+
+The routed cell area is 1.863 mm2 against the goal of 1.85 mm2. The
+hold delay cells alone grew by 0.030 mm2, 2,000 of them at the tree
+stage and 1,086 more on the global routes, where the late branch of
+section 2 widened the skew. Utilization was 51.11% at the floorplan and
+61.64% routed.
+
+4.3 Own checks
+--------------
+
+``make accounting``, ``make scan-shift`` (nine chains), ``make
+reset-x`` (no unknown control output on the synthesized and final
+netlists), ``make arbiter-reserve`` (decision stage 0.883 ns, compare
+stage 1.349 ns, against 0.5 ns), ``make net-parts``, ``make
+utilization`` and ``make spares`` (3.58% of the routed cells, 47 of 47
+places, 657 spare flops on clock leaves and scan chains) passed.
+``make clock-skew`` failed at slow on one macro::
+
+   clock_skew: FAIL slow g_lane[1].u_lane.mem_p2_odd.u_macro/A_CLK clock 0.605 ns ahead of the mean register, wanted 0.30 to 0.60
+   clock_skew: slow 206 port registers, insertion 3.153 to 3.423 ns, skew 0.270 ns, worst +0.189 ns from the mean
+
+The other eleven macros lay 0.308 to 0.553 ns ahead at slow and all
+twelve 0.150 to 0.333 ns at fast. The global routes had read them
+0.331 to 0.700 ns ahead. The register mean at slow was 3.234 ns
+against 2.606 ns in run r38.
+
+4.4 DRC and LVS
+---------------
+
+The sign-off run found no GDS, because ``make views`` had not streamed
+it, so ``drc`` and ``lvs`` failed there with ``there is no file
+build/longbill_tf/final.gds``. After ``make final`` streamed it from the
+same database, ``signoff run --only drc,lvs`` passed both::
+
+   PASS  lvs          10 of 10 items passed, 1194 s
+   PASS  drc          3 of 3 items passed, 3304 s
+
+5. Findings left open
+=====================
+
+The following stay open for release 1.1's run, each in
+``signoff/pending`` where a check fails on it.
+
+* Area. The routed cells are 0.013 mm2 over the goal. The hold delay
+  cells (0.051 mm2) and the tree's late branch on the global routes are
+  the cause that T5 addressed, and the placement buffers, now buf_4,
+  are the next lever (section 6).
+* Port registers. Commit e020fb0 taps the first register of each core
+  scan chain, which has been through the tree stage of T3's placement
+  (63 port tap buffers against 48), not through a routed build.
+* Macro advance. One macro was 5 ps over its window on T3's routed
+  layout, and the outer macro rows have few early trunk nets to tap.
+* Margins. Setup +0.016 ns and hold +0.007 ns at sign-off are thin, and
+  the worst clock pin reads 141 ps of slew at typical against 150 ps.
+  On T3's routed layout with the sign-off's slow extraction, the worst
+  clock pin read 0.191 ns at slow (five over 0.15 ns), the macro
+  buffers' inputs up to 0.256 ns (design review R5-3) and the first
+  loads of three clock gates 0.146 to 0.169 ns (R5-4). The clock gates'
+  enables read up to 1.89 ns of slew at slow, within the Liberty limit,
+  which the electrical check found no pin over.
+* Insertion. The register mean is 3.234 ns at slow against 2.606 ns
+  in run r38, and the balancing chain at the root of ``clk_regs``
+  spends 1.0 ns of buf_16 delay buffers.
+
+SECTION6

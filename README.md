@@ -88,6 +88,7 @@ off.
 | Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | met: 3.58%, 47 of 47 places | `make spares` |
 | Utilization | 52% at the floorplan | 51.87% | 51.11%, 61.64% routed | `make utilization` |
 | Mutants | 85% and 70% | 100% and 90% | 100% and 95% | `mutants` |
+| DRC and LVS | clean | met | met: run apart once the GDS was streamed | `drc`, `lvs` |
 | Revision B | both revisions signed off | SIGNOFF PASS | not built | `make signoff` |
 
 ## Targets and measured results

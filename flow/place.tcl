@@ -66,10 +66,10 @@ puts [format "cell area %.0f um2, row area %.0f um2, target density %.2f" $cell_
 #
 # Its repair took sg13g2_buf_8 for 7,110 of the fanout trees' buffers
 # (0.168 mm2 in trial T1 of run record r39), where the fanout limit of
-# 8 sets the load and sg13g2_buf_4 is enough, so the two largest
-# buffers are barred as well. Setup repair sizes up the ones
-# on slow paths.
-set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+# 8 sets the load and sg13g2_buf_2 is enough, so the two largest
+# buffers are barred as well and sg13g2_buf_2 is allowed. Setup repair
+# sizes up the ones on slow paths.
+set weak_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 set strong_buffers [get_lib_cells {sg13g2_buf_8 sg13g2_buf_16}]
 set_dont_use $weak_buffers
 set_dont_use $strong_buffers

@@ -130,3 +130,72 @@ proc split_diode_nets {block limit round} {
     }
     return $added
 }
+
+# A clock net that the diodes take over the limit is split in two by a
+# copy of its driving buffer, beside it and on the same input net, which
+# takes half of the sinks, so that both halves keep the tree's level and
+# arrival. The diodes stay with the original net. Repair leaves clock
+# nets alone, and trial T8 of run record r39 stopped on a lane leaf with
+# eight sinks and three diodes. Returns the buffers added.
+proc split_clock_diode_nets {block limit round} {
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads  {}
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![$iterm isInputSignal]} {
+                continue
+            } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || $diodes == 0 || [llength $loads] + $diodes <= $limit} continue
+        set source [$driver getInst]
+        if {![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+            error "split_clock_diode_nets: [$net getName] is over the limit and driven by [$source getName], not a buffer"
+        }
+        set input [[$source findITerm A] getNet]
+        set input_loads 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr input_loads
+            }
+        }
+        if {$input_loads >= $limit} {
+            error "split_clock_diode_nets: [$input getName] has no room for a copy of [$source getName]"
+        }
+
+        set ranked {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend ranked [list $x $y $iterm]
+        }
+        set ranked [lsort -integer -index 1 [lsort -integer -index 0 $ranked]]
+        set moved  [lrange $ranked [expr {[llength $ranked] / 2}] end]
+
+        set name  clock_split_${round}_$added
+        set copy  [odb::dbInst_create $block [$source getMaster] $name]
+        set split [odb::dbNet_create $block ${name}_net]
+        $split setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $split
+        foreach entry $moved {
+            set iterm [lindex $entry 2]
+            $iterm disconnect
+            $iterm connect $split
+        }
+        lassign [$source getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        puts [format "split_clock_diode_nets: %s takes %d of the %d sinks of %s, beside %d diodes" \
+            $name [llength $moved] [llength $loads] [$net getName] $diodes]
+        incr added
+    }
+    return $added
+}

@@ -309,6 +309,7 @@ for {set round 1} {1} {incr round} {
     }
 
     split_diode_nets $block $max_fanout $round
+    split_clock_diode_nets $block $max_fanout $round
 
     # The buffers of this repair took 26 ps of fast-corner hold slack
     # in run r25a, so hold is repaired again behind them.

@@ -190,7 +190,9 @@ proc retap {block buffers sinks wanted nets {measured 0}} {
 # net. Each group gets a buffer of its own beside it. Sign-off counts
 # the first register of each core scan chain among the port registers,
 # since scan_in keeps the links' budget in function mode, and trial T3
-# of run record r39 left one of them 0.9 ns late at slow.
+# of run record r39 left one of them 0.9 ns late at slow. A tap is
+# always a free-running net, so a first register behind a clock gate
+# keeps its gated leaf, or it would lose its gate (trial T9 moved five).
 proc is_buffer {inst} {
     return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -236,11 +238,18 @@ proc port_registers {block} {
 
 proc port_register_buffers {block} {
     set dbu [$block getDbUnitsPerMicron]
+    set root [[$block findBTerm clk] getNet]
     set groups [dict create]
+    set gated 0
     foreach inst [port_registers $block] {
         set iterm [$inst findITerm CLK]
+        if {![free_running [$iterm getNet] $root]} {
+            incr gated
+            continue
+        }
         dict lappend groups [[$iterm getNet] getName] $iterm
     }
+    puts "clock taps: $gated port registers behind a clock gate keep their own leaf"
 
     set index 0
     dict for {net_name iterms} $groups {

@@ -19,7 +19,7 @@ gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_4 at placement. Its trial T3 (run r39, commit b2d8c89) measured 89.2 mW on the sustained workload against 169.1 mW, and 1.863 mm2 of routed cells against 2.021 mm2 and the goal of 1.85 mm2. Its sign-off run of revision A passed slack (+0.016 ns setup, +0.007 ns hold) and failed `clocks` on one scan chain's first register, which the flow now taps as a port register (commit e020fb0, not yet rebuilt), and `goals` on the area; `make clock-skew` found one macro 0.605 ns ahead, 5 ps over its window. These items stand in `signoff/pending`.
+**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_2 at placement. Its trial T3 (run r39, commit b2d8c89) measured 89.2 mW on the sustained workload against 169.1 mW, and 1.863 mm2 of routed cells against 2.021 mm2 and the goal of 1.85 mm2. Its sign-off run of revision A passed slack (+0.016 ns setup, +0.007 ns hold) and failed `clocks` on one scan chain's first register, which the flow now taps as a port register (commit e020fb0, not yet rebuilt), and `goals` on the area; `make clock-skew` found one macro 0.605 ns ahead, 5 ps over its window. Trial T10 (commit 9bc2d31, the flow of main) builds the fanout trees of buf_2, leaves gated first registers on their leaves and splits a clock net that diodes take over the fanout limit; it reached 1.812 mm2 of standard cells on the global routes, against T3's 1.862 mm2 there. These items stand in `signoff/pending`.
 
 Release 1.0.1 is described below.
 Its release run r38 is one clean `make signoff` of commit 028f9e6 on a

@@ -281,4 +281,63 @@ The following stay open for release 1.1's run, each in
   in run r38, and the balancing chain at the root of ``clk_regs``
   spends 1.0 ns of buf_16 delay buffers.
 
-SECTION6
+6. Trials after T3's sign-off
+=============================
+
+The following trials tried the fixes of section 5 up to the global
+routes.
+
+============= ============ ======================================================= =============
+Trial         Commit       Change                                                  Stage reached
+============= ============ ======================================================= =============
+T7            e020fb0      T3's placement with scan chains' first registers        clock tree
+                           tapped as port registers
+T8            571fcf0      e020fb0 with sg13g2_buf_2 allowed in global placement's global route,
+                           repair, from a new synthesis (release 1.1's RTL)         stopped
+T9            e020fb0      release 1.1's RTL and flow, without T8's change          global route
+T10           9bc2d31      T8's placement, with the fixes of 1f19907 (clock net     RESULT10
+                           split) and 52188aa (gated first registers)
+============= ============ ======================================================= =============
+
+T8's fanout trees took 8,414 sg13g2_buf_2 instead of buf_4, and its
+standard cells at the tree stage came to 1.780 mm2, against 1.833 mm2
+for T9, with 1,479 hold cells against 1,926 and setup -0.048 ns against
+-0.069 ns. Its global-route stage stopped after four rounds on one
+clock net, which the antenna repair had given three diodes beside its
+eight sinks::
+
+   groute:   fanout 11 on clkbuf_4_7__f_g_lane\[2\].lane_gclk/X
+   Error: groute.tcl, 331 groute: electrical misses are left after four repairs behind the antenna diodes
+
+Repair leaves clock nets alone, so commit 1f19907 splits such a net by
+a copy of its driving buffer on the same input net, which takes half of
+the sinks and keeps their level.
+
+T9 read -1.416 ns of setup on its global routes, and its clock skew rose
+to 2.3 ns at slow. Tracing its port taps showed that commit e020fb0 had
+put five scan chains' first registers that sit behind clock gates (two
+outer bank entries, an inner occupancy bank, the ring's cut copy and a
+lane slot word) onto free-running taps, which changes their function.
+Commit 52188aa leaves a first register behind a gate on its gated leaf.
+
+T10 is the flow of main at the end of this run. The table below
+compares it with T3 up to the global routes.
+
+=============================== ============== ==============
+Figure                          T3             T10
+=============================== ============== ==============
+Port tap buffers                48             56, five gated first
+                                               registers left on their
+                                               leaves
+Tree: setup, slow (ns)          -0.052         -0.048
+Tree: skew, slow / fast (ns)    1.169 / 0.621  0.897 / 0.509
+Tree: hold cells                2,000          1,484
+Routes: setup, slow (ns)        -0.070         -0.109
+Routes: skew, slow / fast (ns)  1.848 / 0.990  1.957 / 0.990
+Routes: macro advance, slow     0.331 to 0.700 0.316 to 0.620
+Standard cells at the global    1.862 mm2      1.812 mm2
+routes
+=============================== ============== ==============
+
+T10's diode repair split no clock net, since no clock net went over the
+limit in its rounds. FINAL10

@@ -146,7 +146,7 @@ and does not copy.
 | `make place` | floorplan, power grid, scan, spares, placement and repair, with the logic's and the macros' tie cells shared along the rows (`ties.rpt` lists every shared net) |
 | `make timing` | placed timing of both modes at both corners |
 | `make cts` | clock trees, early macro clocks, repair after the tree |
-| `make groute` | tracks, macro antenna diodes, global routing, the clock taps again on the routes (the macro taps measured and retapped up to three times), then slew, capacitance, setup and hold repair on the global routes; `groute_clocks.rpt` gives every macro's clock advance |
+| `make groute` | tracks, macro antenna diodes, global routing, the clock taps again on the routes (the macro taps measured and retapped up to three times), then slew, capacitance, setup and hold repair on the global routes, repeated behind the antenna diodes (a clock net that diodes take over the fanout limit is split by a copy of its buffer); `groute_clocks.rpt` gives every macro's clock advance |
 | `make route` | filler cells and detailed routing with Via1 to Via4 cuts 0.23 um apart (`ROUTE_THREADS`, 12); the next stage starts only once `scripts/net_parts.py` finds no net that the wire ordering splits (`logs/route_parts.log`) |
 | `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28); the wire-order check again before `make final` (`logs/postroute_parts.log`) |
 | `make final` | final database, netlist, DEF and GDS, from the repaired routed database |

@@ -130,7 +130,7 @@ so sign-off has no timing step across levels.
 | Repeatable build | the same outputs from the same commit | not met: every stage gave the figures of run r37 (9dec0e8's scripts, another machine), but a second build of 028f9e6 gave another synthesized netlist, four buffer names of lane 0 swapped by Yosys's `insbuf`, and so other bytes at every later stage (pending row `repeat_build`, 'tool:'); synthesis names those buffers after their nets from commit 026ca12 on; digests in `runs/r38_digests/` | the ECO gave run r37's figures; digests in `runs/r38_digests/` | `make compare-builds` |
 | Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 (run r21, commit 0321d56) | not measured | `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |
-| CI time | about 20 minutes | 1246 s locally on 026ca12 with an empty HOME, beside a build of the flow (14 passed, 0 failed); 1328 s on the landing CI run of e1b624b | | `.ci/run` |
+| CI time | about 20 minutes | 1246 s locally on 026ca12 with an empty HOME, beside a build of the flow (14 passed, 0 failed); 1328 s on the landing CI run of e1b624b; 981 s locally on 5b61b78 (release 1.1's work) with an empty HOME, beside a detailed routing run (14 passed, 0 failed) | | `.ci/run` |
 
 ## Building
 

@@ -254,11 +254,11 @@ same database, ``signoff run --only drc,lvs`` passed both::
    PASS  lvs          10 of 10 items passed, 1194 s
    PASS  drc          3 of 3 items passed, 3304 s
 
-5. Findings left open
-=====================
+5. Findings on T3
+=================
 
-The following stay open for release 1.1's run, each in
-``signoff/pending`` where a check fails on it.
+T3 left the following findings. Section 6 gives what the later trials
+made of them.
 
 * Area. The routed cells are 0.013 mm2 over the goal. The hold delay
   cells (0.051 mm2) and the tree's late branch on the global routes are
@@ -295,8 +295,8 @@ T7            e020fb0      T3's placement with scan chains' first registers     
 T8            571fcf0      e020fb0 with sg13g2_buf_2 allowed in global placement's global route,
                            repair, from a new synthesis (release 1.1's RTL)         stopped
 T9            e020fb0      release 1.1's RTL and flow, without T8's change          global route
-T10           9bc2d31      T8's placement, with the fixes of 1f19907 (clock net     RESULT10
-                           split) and 52188aa (gated first registers)
+T10           9bc2d31      T8's placement, with the fixes of 1f19907 (clock net     sign-off of
+                           split) and 52188aa (gated first registers)              revision A
 ============= ============ ======================================================= =============
 
 T8's fanout trees took 8,414 sg13g2_buf_2 instead of buf_4, and its
@@ -339,5 +339,65 @@ Standard cells at the global    1.862 mm2      1.812 mm2
 routes
 =============================== ============== ==============
 
-T10's diode repair split no clock net, since no clock net went over the
-limit in its rounds. FINAL10
+T10's diode repair split no clock net, since none went over the limit
+in its rounds. T10 was then routed (``make final views THREADS=6
+ROUTE_THREADS=12``, alone on the machine but for a CI run) and signed
+off like T3, with ``drc`` and ``lvs`` in a run of their own. Detailed
+routing ended with 0 violations and 0 antenna violations, and the
+repair on the extraction left setup at +0.165 ns and hold at +0.049 ns::
+
+   PASS  clocks       16 of 16 items passed, 444 s
+   PASS  goals        10 of 10 items passed, 0 s
+   FAIL  record       13 of 17 items passed, 0 s
+   SIGNOFF FAIL longbill_tf (not signed off): 27 passed; failed: record; not applicable: frozen, rebuilt, levels, faults; not run: drc, lvs
+
+The table below gives T10's sign-off figures beside T3's and run r38's.
+
+=============================== ============ ============ ============
+Figure                          r38          T3           T10
+=============================== ============ ============ ============
+Power, sustained workload (mW)  169.1        89.2         87.1
+Clock tree power (mW)           77.7         31.3         30.5
+Routed standard cells (mm2)     2.021        1.863        1.813
+Buffers (mm2)                   0.232        0.169        0.130
+Hold delay cells (mm2)          0.021        0.051        0.043
+Setup, slow (ns)                +0.295       +0.016       +0.165
+Hold, fast (ns)                 +0.050       +0.007       +0.049
+Port registers, slow (ns)       0.235        0.898        0.268
+Clock-pin slew, typical (ps)    111          141          113
+Mutants, main / control         100% / 90%   100% / 95%   96.7% / 95%
+=============================== ============ ============ ============
+
+``record`` fails because ``runs/signoff.csv`` holds run r38's figures.
+Of the own checks, ``make spares`` (3.59%, 49 of 49 places, 641 spare
+flops on clock leaves and scan chains), ``make utilization`` (51.16% at
+the floorplan, 60.61% routed) and ``make accounting`` passed. ``make
+clock-skew`` failed at slow on three macros and one port register::
+
+   clock_skew: FAIL slow g_lane[1].u_lane.mem_p1_odd.u_macro/A_CLK clock 0.648 ns ahead of the mean register, wanted 0.30 to 0.60
+   clock_skew: FAIL slow 213 port registers, insertion 2.908 to 3.339 ns, skew 0.431 ns, worst -0.258 ns from the mean at g_link[1].u_link.data_pin[20]$_DFF_P_, limit 0.21 ns
+
+The other nine macros lay 0.346 to 0.514 ns ahead at slow, and all
+twelve 0.153 to 0.324 ns at fast. Sign-off's own port limit of 0.5 ns
+passed, and the project's 0.21 ns, the setup uncertainty that the port
+budgets keep, did not. T10's ``drc`` and ``lvs`` run had not ended
+when this record was written, so they are not read here.
+
+7. Left open
+============
+
+* Macro advance and port registers (``make clock-skew``): lane 1's
+  macros run up to 0.048 ns too far ahead, and a link pin register
+  0.048 ns beyond 0.21 ns. The macro taps find few trunk nets of the
+  right arrival (section 2), and the port taps, aimed on the global
+  routes, drift on the extraction.
+* Hold delay cells: 0.043 mm2 against 0.021 mm2 in run r38. At least
+  804 of T3's 3,120 sit on scan paths (Q to SCD) between registers on
+  different clock trees, against 348 in run r38, and 208 between the
+  arbiter entries and the frame buffer. Ordering each scan chain by
+  clock net would remove most of the first kind.
+* Insertion: the balancing chain at the root of ``clk_regs`` (eight
+  buf_16, 1.0 ns at slow) and the late branch across a macro row
+  (section 2) remain.
+* Revision B was not built on T3 or T10, and no second build was made
+  for the repeatable-build item.

@@ -488,3 +488,39 @@ layout, so it has a record and no row.
      - not read
      - not run
      - not read
+   * - r39 T7
+     - e020fb0 on T3's placement, scan chains' first registers tapped
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - r39 T8
+     - 571fcf0, release 1.1's RTL, sg13g2_buf_2 fanout trees at placement
+     - global route, stopped on a clock net with three diodes (fanout 11)
+     - -0.048 (after the tree)
+     - -0.048 (after the tree)
+     - +0.078 (fast, after the tree)
+     - not read
+     - not run
+     - 1.780 (standard cells at the tree)
+   * - r39 T9
+     - e020fb0, release 1.1's RTL with buf_4 fanout trees; five gated first registers moved to free taps
+     - global route
+     - -1.416
+     - -12.869
+     - +0.080 (fast)
+     - not read
+     - not run
+     - 1.833 (standard cells at the tree)
+   * - r39 T10
+     - 9bc2d31 on T8's placement, the flow of main; sign-off of revision A
+     - sign-off of revision A (SIGNOFF FAIL: record only; drc and lvs not read)
+     - +0.165 (extracted; -0.109 on the global routes)
+     - 0.000 (extracted)
+     - +0.049 (extracted, fast)
+     - 0
+     - 0 router violations
+     - 1.813 (routed standard cells)

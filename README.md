@@ -19,7 +19,7 @@ gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_2 at placement. Its trial T3 (run r39, commit b2d8c89) measured 89.2 mW on the sustained workload against 169.1 mW, and 1.863 mm2 of routed cells against 2.021 mm2 and the goal of 1.85 mm2. Its sign-off run of revision A passed slack (+0.016 ns setup, +0.007 ns hold) and failed `clocks` on one scan chain's first register, which the flow now taps as a port register (commit e020fb0, not yet rebuilt), and `goals` on the area; `make clock-skew` found one macro 0.605 ns ahead, 5 ps over its window. Trial T10 (commit 9bc2d31, the flow of main) builds the fanout trees of buf_2, leaves gated first registers on their leaves and splits a clock net that diodes take over the fanout limit; it reached 1.812 mm2 of standard cells on the global routes, against T3's 1.862 mm2 there. These items stand in `signoff/pending`.
+**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_2 at placement. Trial T10 of run r39 built this flow (commit 9bc2d31) to a routed layout and signed off revision A: 27 checks passed, 87.1 mW on the sustained workload against 169.1 mW, 1.813 mm2 of routed cells against 2.021 mm2, setup +0.165 ns and hold +0.049 ns, and only `record` failed, since `runs/signoff.csv` still holds release 1.0.1's figures. DRC and LVS of T10 were not read, and revision B was not built. `make clock-skew` failed: three of lane 1's macros run 0.607 to 0.648 ns ahead against 0.30 to 0.60 ns, and one link pin register 0.258 ns before the register mean against 0.21 ns. These items stand in `signoff/pending`.
 
 Release 1.0.1 is described below.
 Its release run r38 is one clean `make signoff` of commit 028f9e6 on a
@@ -69,27 +69,28 @@ an empty build folder in a clean checkout of that commit.
 | 1.0 | 6f83af2, whose flow and ECO scripts are those of fd68247, on which the release run ended | r33 | SIGNOFF FAIL, 28 passed, `parasitics` failed | SIGNOFF FAIL, 30 passed, `parasitics` failed | `parasitics` of both revisions under a pending row starting 'tool:': two spare tie-low nets, joined in metal and LVS clean, were split into two trees by the extraction's wire ordering. Closed in runs r34 and r35, where every spare input got a tie cell of its own, so that every tie net has two pins |
 | 1.0.1 | 028f9e6, whose flow, ECO and sign-off scripts are those of 9dec0e8; the record, documents and digest lists landed in later commits, and commit 026ca12 changes synthesis after the release | r38 (run r37 of 9dec0e8 passed revision A, and its machine was shut down during revision B's sign-off run) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | a second build of 028f9e6 gave another synthesized netlist (four buffer names swapped by Yosys's `insbuf`), so a rebuild does not give r38's bytes from synthesis on; pending row `repeat_build` ('tool:'), fixed in synthesis after the release (026ca12) and to be shown by the next release run |
 
-## Release 1.1 goals and trial T3
+## Release 1.1 goals and trials
 
 Release 1.1 keeps every target below and adds two goals, which the
 sign-off configurations of both revisions hold. The figures come from
-trial T3 of run r39 (commit b2d8c89 with the goals of 9060469), built
-beside other work and not a release run, with revision A alone signed
-off.
+trials T3 (commit b2d8c89) and T10 (commit 9bc2d31, the flow of main)
+of run r39, built beside other work and not release runs, with
+revision A alone signed off.
 
-| Goal or target | Limit | Release 1.0.1 (r38) | Trial T3 (r39) | Check |
-|---|---|---|---|---|
-| Power, sustained workload | 130 mW at most | 169.1 mW | met: 89.2 mW (clock tree 31.3, flip-flops 30.2, macros 10.1) | `power`, `goals` |
-| Routed standard-cell area | 1.85 mm2 at most | 2.021 mm2 | not met: 1.863 mm2 (hold delay cells 0.051 mm2) | `goals`, `make accounting` |
-| Setup and hold, sign-off | met at every corner | +0.295 / +0.050 ns | met: +0.016 ns at slow, +0.007 ns at fast | `slack` |
-| Port registers | within 0.5 ns of the mean | 0.235 ns | not met: one scan chain's first register 0.898 ns late at slow (tapped from commit e020fb0) | `clocks` |
-| Clock-pin slew | 150 ps at typical | 111 ps | met: 141 ps | `clocks` |
-| Macro clock advance | 0.30 to 0.60 ns at slow | 0.395 to 0.573 ns | not met: 0.308 to 0.605 ns | `make clock-skew` |
-| Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | met: 3.58%, 47 of 47 places | `make spares` |
-| Utilization | 52% at the floorplan | 51.87% | 51.11%, 61.64% routed | `make utilization` |
-| Mutants | 85% and 70% | 100% and 90% | 100% and 95% | `mutants` |
-| DRC and LVS | clean | met | met: run apart once the GDS was streamed | `drc`, `lvs` |
-| Revision B | both revisions signed off | SIGNOFF PASS | not built | `make signoff` |
+| Goal or target | Limit | Release 1.0.1 (r38) | Trial T3 | Trial T10 | Check |
+|---|---|---|---|---|---|
+| Power, sustained workload | 130 mW at most | 169.1 mW | 89.2 mW | met: 87.1 mW (clock tree 30.5, flip-flops 30.3, macros 10.1) | `power`, `goals` |
+| Routed standard-cell area | 1.85 mm2 at most | 2.021 mm2 | 1.863 mm2, not met | met: 1.813 mm2 | `goals`, `make accounting` |
+| Setup and hold, sign-off | met at every corner | +0.295 / +0.050 ns | +0.016 / +0.007 ns | met: +0.165 ns at slow, +0.049 ns at fast | `slack` |
+| Port registers | within 0.5 ns of the mean | 0.235 ns | 0.898 ns, not met (a scan chain's first register) | met: 0.268 ns | `clocks` |
+| Port registers, own check | within 0.21 ns | 0.076 ns | 0.189 ns | not met: 0.258 ns | `make clock-skew` |
+| Clock-pin slew | 150 ps at typical | 111 ps | 141 ps | met: 113 ps | `clocks` |
+| Macro clock advance | 0.30 to 0.60 ns at slow | 0.395 to 0.573 ns | 0.308 to 0.605 ns, not met | not met: 0.346 to 0.648 ns | `make clock-skew` |
+| Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | 3.58%, 47 of 47 | met: 3.59%, 49 of 49 | `make spares` |
+| Utilization | 52% at the floorplan | 51.87% | 51.11%, 61.64% routed | 51.16%, 60.61% routed | `make utilization` |
+| Mutants | 85% and 70% | 100% and 90% | 100% and 95% | met: 96.7% and 95% | `mutants` |
+| DRC and LVS | clean | met | met, run apart once the GDS was streamed | not read | `drc`, `lvs` |
+| Revision B | both revisions signed off | SIGNOFF PASS | not built | not built | `make signoff` |
 
 ## Targets and measured results
 

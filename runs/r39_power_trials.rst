@@ -390,7 +390,12 @@ when this record was written, so they are not read here.
   macros run up to 0.048 ns too far ahead, and a link pin register
   0.048 ns beyond 0.21 ns. The macro taps find few trunk nets of the
   right arrival (section 2), and the port taps, aimed on the global
-  routes, drift on the extraction.
+  routes, drift on the extraction. The global routes aim the macros
+  0.06 ns above the window's middle, because run r26 read the advance
+  that much higher there than extracted. T3 agreed (0.02 to 0.15 ns
+  higher on the routes), but T10 read ten of its twelve macros 0.03 to
+  0.14 ns lower on the routes than extracted, and two 0.04 ns higher,
+  so the offset no longer has a fixed sign.
 * Hold delay cells: 0.043 mm2 against 0.021 mm2 in run r38. At least
   804 of T3's 3,120 sit on scan paths (Q to SCD) between registers on
   different clock trees, against 348 in run r38, and 208 between the

@@ -393,8 +393,8 @@ when this record was written, so they are not read here.
   routes, drift on the extraction. The global routes aim the macros
   0.06 ns above the window's middle, because run r26 read the advance
   that much higher there than extracted. T3 agreed (0.02 to 0.15 ns
-  higher on the routes), but T10 read ten of its twelve macros 0.03 to
-  0.14 ns lower on the routes than extracted, and two 0.04 ns higher,
+  higher on the routes), but T10 read eleven of its twelve macros 0.03 to
+  0.14 ns lower on the routes than extracted, and one 0.04 ns higher,
   so the offset no longer has a fixed sign.
 * Hold delay cells: 0.043 mm2 against 0.021 mm2 in run r38. At least
   804 of T3's 3,120 sit on scan paths (Q to SCD) between registers on

@@ -380,8 +380,11 @@ clock-skew`` failed at slow on three macros and one port register::
 The other nine macros lay 0.346 to 0.514 ns ahead at slow, and all
 twelve 0.153 to 0.324 ns at fast. Sign-off's own port limit of 0.5 ns
 passed, and the project's 0.21 ns, the setup uncertainty that the port
-budgets keep, did not. T10's ``drc`` and ``lvs`` run had not ended
-when this record was written, so they are not read here.
+budgets keep, did not. T10's ``drc`` and ``lvs``, in a run of their
+own on the GDS that ``make final`` streamed, passed::
+
+   PASS  lvs          10 of 10 items passed, 1038 s
+   PASS  drc          3 of 3 items passed, 2888 s
 
 7. Left open
 ============

@@ -517,10 +517,10 @@ layout, so it has a record and no row.
      - 1.833 (standard cells at the tree)
    * - r39 T10
      - 9bc2d31 on T8's placement, the flow of main; sign-off of revision A
-     - sign-off of revision A (SIGNOFF FAIL: record only; drc and lvs not read)
+     - sign-off of revision A (SIGNOFF FAIL: record only; drc and lvs passed in a run of their own)
      - +0.165 (extracted; -0.109 on the global routes)
      - 0.000 (extracted)
      - +0.049 (extracted, fast)
      - 0
-     - 0 router violations
+     - 0 router violations; DRC 0 markers
      - 1.813 (routed standard cells)

@@ -19,7 +19,7 @@ gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_2 at placement. Trial T10 of run r39 built this flow (commit 9bc2d31) to a routed layout and signed off revision A: 27 checks passed, 87.1 mW on the sustained workload against 169.1 mW, 1.813 mm2 of routed cells against 2.021 mm2, setup +0.165 ns and hold +0.049 ns, and only `record` failed, since `runs/signoff.csv` still holds release 1.0.1's figures. DRC and LVS of T10 were not read, and revision B was not built. `make clock-skew` failed: three of lane 1's macros run 0.607 to 0.648 ns ahead against 0.30 to 0.60 ns, and one link pin register 0.258 ns before the register mean against 0.21 ns. These items stand in `signoff/pending`.
+**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_2 at placement. Trial T10 of run r39 built this flow (commit 9bc2d31) to a routed layout and signed off revision A: 27 checks passed, 87.1 mW on the sustained workload against 169.1 mW, 1.813 mm2 of routed cells against 2.021 mm2, setup +0.165 ns and hold +0.049 ns, and only `record` failed, since `runs/signoff.csv` still holds release 1.0.1's figures. A run of its own passed DRC and LVS on T10's GDS. Revision B was not built. `make clock-skew` failed: three of lane 1's macros run 0.607 to 0.648 ns ahead against 0.30 to 0.60 ns, and one link pin register 0.258 ns before the register mean against 0.21 ns. These items stand in `signoff/pending`.
 
 Release 1.0.1 is described below.
 Its release run r38 is one clean `make signoff` of commit 028f9e6 on a
@@ -89,7 +89,7 @@ revision A alone signed off.
 | Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | 3.58%, 47 of 47 | met: 3.59%, 49 of 49 | `make spares` |
 | Utilization | 52% at the floorplan | 51.87% | 51.11%, 61.64% routed | 51.16%, 60.61% routed | `make utilization` |
 | Mutants | 85% and 70% | 100% and 90% | 100% and 95% | met: 96.7% and 95% | `mutants` |
-| DRC and LVS | clean | met | met, run apart once the GDS was streamed | not read | `drc`, `lvs` |
+| DRC and LVS | clean | met | met, run apart once the GDS was streamed | met, in a run of their own | `drc`, `lvs` |
 | Revision B | both revisions signed off | SIGNOFF PASS | not built | not built | `make signoff` |
 
 ## Targets and measured results

@@ -459,7 +459,7 @@ layout, so it has a record and no row.
      - 0.000 (extracted)
      - +0.007 (extracted, fast)
      - 0
-     - 0 router violations
+     - 0 router violations; DRC 0 markers
      - 1.863 (routed standard cells)
    * - r39 T4
      - T3's placement, a buf_8 beside each macro tap's driver (not kept)

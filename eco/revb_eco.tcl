@@ -923,12 +923,14 @@ dict for {label name} $register_names {
 }
 
 # flag registers
+set reclocked {}
 foreach label {cut_hold64 cut_hold65 overflow_flag0 overflow_flag1 snap_hold257 snap_hold258 flag_image0 flag_image1} {
     lassign [dict get $flop_plan $label] inst reach anchor
     lassign [dict get $flop_wiring $label] data clock branch reset text
     spare_pin $inst D [net_ref $data]
     if {[pin_net $inst CLK] ne $clock} {
         spare_pin $inst CLK $clock
+        lappend reclocked $inst
     }
     if {$reset ne ""} {
         spare_pin $inst RESET_B $reset
@@ -1047,6 +1049,26 @@ foreach iterm $moved_inputs {
     if {$source eq "NULL"} continue
     if {[distance [$source getInst] [$iterm getInst]] <= $relay_span} continue
     relay $net [list $iterm] "[plain [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+# A flag register moved onto a gated leaf is clocked up to 0.25 ns
+# before its scan successor on the register tree, and trial T10 of run
+# r39 missed hold by 12 ps at fast from snap_hold[258]'s Q to the next
+# SCD. The scan successors of every reclocked flop therefore take their
+# data through a relay pair.
+foreach inst $reclocked {
+    set net [[$inst findITerm Q] getNet]
+    set successors {}
+    foreach iterm [loads $net] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend successors $iterm
+        }
+    }
+    if {[llength $successors] == 0} {
+        puts "revb_eco: [plain $inst] drives no scan input directly"
+        continue
+    }
+    relay $net $successors "[plain [[lindex $successors 0] getInst]]/SCD, scan successor"
 }
 
 # Every changed net is routed again from scratch, so revision A's

@@ -201,99 +201,6 @@ proc route_detail {report} {
     }
 }
 
-# Macro and port register taps chosen again on the extracted layout.
-# The global routes read the register mean 0.38 ns later than the
-# extraction, and the trunk nets that feed the taps less late, so the
-# taps chosen there came out early: on trial T10 of run r39 the port
-# registers sat 0.13 ns before the mean on average, and three macros
-# ran over 0.60 ns ahead. On the extracted routes a tap wire of 700 um
-# added 0.04 to 0.07 ns, hence the lower wire delay here. Only buffers
-# outside their band move, and the changed nets are routed with the
-# round's repairs.
-#
-# A net that gains or loses a tap is routed again as a whole, which
-# moved the other macros on it by 0.11 to 0.19 ns in trial T11. So no
-# buffer moves onto a net that clocks a macro, and a macro buffer moves
-# only together with every other macro buffer on its net. The derates
-# are left out while measuring, as in make clock-skew.
-source $flow_dir/clock_taps.tcl
-
-proc retap_extracted {band_macro band_port extracted_wire_delay} {
-    global block
-    set_timing_derate -early 1.0 -cell_delay
-    set_timing_derate -late  1.0 -cell_delay
-    set_timing_derate -early 1.0 -net_delay
-    set_timing_derate -late  1.0 -net_delay
-    set register_mean [mean [register_arrivals clk arrival_max_rise]]
-    set nets [tree_nets $block]
-
-    # macro buffers by the net that feeds them
-    lassign [tap_buffers $block macro_clock_buffer_*] macro_buffers
-    array unset ::macro_taps
-    foreach buffer $macro_buffers {
-        lappend ::macro_taps([[[$buffer findITerm A] getNet] getName]) $buffer
-    }
-    set free_nets {}
-    foreach candidate $nets {
-        if {![info exists ::macro_taps([[lindex $candidate 0] getName])]} {
-            lappend free_nets $candidate
-        }
-    }
-
-    set moved 0
-    foreach {pattern wanted band reach candidates} [list \
-        macro_clock_buffer_* [expr {$register_mean - $::macro_advance}] $band_macro 950.0 [trunk_nets $free_nets] \
-        port_clock_buffer_*  $register_mean $band_port 700.0 $free_nets] {
-        lassign [tap_buffers $block $pattern] buffers sinks
-        set outside       {}
-        set outside_sinks {}
-        foreach buffer $buffers pins $sinks {
-            set finish [mean [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-            if {abs($finish - $wanted) > $band} {
-                lappend outside $buffer
-                lappend outside_sinks $pins
-            }
-        }
-        set movable       {}
-        set movable_sinks {}
-        foreach buffer $outside pins $outside_sinks {
-            set net [[$buffer findITerm A] getNet]
-            set kept 0
-            if {[info exists ::macro_taps([$net getName])]} {
-                foreach other $::macro_taps([$net getName]) {
-                    if {$other ni $outside} {
-                        set kept 1
-                    }
-                }
-            }
-            if {$kept} {
-                puts "postroute: [$buffer getName] stays, its net [$net getName] clocks a macro inside its band"
-                continue
-            }
-            lappend movable $buffer
-            lappend movable_sinks $pins
-        }
-        puts [format "postroute: %d of %d %s outside %.2f ns of %.3f ns, %d movable" \
-            [llength $outside] [llength $buffers] $pattern $band $wanted [llength $movable]]
-        foreach buffer $movable {
-            $buffer setDoNotTouch 0
-        }
-        set default_wire_delay $::wire_delay
-        set ::wire_delay $extracted_wire_delay
-        set ::tap_reach  $reach
-        incr moved [retap $block $movable $movable_sinks $wanted $candidates 1]
-        set ::wire_delay $default_wire_delay
-        foreach buffer $movable {
-            $buffer setDoNotTouch 1
-        }
-    }
-    puts "postroute: $moved tap buffers moved"
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late  1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late  1.05 -net_delay
-}
-
 # ------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------
@@ -355,9 +262,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # routed globally afresh once the repair and legalisation are done.
     set places_before [cell_places]
     set pins_before   [net_pins]
-    if {$round == 1} {
-        retap_extracted 0.10 0.12 0.00007
-    }
     est::set_parasitics_src placement
 
     set start [clock seconds]
@@ -513,7 +417,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 puts "postroute: $added_total cells added, $resized_total resized in all rounds"
-macro_advance_report $block $out_dir/postroute_clocks.rpt
 if {$markers > 0} {
     error "postroute: $markers router violations left"
 }

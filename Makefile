@@ -416,20 +416,27 @@ scan-shift:
 	    2>&1 | tee $(OWN)/scan_shift.log
 
 # Two scan inputs swapped must show as a chain that does not shift
-# through, and a missing netlist must fail too.
+# through, a single spare inverter in a chain as an inverted scan input,
+# and a missing netlist must fail too.
 scan-shift-bad:
-	@mkdir -p $(OWN)/scan_shift_bad
+	@mkdir -p $(OWN)/scan_shift_bad $(OWN)/scan_shift_inverted
 	python3 tests/scan_shift/break_chain.py $(SCAN_NETLIST) $(OWN)/scan_shift_bad/broken.v
 	@if python3 scripts/scan_shift.py --netlist $(OWN)/scan_shift_bad/broken.v --odb $(SCAN_ODB) \
 	    --out $(OWN)/scan_shift_bad > $(OWN)/scan_shift_bad.log 2>&1; then \
 	    echo "scan-shift-bad: the check passed a broken chain"; exit 1; fi
 	@grep -q 'bits checked, [1-9][0-9]* wrong' $(OWN)/scan_shift_bad.log || \
 	    { echo "scan-shift-bad: the simulation did not show the fault"; exit 1; }
+	python3 tests/scan_shift/invert_chain.py $(SCAN_NETLIST) $(OWN)/scan_shift_inverted/inverted.v
+	@if python3 scripts/scan_shift.py --netlist $(OWN)/scan_shift_inverted/inverted.v --odb $(SCAN_ODB) \
+	    --out $(OWN)/scan_shift_inverted > $(OWN)/scan_shift_inverted.log 2>&1; then \
+	    echo "scan-shift-bad: the check passed an inverted chain"; exit 1; fi
+	@grep -q 'an inverted scan input on' $(OWN)/scan_shift_inverted.log || \
+	    { echo "scan-shift-bad: the inverted scan input was not named"; exit 1; }
 	@if python3 scripts/scan_shift.py --netlist $(OWN)/missing.v --odb $(SCAN_ODB) \
 	    --out $(OWN)/scan_shift_bad > $(OWN)/scan_shift_missing.log 2>&1; then \
 	    echo "scan-shift-bad: the check passed without a netlist"; exit 1; fi
-	@grep FAIL $(OWN)/scan_shift_bad.log $(OWN)/scan_shift_missing.log
-	@echo "scan-shift-bad: the broken chain and the missing netlist were caught"
+	@grep FAIL $(OWN)/scan_shift_bad.log $(OWN)/scan_shift_inverted.log $(OWN)/scan_shift_missing.log
+	@echo "scan-shift-bad: the broken chain, the inverted chain and the missing netlist were caught"
 
 reset-x:
 	$(call need,python3)

@@ -50,7 +50,11 @@ if sorted(lengths) != list(range(9)):
 
 # Each scan_in port is followed through buffers, hold delay cells and
 # SCD pins, so that a failed shift can be told apart from a netlist that
-# differs from the database.
+# differs from the database. Revision B's ECO puts pairs of inverting
+# spare gates (inverter on A, nor2 on A, a21oi on B1) between some flag
+# registers and their scan successors, so the trace also passes through
+# spare gates on those pins and counts the inversions. A scan input
+# reached through an odd count is reported as inverted.
 with open(options.netlist) as source:
     text = source.read()
 cells = {}
@@ -65,14 +69,33 @@ for port, net in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
     aliases.setdefault(net, []).append(port)
 
 
+RELAY_PINS = {"sg13g2_inv_": "A", "sg13g2_nor2_": "A", "sg13g2_a21oi_": "B1"}
+
+
+def relay_pin(name, kind):
+    if not name.lstrip("\\").startswith("spare_"):
+        return None
+    for prefix, pin in RELAY_PINS.items():
+        if kind.startswith(prefix):
+            return pin
+    return None
+
+
 def reach(net):
-    nets = [net]
-    for current in nets:
-        nets.extend(aliases.get(current, []))
+    nets = [(net, 0)]
+    seen = {net}
+    for current, parity in nets:
+        following = [(port, parity) for port in aliases.get(current, [])]
         for name, pin in loads.get(current, []):
             kind, pins = cells[name]
             if kind.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
-                nets.append(pins["X"])
+                following.append((pins["X"], parity))
+            elif pin == relay_pin(name, kind) and "Y" in pins:
+                following.append((pins["Y"], 1 - parity))
+        for candidate in following:
+            if candidate[0] not in seen:
+                seen.add(candidate[0])
+                nets.append(candidate)
     return nets
 
 
@@ -80,15 +103,24 @@ mismatches = 0
 for chain in range(9):
     net = f"scan_in[{chain}]"
     count = 0
+    inverted = []
     while count <= 2 * max(lengths.values()):
         nets = reach(net)
-        ports = [name for name in nets if name.startswith("scan_out[")]
-        flops = [name for current in nets for name, pin in loads.get(current, []) if pin == "SCD"]
-        if len(flops) != 1:
+        ports = [name for name, parity in nets if name.startswith("scan_out[") and parity == 0]
+        flops = [name for current, parity in nets if parity == 0
+                 for name, pin in loads.get(current, []) if pin == "SCD"]
+        inverted = [name for current, parity in nets if parity == 1
+                    for name, pin in loads.get(current, []) if pin == "SCD"]
+        if len(flops) != 1 or inverted:
             break
         count += 1
         net = cells[flops[0]][1].get("Q", "")
-    end = ports[0] if ports else f"no port, {len(flops)} scan inputs on {net}"
+    if inverted:
+        end = f"an inverted scan input on {inverted[0]}, after {net}"
+    elif ports:
+        end = ports[0]
+    else:
+        end = f"no port, {len(flops)} scan inputs on {net}"
     if end != f"scan_out[{chain}]" or count != lengths[chain]:
         mismatches += 1
         print(f"{TAG}: FAIL netlist runs scan_in[{chain}] through {count} flops to {end}, "

@@ -293,9 +293,9 @@ Trial         Commit       Change                                               
 T7            e020fb0      T3's placement with scan chains' first registers        clock tree
                            tapped as port registers
 T8            571fcf0      e020fb0 with sg13g2_buf_2 allowed in global placement's global route,
-                           repair, from a new synthesis (release 1.1's RTL)         stopped
-T9            e020fb0      release 1.1's RTL and flow, without T8's change          global route
-T10           9bc2d31      T8's placement, with the fixes of 1f19907 (clock net     sign-off of
+                           repair, from a new synthesis (release 1.1's RTL)        stopped
+T9            e020fb0      release 1.1's RTL and flow, without T8's change         global route
+T10           9bc2d31      T8's placement, with the fixes of 1f19907 (clock net    sign-off of
                            split) and 52188aa (gated first registers)              revision A
 ============= ============ ======================================================= =============
 
@@ -386,7 +386,112 @@ own on the GDS that ``make final`` streamed, passed::
    PASS  lvs          10 of 10 items passed, 1038 s
    PASS  drc          3 of 3 items passed, 2888 s
 
-7. Left open
+7. Revision B on T10
+====================
+
+``make revb`` built revision B on T10's final database (38 spares, 0
+router and 0 antenna violations), and ``signoff run
+signoff/longbill_tf_revb.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` then
+failed one item at fast in both modes::
+
+   fail hold/func/fast_1p32V_m40C: -0.011726 ns (at least 0), spare_584_sdfrbpq_1/Q to spare_583_sdfrbpq_1/SCD; 1 of 27445 endpoints miss, by 0.01173 ns in all
+
+The ECO takes spare_584 for ``snap_hold[258]`` and moves its clock pin
+onto the leaf of the core hold gate, ``clknet_leaf_36_u_ring.u_core.hold_clk``,
+where it is clocked at 1.351 ns at fast. Its scan successor spare_583
+stays on a register leaf at 1.599 ns, and nothing lay between Q and
+SCD. Release run r38 had the same kind of path as its worst hold
+(spare_71 to ``g_link[0].u_link.data_pin[2]``, +0.011 ns), so it
+follows from the ECO and not from this tree. Since commit a8ad3d7 the
+ECO puts a relay pair (two free inverting spares) between each
+reclocked flag register's Q and every scan input that it drives
+directly. On T10 the ECO reclocks six of the eight flag registers.
+Three got pairs, and the other three drive their successors through
+a hold cell of revision A. The same run on the new ECO gave hold +0.048 ns at fast
+and setup +0.166 ns at slow, and both revisions' figures went to
+``runs/signoff.csv`` (commit 4b0788e). Revision B's other checks were
+not run on T10.
+
+8. Taps on the extracted layout (T11 to T13)
+============================================
+
+The taps are chosen on the global routes, and T10's clock-skew failures
+come from the difference between those routes and the extraction. On
+T10's final layout, measured without the derates as ``make clock-skew``
+measures, the register mean is 3.166 ns at slow. The port buffers hang
+on trunk nets whose drivers switch at 2.70 to 2.79 ns, 600 to 700 um
+away, and their registers come out 0.13 ns before the mean on average.
+A tap wire of that length adds only 0.04 to 0.07 ns on the extracted
+routes, where the taps' model counts 0.25 ns a millimetre. Trials T11
+to T13 therefore choose the taps once more at the start of the repair
+rounds on the routed layout (``flow/postroute.tcl``, proc
+``retap_extracted``), on the extracted parasitics of both corners, with
+0.07 ns a millimetre for a new tap wire. A macro buffer more than
+0.10 ns from the aim of 0.45 ns and a port buffer more than 0.12 ns
+from the mean move, and the round's repair and rerouting follow. Each
+trial ran the repair stage alone on T10's ``route.odb`` at four
+threads, beside the release run, and then ``make final`` and ``make
+clock-skew``.
+
+T11 moved 3 macro buffers and 25 port buffers. The port registers came
+within 0.203 ns of the mean at slow, but three macros that had not
+moved fell to 0.270 to 0.288 ns. Their tap, ``clknet_2_0_2_clk_regs``,
+had taken lane 1's mem_p2_even buffer, and the round rerouted the whole
+net, which made it 0.19 ns later. ``clknet_2_3_2_clk_regs``, which took
+two more, came out 0.11 ns earlier. The slow corner lost 0.19 ns of
+setup on the macros' read paths in the first round (-0.026 ns), which
+the second round repaired to +0.003 ns.
+
+T12 moves no buffer onto a net that clocks a macro, and moves a macro
+buffer only together with every other macro buffer on its net. The
+derates are set to 1.0 while measuring. It moved two macro buffers
+and 25 port buffers. Lane 2's and lane 0's macros then stayed within 0.02 ns of T10, setup at slow ended at +0.194 ns
+and hold at fast at +0.051 ns (flow's figures, extracted). Two of lane
+1's macros still missed: mem_p1_odd, on its new tap, came out 0.02 ns
+under the floor, and mem_p2_odd, which found no better tap, lost its
+neighbour on ``clknet_2_3_1_clk_regs``, and the lighter, rerouted net
+took it to 0.670 ns.
+
+T13 repeats the choice at the start of the second round, which now
+also runs when the first one moved a tap. Its first round equalled
+T12's. The second found three macro buffers and 15 port buffers
+outside their bands, kept every macro buffer on its tap (no free trunk
+net within reach gave a better arrival), and moved 14 port buffers.
+The repair after it stopped::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: postroute.tcl, 513 EST-0104
+
+A second choice needs the estimator cleared again after the taps move,
+and a macro that no free trunk net can serve needs a finer step than a
+tap, such as the buffer sizes of run r30. None of T11 to T13 is in the
+flow: the code of T12 is kept in the history of main (commit 4a9dfd1)
+and taken out again in the next commit.
+
+The following table gives the macro clock advance at slow from ``make
+clock-skew``, in ns, and the port registers' worst distance from the
+register mean.
+
+========================= ======= ======= =======
+Macro                     T10     T11     T12
+========================= ======= ======= =======
+lane 0 mem_p1_even        0.367   0.428   0.428
+lane 0 mem_p1_odd         0.346   0.460   0.359
+lane 0 mem_p2_even        0.367   0.428   0.428
+lane 0 mem_p2_odd         0.346   0.461   0.360
+lane 1 mem_p1_even        0.514   0.507   0.507
+lane 1 mem_p1_odd         0.648   0.390   0.295
+lane 1 mem_p2_even        0.607   0.288   0.309
+lane 1 mem_p2_odd         0.643   0.383   0.670
+lane 2 mem_p1_even        0.467   0.273   0.461
+lane 2 mem_p1_odd         0.462   0.462   0.456
+lane 2 mem_p2_even        0.464   0.270   0.458
+lane 2 mem_p2_odd         0.450   0.450   0.444
+Port registers, worst     0.258   0.203   0.203
+========================= ======= ======= =======
+
+9. Left open
 ============
 
 * Macro advance and port registers (``make clock-skew``): lane 1's
@@ -398,7 +503,9 @@ own on the GDS that ``make final`` streamed, passed::
   that much higher there than extracted. T3 agreed (0.02 to 0.15 ns
   higher on the routes), but T10 read eleven of its twelve macros 0.03 to
   0.14 ns lower on the routes than extracted, and one 0.04 ns higher,
-  so the offset no longer has a fixed sign.
+  so the offset no longer has a fixed sign. Choosing the taps again
+  on the extracted layout (section 8) mended the port registers, and
+  not the macros. Release run r40 ships with this item open.
 * Hold delay cells: 0.043 mm2 against 0.021 mm2 in run r38. At least
   804 of T3's 3,120 sit on scan paths (Q to SCD) between registers on
   different clock trees, against 348 in run r38, and 208 between the
@@ -407,5 +514,5 @@ own on the GDS that ``make final`` streamed, passed::
 * Insertion: the balancing chain at the root of ``clk_regs`` (eight
   buf_16, 1.0 ns at slow) and the late branch across a macro row
   (section 2) remain.
-* Revision B was not built on T3 or T10, and no second build was made
-  for the repeatable-build item.
+* Revision B was built on T10 (section 7). Release run r40 equals
+  T10's build of both revisions, byte for byte.

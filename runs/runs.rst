@@ -524,3 +524,48 @@ layout, so it has a record and no row.
      - 0
      - 0 router violations; DRC 0 markers
      - 1.813 (routed standard cells)
+   * - r39 T11
+     - T10's route.odb, taps chosen again on the extracted layout
+     - routed repair, final
+     - +0.003 (flow, extracted)
+     - 0.000 (flow, extracted)
+     - +0.049 (flow, extracted, fast)
+     - 0
+     - 0 router violations
+     - not read
+   * - r39 T12
+     - as T11, no tap onto a net that clocks a macro
+     - routed repair, final
+     - +0.194 (flow, extracted)
+     - 0.000 (flow, extracted)
+     - +0.051 (flow, extracted, fast)
+     - 0
+     - 0 router violations
+     - not read
+   * - r39 T13
+     - as T12, taps chosen again in the second round
+     - routed repair, stopped with EST-0104 in its second round
+     - +0.194 (after the first round)
+     - 0.000 (after the first round)
+     - +0.035 (fast, after the first round)
+     - 0
+     - 0 router violations in the first round
+     - not read
+   * - r40
+     - 4b0788e, release 1.1, revision A
+     - sign-off (SIGNOFF PASS, 29 passed); own checks: clock-skew failed
+     - +0.165 (extracted; -0.109 on the global routes)
+     - 0.000 (extracted)
+     - +0.049 (extracted, fast)
+     - 0
+     - 0 router violations; DRC 0 markers
+     - 1.813 (routed standard cells)
+   * - r40 B
+     - 4b0788e, release 1.1, revision B by the ECO
+     - sign-off (SIGNOFF PASS, 31 passed); own checks: clock-skew and scan-shift failed
+     - +0.166 (extracted)
+     - 0.000 (extracted)
+     - +0.048 (extracted, fast)
+     - 0
+     - 0 router violations; DRC 0 markers
+     - 1.813 (routed standard cells)

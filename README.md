@@ -12,49 +12,57 @@ block is one flat hard macro, `longbill_tf`, in IHP SG13G2 at 7.0 ns.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is revision A's routed design from the release run r38
-(commit 028f9e6), with its filler cells: the twelve macros in three
+The picture is revision A's routed design from the release run r40
+(commit 4b0788e), with its filler cells: the twelve macros in three
 lane bands, the outer rows on the core's north and south edges, the
 gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: release 1.0.1 (commit 028f9e6) is signed off in both revisions (run r38, SIGNOFF PASS). The commits after it carry the work for release 1.1, which is not signed off:** clock gates on the register banks of the binners, seed issuer, arbiter and output buffer, a clock tree of buf_16 trunks and buf_4 leaves without dummy loads, shared tie cells, and fanout trees of buf_2 at placement. Trial T10 of run r39 built this flow (commit 9bc2d31) to a routed layout and signed off revision A: 27 checks passed, 87.1 mW on the sustained workload against 169.1 mW, 1.813 mm2 of routed cells against 2.021 mm2, setup +0.165 ns and hold +0.049 ns, and only `record` failed, since `runs/signoff.csv` still holds release 1.0.1's figures. A run of its own passed DRC and LVS on T10's GDS. Revision B was not built. `make clock-skew` failed: three of lane 1's macros run 0.607 to 0.648 ns ahead against 0.30 to 0.60 ns, and one link pin register 0.258 ns before the register mean against 0.21 ns. These items stand in `signoff/pending`.
+**Status: release 1.1 (commit 4b0788e, release run r40) gives SIGNOFF PASS for both revisions, but two of the project's own checks failed in its run, so `make signoff` ended with FAIL.**
+Revision A passed all 29 of its sign-off checks and revision B all 31,
+with 87.1 mW on the sustained workload (release 1.0.1: 169.1 mW, goal
+130 mW) and 1.813 mm2 of routed standard cells (2.021 mm2, goal
+1.85 mm2), setup +0.165 ns at slow and hold +0.049 ns (revision B
++0.048 ns) at fast. The release keeps the function, the 7.0 ns clock
+and the outline of release 1.0.1, and adds clock gates on the register
+banks of the binners, seed issuer, arbiter and output buffer, a clock
+tree of buf_16 trunks and buf_4 leaves, shared tie cells and fanout
+trees of buf_2 at placement. Every stage's output of both revisions
+equals, byte for byte, a second build of the same stage inputs (trial
+T10 of run r39), so the repeatable-build item is closed.
 
-Release 1.0.1 is described below.
-Its release run r38 is one clean `make signoff` of commit 028f9e6 on a
-machine with no other build or check running (run record r38). It
-ended with `signoff: every step passed` after 4 h 36 min. Revision A
-gave SIGNOFF PASS with all 29 of its checks passing: setup +0.295 ns at
-slow and hold +0.050 ns at fast, extracted, in both modes; every loaded
-net extracted; DRC and LVS clean. Revision B, made by the ECO of the
-same commit on that database (38 spares, 301 nets changed, 0 router and
-0 antenna violations), gave SIGNOFF PASS with all 31 of its checks
-passing, `frozen` and the four revision B faults among them: setup
-+0.295 ns and hold +0.011 ns. Every own check and bad-input test of
-both revisions passed, `make spares` with 49 of 49 places and the
-base-layer XOR with no difference. Release 1.0.1 changes no function
-and no target. The clock tree stage takes the macros and port
-registers in name order, since sorting them by their handles, which
-are addresses, made two builds of one commit part there. Run r38, on a
-new machine, gave every figure of the earlier run r37 of the same
-scripts at every stage, and `runs/r38_digests/` holds the digest of
-every stage's outputs for the next rebuild's byte comparison. A second
-build of the same commit on r38's machine gave another synthesized
-netlist, in which Yosys's `insbuf` had given four buffers of lane 0
-each other's names, so its later stages differ from r38's in their
-bytes. That item stays open in `signoff/pending` with a reason starting
-'tool:' (run record r38, section 8), and synthesis now names those
-buffers after the nets that they drive (commit 026ca12). A moved
-spare cluster's flop keeps a clock leaf within the tree's longest, and
-the two sign-off runs take turns inside `make signoff`.
+These are not met:
+
+* `make clock-skew`, on both revisions: three of lane 1's macros run
+  0.607 to 0.648 ns ahead of the register mean at slow, against 0.30
+  to 0.60 ns, and one link pin register 0.258 ns before the mean,
+  against the project's 0.21 ns (sign-off's `clocks`, at 0.5 ns,
+  passes it at 0.268 ns). The taps are chosen on the global routes,
+  whose delays differ from the extraction. Five attempts have missed
+  (trials T1, T4, T5 and T6, and choosing the taps again on the
+  extracted layout in trials T11 to T13, run record r39), and the item
+  stands in `signoff/pending`.
+* `make scan-shift` on revision B: every chain shifted its pattern
+  with no wrong bit, but the netlist trace stopped at the relay pair
+  of inverting spare gates that the ECO now puts ahead of a reclocked
+  flag register's scan successor, and failed two chains. Commit
+  52cbdf9 lets the trace pass through such pairs and fail on an odd
+  count, and on run r40's revision B it passes (run record r40,
+  section 6).
+
+Release 1.0.1 (commit 028f9e6, run r38) was signed off in both
+revisions with every own check passing, and stays buildable from its
+commit.
 
 Revision B makes the close-pair rule and the two sticky overflow flags
 from revision A's spare cells by the metal-only ECO `eco/revb_eco.tcl`
 on revision A's final database: 38 spares for the function, farthest
-33.5 um from its site, and 42 inverting spares as relays on every new
+31.9 um from its site, and 44 inverting spares as relays on every new
 connection and every branch of a rerouted net longer than 150 um,
-since the ECO may add no diode (run r38, section 5). The layers below
+since the ECO may add no diode (run r38, section 5), and ahead of the
+scan successor of each flag register that it moves onto another clock
+leaf, for hold (run r39, section 7). The layers below
 Metal1 equal revision A's. Three lanes are used, although the plan's
 sizing rule (the lane count nearest 33,000 cells) would pick two; the
 specification's size table gives the counts and the reason.
@@ -68,70 +76,70 @@ an empty build folder in a clean checkout of that commit.
 |---|---|---|---|---|---|
 | 1.0 | 6f83af2, whose flow and ECO scripts are those of fd68247, on which the release run ended | r33 | SIGNOFF FAIL, 28 passed, `parasitics` failed | SIGNOFF FAIL, 30 passed, `parasitics` failed | `parasitics` of both revisions under a pending row starting 'tool:': two spare tie-low nets, joined in metal and LVS clean, were split into two trees by the extraction's wire ordering. Closed in runs r34 and r35, where every spare input got a tie cell of its own, so that every tie net has two pins |
 | 1.0.1 | 028f9e6, whose flow, ECO and sign-off scripts are those of 9dec0e8; the record, documents and digest lists landed in later commits, and commit 026ca12 changes synthesis after the release | r38 (run r37 of 9dec0e8 passed revision A, and its machine was shut down during revision B's sign-off run) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | a second build of 028f9e6 gave another synthesized netlist (four buffer names swapped by Yosys's `insbuf`), so a rebuild does not give r38's bytes from synthesis on; pending row `repeat_build` ('tool:'), fixed in synthesis after the release (026ca12) and to be shown by the next release run |
+| 1.1 | 4b0788e, whose flow is that of trial T10 of run r39 (9bc2d31) | r40 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | `make clock-skew` on both revisions (three lane 1 macros 0.607 to 0.648 ns ahead, one link pin register 0.258 ns from the mean), in `signoff/pending`; `make scan-shift` on revision B, whose netlist trace did not pass the ECO's relay pairs although every chain shifted, mended in the check by commit 52cbdf9 |
 
-## Release 1.1 goals and trials
+## Release 1.1 goals
 
 Release 1.1 keeps every target below and adds two goals, which the
-sign-off configurations of both revisions hold. The figures come from
-trials T3 (commit b2d8c89) and T10 (commit 9bc2d31, the flow of main)
-of run r39, built beside other work and not release runs, with
-revision A alone signed off.
+sign-off configurations of both revisions hold. The release 1.1 figures
+come from release run r40 (commit 4b0788e), revision A's unless marked.
 
-| Goal or target | Limit | Release 1.0.1 (r38) | Trial T3 | Trial T10 | Check |
-|---|---|---|---|---|---|
-| Power, sustained workload | 130 mW at most | 169.1 mW | 89.2 mW | met: 87.1 mW (clock tree 30.5, flip-flops 30.3, macros 10.1) | `power`, `goals` |
-| Routed standard-cell area | 1.85 mm2 at most | 2.021 mm2 | 1.863 mm2, not met | met: 1.813 mm2 | `goals`, `make accounting` |
-| Setup and hold, sign-off | met at every corner | +0.295 / +0.050 ns | +0.016 / +0.007 ns | met: +0.165 ns at slow, +0.049 ns at fast | `slack` |
-| Port registers | within 0.5 ns of the mean | 0.235 ns | 0.898 ns, not met (a scan chain's first register) | met: 0.268 ns | `clocks` |
-| Port registers, own check | within 0.21 ns | 0.076 ns | 0.189 ns | not met: 0.258 ns | `make clock-skew` |
-| Clock-pin slew | 150 ps at typical | 111 ps | 141 ps | met: 113 ps | `clocks` |
-| Macro clock advance | 0.30 to 0.60 ns at slow | 0.395 to 0.573 ns | 0.308 to 0.605 ns, not met | not met: 0.346 to 0.648 ns | `make clock-skew` |
-| Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | 3.58%, 47 of 47 | met: 3.59%, 49 of 49 | `make spares` |
-| Utilization | 52% at the floorplan | 51.87% | 51.11%, 61.64% routed | 51.16%, 60.61% routed | `make utilization` |
-| Mutants | 85% and 70% | 100% and 90% | 100% and 95% | met: 96.7% and 95% | `mutants` |
-| DRC and LVS | clean | met | met, run apart once the GDS was streamed | met, in a run of their own | `drc`, `lvs` |
-| Revision B | both revisions signed off | SIGNOFF PASS | not built | not built | `make signoff` |
+| Goal or target | Limit | Release 1.0.1 (r38) | Release 1.1 (r40) | Check |
+|---|---|---|---|---|
+| Power, sustained workload | 130 mW at most | 169.1 mW | met: 87.1 mW (clock tree 30.5, flip-flops 30.3, macros 10.1); revision B 87.1 mW | `power`, `goals` |
+| Routed standard-cell area | 1.85 mm2 at most | 2.021 mm2 | met: 1.813 mm2 in both revisions | `goals`, `make accounting` |
+| Setup and hold, sign-off | met at every corner | +0.295 / +0.050 ns | met: +0.165 ns at slow, +0.049 ns at fast; revision B +0.166 / +0.048 ns | `slack` |
+| Port registers | within 0.5 ns of the mean | 0.235 ns | met: 0.268 ns | `clocks` |
+| Port registers, own check | within 0.21 ns | 0.076 ns | not met: 0.258 ns | `make clock-skew` |
+| Clock-pin slew | 150 ps at typical | 111 ps | met: 113 ps | `clocks` |
+| Macro clock advance | 0.30 to 0.60 ns at slow | 0.395 to 0.573 ns | not met: 0.345 to 0.648 ns | `make clock-skew` |
+| Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | met: 3.59%, 49 of 49 | `make spares` |
+| Utilization | 52% at the floorplan | 51.87% | 51.16%, 60.61% routed | `make utilization` |
+| Mutants | 85% and 70% | 100% and 90% | met: 100% and 95% | `mutants` |
+| DRC and LVS | clean | met | met in both revisions | `drc`, `lvs` |
+| Revision B | both revisions signed off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | `make signoff` |
 
 ## Targets and measured results
 
-Every figure comes from the release run r38 (run record r38), one
-`make signoff` of commit 028f9e6. Revision A was signed off in
-`build/signoff/full`, and revision B, made by the ECO of the same
-commit on that database, in `build/signoff/revb`. The block is flat,
-so sign-off has no timing step across levels.
+Every figure comes from the release run r40 (run record r40), one
+`make signoff` of commit 4b0788e, unless another run is named.
+Revision A was signed off in `build/signoff/full`, and revision B,
+made by the ECO of the same commit on that database, in
+`build/signoff/revb`. The block is flat, so sign-off has no timing
+step across levels.
 
 | Target | Specification | Revision A | Revision B | Check |
 |---|---|---|---|---|
-| Core clock, global routes | 7.0 ns | WNS +0.079 ns | as revision A | flow, `groute_timing.rpt` |
-| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | met: setup WNS +0.295 ns at slow, recovery +2.768 ns | met: setup WNS +0.295 ns at slow, recovery +2.768 ns | `slack` |
-| Hold, sign-off | met at every corner | met: +0.050 ns at fast, +0.154 ns at slow, +0.113 ns at typical | met: +0.011 ns at fast, +0.154 ns at slow, +0.095 ns at typical | `slack` |
+| Core clock, global routes | 7.0 ns | WNS -0.109 ns, repaired after routing | as revision A | flow, `groute_timing.rpt` |
+| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | met: setup WNS +0.165 ns at slow, recovery +0.621 ns | met: setup WNS +0.166 ns at slow, recovery +0.630 ns | `slack` |
+| Hold, sign-off | met at every corner | met: +0.049 ns at fast, +0.086 ns at slow, +0.122 ns at typical | met: +0.048 ns at fast, +0.086 ns at slow, +0.120 ns at typical | `slack` |
 | Frame spacing | 128 cycles at most | 128 | 128 | FIGURE frame_cycles |
 | Seed rate | 4 cycles a seed at most | 4 | 4 | FIGURE seed_cycles |
 | Output latency | 176 cycles exactly | 176 | 176 | FIGURE latency_cycles |
-| Size | about 33,000 cells planned, limit 1.5 x 66,000 | 73,528 logic cells, 13,224 flip-flops; `size` passes | 73,943 logic cells, 13,232 flip-flops in its synthesis; `size` passes | `size` |
-| Utilization at the floorplan | 52% | 51.87% at the floorplan, 64.87% routed | 64.87% routed, no cell added | `make utilization` |
+| Size | about 33,000 cells planned, limit 1.5 x 66,000 | 71,467 logic cells, 13,224 flip-flops; `size` passes | 71,050 logic cells, 13,232 flip-flops in its synthesis; `size` passes | `size` |
+| Utilization at the floorplan | 52% | 51.16% at the floorplan, 60.61% routed | 60.61% routed, no cell added | `make utilization` |
 | Outline | 1.5 to 1 | core 2710.08 x 1806.84 um, die 2744.64 x 1829.52 um (1.5002 to 1) | unchanged (`frozen`) | `make check` |
 | Line and branch coverage | 90% each | 100% and 100% | 100% and 100% | `coverage` |
-| Mutants | 85% and 70% | 100% (30 of 30, mutant 15 proved equivalent by the check) and 90% (18 of 20); survivors 101 and 110 proved equivalent by `make mutant-proofs` | 96.7% (29 of 30) and 90% (18 of 20); survivors 15, 101 and 110 proved equivalent by `make mutant-proofs` | `mutants` |
-| Arbiter reserve for revision B | 0.5 ns after routing | met: decision stage 1.559 ns, compare stage 2.649 ns | met: decision stage 1.558 ns, compare stage 2.379 ns | `make arbiter-reserve` |
-| Spares | 3% of the routed cell area, two gates and a flop within 40 um | met: 3.52% of routed cells, 49 of 49 places, 700 spare flops on clock leaves and chains | 49 of 49 places on its layout, 38 spares used | `make spares` |
-| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,924 flops | 9 of 9 chains, 13,924 flops | `make scan-shift` |
+| Mutants | 85% and 70% | 100% (30 of 30, one more proved equivalent by the check) and 95% (19 of 20); survivor 103 proved equivalent by `make mutant-proofs` | 100% (30 of 30) and 95% (19 of 20) | `mutants` |
+| Arbiter reserve for revision B | 0.5 ns after routing | met: decision stage 0.796 ns, compare stage 2.521 ns | met: decision stage 0.775 ns, compare stage 1.973 ns | `make arbiter-reserve` |
+| Spares | 3% of the routed cell area, two gates and a flop within 40 um | met: 3.59% of routed cells, 49 of 49 places, 641 spare flops on clock leaves and chains | 49 of 49 places on its layout, 38 spares used | `make spares` |
+| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,865 flops | every chain shifted with no wrong bit, but the netlist trace failed two chains at the ECO's relay pairs; passes with the trace of commit 52cbdf9 | `make scan-shift` |
 | Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | none unknown on the synthesized and final netlists | `make reset-x` |
-| Static IR drop | 3% per rail, of which the block takes 1% | 0.17% (2.09 mV) on VDD and 0.16% (1.87 mV) on VSS, with the TopMetal1 pins as ideal sources; power 169.1 mW on the sustained workload | 0.18% (2.10 mV) on VDD and 0.16% (1.87 mV) on VSS; power 168.9 mW | `ir`, `power` |
+| Static IR drop | 3% per rail, of which the block takes 1% | 0.17% (2.02 mV) on VDD and 0.12% (1.41 mV) on VSS, with the TopMetal1 pins as ideal sources; power 87.1 mW on the sustained workload | 0.17% (2.02 mV) on VDD and 0.12% (1.41 mV) on VSS; power 87.1 mW | `ir`, `power` |
 | Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | ECO 0 router and 0 antenna violations; `routing` and `antenna` pass | `routing`, `antenna` |
 | LVS | clean | met; the kit's SRAM as a black box | met; the kit's SRAM as a black box | `lvs` |
 | DRC | clean | met: 862 KLayout rules, no marker | met: 862 KLayout rules, no marker | `drc` |
-| Parasitics | every loaded net extracted | met: 111,934 loaded nets at every corner | met: 111,859 loaded nets at every corner | `parasitics` |
+| Parasitics | every loaded net extracted | met: 104,938 loaded nets at every corner | met: 104,863 loaded nets at every corner | `parasitics` |
 | Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | `equiv`, `rtl` and `gatesim` pass; the four revision B faults are caught (`faults`) | `equiv`, `rtl`, `gatesim`, `faults` |
 | Electrical limits | Liberty slew, capacitance, fanout | met: no miss at any corner | met: no miss at any corner | `electrical` |
-| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: port registers within 0.235 ns, clock slew 111 ps | met: port registers within 0.235 ns, clock slew 111 ps | `clocks` |
-| Port registers, own check | within 0.21 ns of the register mean | met: within 0.074 ns at fast, 0.076 ns at slow | met: within 0.074 ns at fast, 0.076 ns at slow | `make clock-skew` |
-| Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | met: 0.395 to 0.573 ns at slow, 0.129 to 0.264 ns at fast | met: 0.395 to 0.573 ns at slow, 0.129 to 0.264 ns at fast | `make clock-skew` |
+| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: port registers within 0.268 ns, clock slew 113 ps | met: port registers within 0.268 ns, clock slew 113 ps | `clocks` |
+| Port registers, own check | within 0.21 ns of the register mean | not met: 0.258 ns at slow; 0.134 ns at fast | not met: 0.258 ns at slow | `make clock-skew` |
+| Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | not met: 0.345 to 0.648 ns at slow (lane 1's mem_p1_odd, mem_p2_odd and mem_p2_even over 0.60 ns); 0.153 to 0.324 ns at fast | not met: as revision A | `make clock-skew` |
 | Metal-only change | no instance added, moved or resized; base layers equal | not applicable | met: `frozen` 0 changes, base-layer XOR no difference | `frozen`, `make base-layer-xor` |
-| Repeatable build | the same outputs from the same commit | not met: every stage gave the figures of run r37 (9dec0e8's scripts, another machine), but a second build of 028f9e6 gave another synthesized netlist, four buffer names of lane 0 swapped by Yosys's `insbuf`, and so other bytes at every later stage (pending row `repeat_build`, 'tool:'); synthesis names those buffers after their nets from commit 026ca12 on; digests in `runs/r38_digests/` | the ECO gave run r37's figures; digests in `runs/r38_digests/` | `make compare-builds` |
+| Repeatable build | the same outputs from the same commit | met: all 35 stage outputs equal, byte for byte, those of trial T10 of run r39, built from the same stage inputs; digests in `runs/r40_digests/` | met: all 17 outputs equal those of revision B built on T10's layout by the same ECO | `make compare-builds` |
 | Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 (run r21, commit 0321d56) | not measured | `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |
-| CI time | about 20 minutes | 1246 s locally on 026ca12 with an empty HOME, beside a build of the flow (14 passed, 0 failed); 1328 s on the landing CI run of e1b624b; 981 s locally on 5b61b78 (release 1.1's work) with an empty HOME, beside a detailed routing run (14 passed, 0 failed) | | `.ci/run` |
+| CI time | about 20 minutes | 981 s locally on 5b61b78 with an empty HOME, beside a detailed routing run (14 passed, 0 failed); 653 s on the landing CI run of 171623c | | `.ci/run` |
 
 ## Building
 
@@ -152,7 +160,7 @@ and does not copy.
 | `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28); the wire-order check again before `make final` (`logs/postroute_parts.log`) |
 | `make final` | final database, netlist, DEF and GDS, from the repaired routed database |
 | `make views` | abstract LEF, Liberty and SPEF for the slow, typical and fast corners (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
-| `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The whole of it took 4 h 36 min in run r38: the flow 1 h 36 min, revision A's sign-off run 1 h 21 min and revision B's 1 h 29 min after it |
+| `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The whole of it took 3 h 1 min in run r40, beside trials of four threads: the flow 1 h 6 min, revision A's sign-off run 54 min and revision B's 55 min after it (4 h 36 min in run r38, alone) |
 | `make compare-builds COMPARE_WITH=DIR` | every stage's outputs of `build/` against another build folder of the same commit, or against the digest lists that `make build-digests` wrote of one, byte for byte but for the SPEF's date line, revision B's too; fails on any difference, missing file or unread digest line (`make compare-builds-bad` is its bad-input test) |
 | `make build-digests DIGESTS_DIR=DIR` | SHA-256 digest lists of every stage's outputs of both revisions, which stand in for a build folder that is gone |
 | `make spare-references` | each spare place's reference cell at global routing against the final layout |

@@ -75,7 +75,7 @@ an empty build folder in a clean checkout of that commit.
 | Release | Commit | Release run | Revision A | Revision B | Open at release |
 |---|---|---|---|---|---|
 | 1.0 | 6f83af2, whose flow and ECO scripts are those of fd68247, on which the release run ended | r33 | SIGNOFF FAIL, 28 passed, `parasitics` failed | SIGNOFF FAIL, 30 passed, `parasitics` failed | `parasitics` of both revisions under a pending row starting 'tool:': two spare tie-low nets, joined in metal and LVS clean, were split into two trees by the extraction's wire ordering. Closed in runs r34 and r35, where every spare input got a tie cell of its own, so that every tie net has two pins |
-| 1.0.1 | 028f9e6, whose flow, ECO and sign-off scripts are those of 9dec0e8; the record, documents and digest lists landed in later commits, and commit 026ca12 changes synthesis after the release | r38 (run r37 of 9dec0e8 passed revision A, and its machine was shut down during revision B's sign-off run) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | a second build of 028f9e6 gave another synthesized netlist (four buffer names swapped by Yosys's `insbuf`), so a rebuild does not give r38's bytes from synthesis on; pending row `repeat_build` ('tool:'), fixed in synthesis after the release (026ca12) and to be shown by the next release run |
+| 1.0.1 | 028f9e6, whose flow, ECO and sign-off scripts are those of 9dec0e8; the record, documents and digest lists landed in later commits, and commit 026ca12 changes synthesis after the release | r38 (run r37 of 9dec0e8 passed revision A, and its machine was shut down during revision B's sign-off run) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | a second build of 028f9e6 gave another synthesized netlist (four buffer names swapped by Yosys's `insbuf`), so a rebuild does not give r38's bytes from synthesis on; pending row `repeat_build` ('tool:'), fixed in synthesis after the release (026ca12) and shown by release run r40, whose every output equals a second build's |
 | 1.1 | 4b0788e, whose flow is that of trial T10 of run r39 (9bc2d31) | r40 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | `make clock-skew` on both revisions (three lane 1 macros 0.607 to 0.648 ns ahead, one link pin register 0.258 ns from the mean), in `signoff/pending`; `make scan-shift` on revision B, whose netlist trace did not pass the ECO's relay pairs although every chain shifted, mended in the check by commit 52cbdf9 |
 
 ## Release 1.1 goals
@@ -139,7 +139,7 @@ step across levels.
 | Repeatable build | the same outputs from the same commit | met: all 35 stage outputs equal, byte for byte, those of trial T10 of run r39, built from the same stage inputs; digests in `runs/r40_digests/` | met: all 17 outputs equal those of revision B built on T10's layout by the same ECO | `make compare-builds` |
 | Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 (run r21, commit 0321d56) | not measured | `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |
-| CI time | about 20 minutes | 981 s locally on 5b61b78 with an empty HOME, beside a detailed routing run (14 passed, 0 failed); 653 s on the landing CI run of 171623c | | `.ci/run` |
+| CI time | about 20 minutes | 836 s locally on 73b3f07 with an empty HOME, alone (14 passed, 0 failed); 653 s on the landing CI run of 171623c | | `.ci/run` |
 
 ## Building
 

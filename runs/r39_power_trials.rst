@@ -491,8 +491,56 @@ lane 2 mem_p2_odd         0.450   0.450   0.444
 Port registers, worst     0.258   0.203   0.203
 ========================= ======= ======= =======
 
-9. Left open
-============
+9. A buffer ahead of early macros (T14)
+=======================================
+
+Run r30 measured a buf_2 ahead of a macro's clock buffer within
+0.05 ns of its aim on the global routes, but never routed it. Since
+commit d037df5 the global-route stage, after the tap rounds, puts a
+buf_2 ahead of every macro buffer still more than 0.06 ns earlier than
+the aim of 0.51 ns there. T14 ran that stage on T10's ``cts.odb`` at
+four threads, twelve for routing, then ``make final`` and ``make
+clock-skew``, on an otherwise idle machine. Three buffers took one::
+
+   groute: macro_clock_buffer_7 0.620 ns ahead, a buf_2 ahead of it
+   groute: macro_clock_buffer_6 0.571 ns ahead, a buf_2 ahead of it
+   groute: macro_clock_buffer_5 0.621 ns ahead, a buf_2 ahead of it
+
+On the global routes they then read 0.517, 0.461 and 0.517 ns. After
+routing every macro was inside the window at both corners, and the
+port registers missed as in T10, since their taps did not change::
+
+   clock_skew: FAIL slow 213 port registers, insertion 2.889 to 3.320 ns, skew 0.431 ns, worst -0.268 ns from the mean at g_link[1].u_link.data_pin[20]$_DFF_P_, limit 0.21 ns
+   clock_skew: fast corner within limits, see build/longbill_tf/own/clock_skew/clock_skew_fast.rpt
+
+The following table gives the advance at slow, in ns.
+
+========================= ======= =======
+Macro                     T10     T14
+========================= ======= =======
+lane 0 mem_p1_even        0.367   0.384
+lane 0 mem_p1_odd         0.346   0.355
+lane 0 mem_p2_even        0.367   0.387
+lane 0 mem_p2_odd         0.346   0.356
+lane 1 mem_p1_even        0.514   0.501
+lane 1 mem_p1_odd         0.648   0.556
+lane 1 mem_p2_even        0.607   0.489
+lane 1 mem_p2_odd         0.643   0.552
+lane 2 mem_p1_even        0.467   0.476
+lane 2 mem_p1_odd         0.462   0.484
+lane 2 mem_p2_even        0.464   0.473
+lane 2 mem_p2_odd         0.450   0.471
+========================= ======= =======
+
+At fast the twelve lay 0.157 to 0.288 ns ahead. On the global routes
+the flow read setup -0.110 ns at slow and hold -0.008 ns at fast
+(T10: -0.109 and +0.080 ns), and after the repair on the routed layout
++0.174 ns and +0.018 ns (T10: +0.167 and +0.049 ns). T14 was not
+signed off, so its sign-off slack and the hold margin of 18 ps at
+sign-off are not known. The change is on main after release 1.1.
+
+10. Left open
+=============
 
 * Macro advance and port registers (``make clock-skew``): lane 1's
   macros run up to 0.048 ns too far ahead, and a link pin register
@@ -505,7 +553,9 @@ Port registers, worst     0.258   0.203   0.203
   0.14 ns lower on the routes than extracted, and one 0.04 ns higher,
   so the offset no longer has a fixed sign. Choosing the taps again
   on the extracted layout (section 8) mended the port registers, and
-  not the macros. Release run r40 ships with this item open.
+  not the macros. A buf_2 ahead of an early macro's buffer (section 9)
+  mended the macros, and not the port registers. Release run r40 ships
+  with this item open.
 * Hold delay cells: 0.043 mm2 against 0.021 mm2 in run r38. At least
   804 of T3's 3,120 sit on scan paths (Q to SCD) between registers on
   different clock trees, against 348 in run r38, and 208 between the

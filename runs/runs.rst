@@ -569,3 +569,12 @@ layout, so it has a record and no row.
      - 0
      - 0 router violations; DRC 0 markers
      - 1.813 (routed standard cells)
+   * - r39 T14
+     - d037df5 on T10's cts.odb, a buf_2 ahead of early macro buffers
+     - final, make clock-skew (macros met, port registers not)
+     - +0.174 (flow, extracted; -0.110 on the global routes)
+     - 0.000 (flow, extracted)
+     - +0.018 (flow, extracted, fast)
+     - 0
+     - 0 router violations
+     - not read

@@ -42,7 +42,12 @@ These are not met:
   whose delays differ from the extraction. Five attempts have missed
   (trials T1, T4, T5 and T6, and choosing the taps again on the
   extracted layout in trials T11 to T13, run record r39), and the item
-  stands in `signoff/pending`.
+  stands in `signoff/pending`. After the release, commit d037df5 puts a
+  buf_2 ahead of a macro's clock buffer that is still early after the
+  tap rounds on the global routes. Trial T14 of that stage on T10's
+  layout had all twelve macros 0.355 to 0.556 ns ahead at slow, but the
+  link register still 0.268 ns from the mean; it has not been through
+  sign-off, and no release carries it.
 * `make scan-shift` on revision B: every chain shifted its pattern
   with no wrong bit, but the netlist trace stopped at the relay pair
   of inverting spare gates that the ECO now puts ahead of a reclocked

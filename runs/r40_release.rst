@@ -257,6 +257,8 @@ the leaf level (615 buffers) takes 6.2 mW and the level above it
   differ from the extraction by more than the window allows (run
   record r39, section 8). Trials T11 to T13 chose them again on the
   extracted layout: the port registers then passed, but the macros
-  did not, and none of it is in this release.
+  did not, and none of it is in this release. After the release,
+  commit d037df5 puts a buf_2 ahead of an early macro's clock buffer,
+  and trial T14 had every macro in the window (record r39, section 9).
 * Hold delay cells take 42,653 um2, twice run r38's, most of them on
   scan paths between gated and free-running clock trees.

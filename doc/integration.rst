@@ -249,6 +249,11 @@ leaves reset and then drain until the first accepted marker, which
 comes at least 128 ``clk`` edges later. After ``ring_rst_n`` is
 released, the ring ignores its commands for two ``ring_clk`` edges.
 
+A two-state simulation that starts from random state must clock each
+domain with its reset pin high before first asserting it, so that the
+synchronized reset falls and clears the registers behind the bank clock
+gates. Those gates stay shut in reset (specification, section 11).
+
 5.3 Test controls
 -----------------
 

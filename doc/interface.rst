@@ -58,7 +58,7 @@ Quantity                                             Value
 ==================================================== =========================
 Shortest accepted marker spacing                     128 edges
 First accepted marker after the core leaves reset    128 edges or later
-First ``ready`` edge after the core leaves reset     next edge
+First transfer after the core leaves reset           second edge
 Output launch of frame N's k-th track                edge 176 + k after marker N
 Latest output launch                                 edge 191
 ``ready`` after an end-of-frame transfer             low for one cycle at least
@@ -129,6 +129,8 @@ Bits  Field        Meaning
 ===== ============ ==========================================================
 
 ``core_active`` comes from a synchronizer of the core's reset state.
+After a ring reset it reads 0 at captures on the first two ``ring_clk``
+edges at which the ring takes commands, while its synchronizer refills.
 ``drain`` comes with the latest counter snapshot. The counters are listed
 in the specification, section 9.4.
 
@@ -154,10 +156,11 @@ Word  Bits  Field        Reset Access Use
 ===== ===== ============ ===== ====== ==========================================
 
 The reset column of the status bits is the value read after a ring
-reset, until the first counter snapshot. A core reset clears both flags,
-and a ring reset alone leaves them set in the core. To clear a flag, a
-host writes its clear bit as 1 with an update and as 0 with the next
-one, since every cut transfer that carries a 1 clears the flag again.
+reset, until the first counter snapshot is copied. A core reset clears
+both flags, and a ring reset alone leaves them set in the core. To clear
+a flag, a host writes its clear bit as 1 with an update and as 0 with
+the next one, since every cut transfer that carries a 1 clears the flag
+again.
 
 5. Requests that meet
 =====================
@@ -197,16 +200,19 @@ Ring update during a frame                   New cuts apply from the first frame
 Ring update while a transfer is in flight    The transfer completes with the old values, and a
                                              second transfer sends the new ones
 Capture while counters count                 Reads one snapshot, all counters from one core edge,
-                                             no more than 12 ring cycles old
+                                             no more than 12 ring cycles old except in the
+                                             first 12 ring cycles after a ring reset
+                                             (specification, section 9.2)
 ``rst_n`` alone in mid-frame                 Frames in progress and in the output buffer are
                                              lost, drain follows, the ring resends its cuts
 ``rst_n`` during a cut transfer              The handshake returns to idle, the transfer is
                                              repeated, and the core ends with the ring's cuts
 ``ring_rst_n`` alone                         Ring cuts return to reset values and are sent to
                                              the core; track finding goes on
-``ring_rst_n`` during a cut transfer         The core's copy is either the old or the reset
-                                             values until the following transfer, which always
-                                             brings the reset values
+``ring_rst_n`` during a cut transfer         The core's copy is either the one it held before
+                                             or the values of the interrupted transfer until
+                                             the following transfer, which always brings the
+                                             reset values
 Both resets together                         Both domains at reset values, drain, then frame 0
 Candidate sharing one inner hit and nothing  Revision B: a close pair, which does not compete
 else with an entry                           with that entry; both are kept

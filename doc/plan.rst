@@ -114,8 +114,9 @@ marker N, the marker that ends frame N.
 
 A marker sampled at least 128 edges after the last accepted marker, or
 after the edge at which the core left reset, is accepted. A marker
-sampled sooner is ignored and counted (``markers_ignored``). A marker is
-a level sampled on each edge, so a ``frame_mark`` held high for several
+sampled sooner is ignored and counted (``markers_ignored``). A marker at
+the edge at which the core leaves reset is not sampled. A marker is a
+level sampled on each edge, so a ``frame_mark`` held high for several
 cycles gives one accepted marker followed by ignored ones.
 
 3.3 Frames
@@ -151,29 +152,36 @@ Late      marker, no end-of-frame      Late      hit, if any, dropped and counte
 
 Outside the drain, ``linkN_ready`` is low in the cycle after every
 end-of-frame transfer (from the edge of the transfer to the next edge),
-and stays low while the link is in Wait. In the drain it stays high. After the marker that ends Wait, ``ready`` is high from
-the following edge (edge 1 of the marker). A link in Wait makes no
-transfer. In the Late
-state the link still owes the end-of-frame of a frame that has closed.
-Its hits are dropped until that end-of-frame arrives, and ``ready`` stays
-high. A late end-of-frame only closes the old frame. When it comes
-between markers the link is back in step for the open frame. When it
-comes at a marker's own edge, that marker has closed a second frame for
-which the link owes an end-of-frame too, so the link stays Late. A link
-that misses two markers in a row stays Late until its next end-of-frame.
+and stays low while the link is in Wait. In the drain it stays high. A
+link in Wait makes no transfer. After the marker that ends Wait,
+``ready`` rises at edge 1 of the marker, so the first transfer is at
+edge 2.
+
+Every frame on a link must end with exactly one end-of-frame. In the
+Late state the link still owes the end-of-frame of a frame that has
+closed, and ``ready`` stays high. A late end-of-frame only closes the
+old frame. When it comes between markers the link is back in step for
+the open frame. When it comes at a marker's own edge, that marker has
+closed a second frame for which the link owes an end-of-frame too, and
+the link stays Late. A link that misses one end-of-frame is therefore
+taken as a frame behind. It stays Late, with its hits dropped and
+counted in ``hits_late``, until an end-of-frame comes between two
+markers or the core is reset. A link that misses two or more markers in
+a row still owes only one end-of-frame and leaves Late in the same way.
 
 3.5 Reset and drain
 -------------------
 
 While ``rst_n`` is low, and until the edge at which the core leaves reset
 (``rst_n`` released through two synchronizer flops), every
-``linkN_ready`` is low. From the next edge, every link is ready and in
-the Drain state: each transfer, hit or end-of-frame, is discarded and
-counted (``discarded``), with no stall. The drain ends at the first
+``linkN_ready`` is low. From the next edge every link is ready, so the
+first transfer is at the second edge. Every link is then in the Drain
+state, in which each transfer, hit or end-of-frame, is discarded and
+counted (``discarded``) with no stall. The drain ends at the first
 accepted marker, which by section 3.2 comes at least 128 edges after the
 core left reset. At that marker every link enters Open with no
 end-of-frame owed, and frame 0 opens. Transfers sampled at that marker's
-own edge are discarded.
+own edge are discarded, and ``ready`` stays high after them.
 
 The drain lets a sender whose frame was cut by the reset empty its queue
 at one transfer a cycle. A sender with up to 127 transfers queued at the
@@ -505,17 +513,30 @@ handshake is idle, and holds while the request is high.
 
 The ring domain owns the cuts. A cut transfer is requested by an update,
 by the end of a ring reset, and by the core leaving reset (seen through
-the synchronized ``core_active`` status). A request that comes while a
-transfer is in flight is served by a second transfer once the first has
-completed. Until its first transfer completes after a core reset, the
-core uses the cut reset values.
+the synchronized ``core_active`` status). A transfer starts at the
+``ring_clk`` edge after its request. A request that comes while a
+transfer is in flight is served by a second transfer, which starts once
+the first has completed, 3 to 12 ``ring_clk`` edges after the start of
+the first. The transfer that follows a ring reset starts within 11
+``ring_clk`` edges of the release of ``ring_rst_n``, and the one that
+follows a core reset within 15 ``ring_clk`` edges of the core leaving
+reset. The core's copy loads at the third ``clk`` edge after the
+``ring_clk`` edge at which its transfer starts, and ``cut_busy`` reads 0
+from 12 ``ring_clk`` edges after the last start. Until its first
+transfer completes after a core reset, the core uses the cut reset
+values.
 
-The counter snapshot runs on its own: the core loads its holding
+The counter snapshot runs on its own. The core loads its holding
 register when the handshake is idle, and the ring side copies it into
 its image and acknowledges. A snapshot is taken at one core edge, so the
 counters of one capture are consistent with each other. A capture reads
-the latest complete snapshot, no more than 12 ``ring_clk`` cycles old
-with ``clk`` running.
+the latest complete snapshot, which is no more than 12 ``ring_clk``
+cycles old with ``clk`` running. The first snapshot copied after a ring
+reset can be one taken before the reset, so the 12-cycle bound holds for
+captures from 12 ``ring_clk`` cycles after the ring leaves reset.
+
+``ring_clk`` may stop between or during ring operations outside a reset.
+Each operation completes once the clock runs again.
 
 9.3 Cut sets
 ------------
@@ -531,8 +552,8 @@ of a marker is in the set of the frame that marker opens, and one that
 completes later is in the next frame's set.
 
 After a ring reset the counter image reads zero, and the status word's
-``drain`` bit low, until the first snapshot after the reset has been
-copied, at the earliest two ``ring_clk`` edges later. During a core reset
+``drain`` bit low, until the first snapshot is copied after the reset,
+at the earliest two ``ring_clk`` edges later. During a core reset
 the image keeps the last snapshot from before it. A capture taken at
 least four ``ring_clk`` cycles after the core leaves reset reads only
 counters from after the reset.
@@ -562,6 +583,13 @@ Index Name                Counts
 14    tracks_replaced     Candidates that replaced kept tracks
 15    tracks_sent         Track words sent
 ===== =================== =================================================
+
+A counter counts its event within 16 ``clk`` edges of it. The counters
+of a seed (``seeds_fitted``, ``candidates``, ``chi_rejected``,
+``tracks_lost`` and ``tracks_replaced``) count within 25 edges of its
+issue, and ``seed_overflow`` counts by edge 150 of the marker that
+closes its frame. The exact edge within these bounds is left open,
+except for ``bin_overflow_pP`` in revision B (section 9.5).
 
 9.5 Bin overflow flags (revision B)
 -----------------------------------
@@ -594,18 +622,16 @@ the cuts, and the ring's reset value is 0. They cross into the core with
 the cuts, in the cut transfer's holding register (section 9.2), so the
 clear needs no synchronizer of its own. A transfer clears each flag
 whose bit it carries as 1 at the edge at which the core's cut copy
-loads. With the handshake idle, that is the third ``clk`` edge after the
-``ring_clk`` edge that follows the update. A flag that is set and
-cleared at the same edge stays set, so a drop is never lost. A clear bit
-left at 1 clears its flag again at every later transfer, after each
-update and after a core reset, so a host writes it back to 0 with its
-next update.
+loads (section 9.2). A flag that is set and cleared at the same edge
+stays set, so a drop is never lost. A clear bit left at 1 clears its
+flag again at every later transfer, after each update and after a core
+reset, so a host writes it back to 0 with its next update.
 
 The flags reach the ring with the counter snapshot, in the holding
 register that carries the counters and the drain bit. A capture reads
-them from the same core edge as the counters, no more than 12
-``ring_clk`` cycles old. The counter ``bin_overflow_pP`` counts the drop
-one edge after the flag is set.
+them from the same core edge as the counters, with the same age
+(section 9.2). The counter ``bin_overflow_pP`` counts the drop one edge
+after the flag is set.
 
 The table gives each reset's effect on the flags.
 
@@ -618,8 +644,8 @@ Reset           Effect on the flags
                 clear bit, with no effect, since no hit is taken in the drain.
 ``ring_rst_n``  The flags are kept in the core, and the clear bits return to
                 0, so the transfer that follows clears nothing. Status bits 3
-                and 7 read 0 until the first snapshot after the reset has
-                been copied, as the drain bit does, and then the flags.
+                and 7 read 0 until the first snapshot is copied after the
+                reset, as the drain bit does, and then the flags.
 =============== ===============================================================
 
 A ring reset while a transfer that carries a clear bit is in flight may
@@ -648,10 +674,10 @@ Reset           Effect
                 values. A track frame in the output buffer is lost. A cut
                 transfer in flight is completed or restarted, and the ring then
                 sends its cuts again.
-``ring_rst_n``  Chain, cut registers (to the reset values), counter image and
-                handshake flops reset. The ring then sends the reset cut values
-                to the core, so the core's cuts follow the ring's. Track finding
-                continues. The core's counters are kept.
+``ring_rst_n``  Chain (to zero), cut registers (to the reset values), counter
+                image and handshake flops reset. The ring then sends the reset
+                cut values to the core, so the core's cuts follow the ring's.
+                Track finding continues. The core's counters are kept.
 =============== =================================================================
 
 With both resets together, each domain does as above, and the core ends

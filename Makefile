@@ -743,6 +743,43 @@ revb-flags-bad:
 	@grep FAIL $(REVB_DIR)/flags_clock.log $(REVB_DIR)/flags_reset.log $(REVB_DIR)/flags_reva.log $(REVB_DIR)/flags_missing.log
 	@echo "revb-flags-bad: the wrong clock, the missing reset, revision A and the missing netlist were caught"
 
+# The except list of revision B's [frozen] table against the spare
+# flops whose clock net the ECO changed
+FROZEN_CONFIG ?= signoff/longbill_tf_revb.toml
+
+.PHONY: frozen-except frozen-except-bad
+
+frozen-except:
+	$(call need,python3)
+	python3 scripts/frozen_except.py $(FROZEN_CONFIG) $(REVA_NETLIST) $(REVB_NETLIST)
+
+# A pattern over every spare flop, an unused spare on a reclocked flop's
+# clock, revision A's netlist as revision B and a missing netlist must
+# each fail.
+frozen-except-bad:
+	@mkdir -p $(REVB_DIR)/frozen_bad
+	python3 tests/revb/break_frozen.py $(FROZEN_CONFIG) $(REVB_NETLIST) $(REVB_DIR)/frozen_bad
+	@if python3 scripts/frozen_except.py $(REVB_DIR)/frozen_bad/wide.toml $(REVA_NETLIST) $(REVB_NETLIST) \
+	    > $(REVB_DIR)/frozen_wide.log 2>&1; then \
+	    echo "frozen-except-bad: the check passed a pattern over every spare flop"; exit 1; fi
+	@grep -q 'FAIL except entry spare_\*_sdfrbpq_1 is a pattern' $(REVB_DIR)/frozen_wide.log || \
+	    { echo "frozen-except-bad: the pattern was not reported"; exit 1; }
+	@if python3 scripts/frozen_except.py $(FROZEN_CONFIG) $(REVA_NETLIST) $(REVB_DIR)/frozen_bad/moved.v \
+	    > $(REVB_DIR)/frozen_moved.log 2>&1; then \
+	    echo "frozen-except-bad: the check passed an unused spare on a new clock"; exit 1; fi
+	@grep -q 'FAIL spare_.* moved from clock net .* but is not excepted' $(REVB_DIR)/frozen_moved.log || \
+	    { echo "frozen-except-bad: the moved spare was not reported"; exit 1; }
+	@if python3 scripts/frozen_except.py $(FROZEN_CONFIG) $(REVA_NETLIST) $(REVA_NETLIST) \
+	    > $(REVB_DIR)/frozen_reva.log 2>&1; then \
+	    echo "frozen-except-bad: the check passed revision A's netlist as revision B"; exit 1; fi
+	@grep -q 'FAIL except entry .* is not a spare flip-flop with a new clock net' $(REVB_DIR)/frozen_reva.log || \
+	    { echo "frozen-except-bad: the excepted names were not reported"; exit 1; }
+	@if python3 scripts/frozen_except.py $(FROZEN_CONFIG) $(REVA_NETLIST) $(REVB_DIR)/missing.v \
+	    > $(REVB_DIR)/frozen_missing.log 2>&1; then \
+	    echo "frozen-except-bad: the check passed without a netlist"; exit 1; fi
+	@grep FAIL $(REVB_DIR)/frozen_wide.log $(REVB_DIR)/frozen_moved.log $(REVB_DIR)/frozen_reva.log $(REVB_DIR)/frozen_missing.log
+	@echo "frozen-except-bad: the pattern, the moved spare, revision A and the missing netlist were caught"
+
 # ------------------------------------------------------------------
 # Survivor mutant proofs
 # ------------------------------------------------------------------
@@ -1004,8 +1041,8 @@ revb-views: $(REVB_VIEWS)
 revb:       $(REVB_OUT)/synth.v $(REVB_OUT)/final.odb $(REVB_OUT)/final.v $(REVB_OUT)/final.gds $(REVB_VIEWS)
 
 # Revision A's own checks on revision B's files, in a folder of their
-# own, with the base-layer XOR against revision A and the share cones.
-# The floorplan is revision A's, which the ECO does not touch. The
+# own, with the base-layer XOR against revision A, the share cones and
+# the frozen except list. The floorplan is revision A's, which the ECO does not touch. The
 # reserve reads the slow SPEF of revision B's sign-off run.
 CHECK_JOBS ?= 4
 
@@ -1022,11 +1059,11 @@ REVB_CHECK_FILES = OWN=$(REVB_OUT)/own \
     REVB_NETLIST=$(REVB_OUT)/final.v REVA_NETLIST=$(OUT)/final.v REVB_DIR=$(REVB_OUT)/own/cones
 
 revb-checks:
-	$(MAKE) -k -j $(CHECK_JOBS) $(OWN_CHECKS) base-layer-xor revb-cones $(REVB_CHECK_FILES)
+	$(MAKE) -k -j $(CHECK_JOBS) $(OWN_CHECKS) base-layer-xor revb-cones frozen-except $(REVB_CHECK_FILES)
 
 # the bad-input tests of the checks that only revision B runs
 revb-checks-bad:
-	$(MAKE) -k -j $(CHECK_JOBS) base-layer-xor-bad revb-cones-bad reset-x-revision-bad $(REVB_CHECK_FILES)
+	$(MAKE) -k -j $(CHECK_JOBS) base-layer-xor-bad revb-cones-bad frozen-except-bad reset-x-revision-bad $(REVB_CHECK_FILES)
 
 # Revision A's synthesized netlist read as revision B must fail on the
 # revision field of its status word.

@@ -35,12 +35,23 @@ reason = "scan muxes and chains are stitched at placement; the RTL ties scan_out
 # Port budgets beyond the specification
 # ------------------------------------------------------------------
 
-# chain pins of chains 0 to 7 in function mode, as the links
+# chain pins in function mode, chains 0 to 7 as the links and the
+# ring's chain 8 as the ring pins
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 2.8]
 output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name     = "scan_in[8]"
+modes    = ["func"]
+input_ns = [0.0, 22.5]
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 22.5]
 
 # shift mode keeps at least the function mode budgets at 40 ns
 [[timing.port]]

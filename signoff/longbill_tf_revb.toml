@@ -19,15 +19,18 @@ odb   = "build/longbill_tf_revb/final.odb"
 gds   = "build/longbill_tf_revb/final.gds"
 
 # Logic and netlist are left out because the ECO wires spare gates and
-# spare flops into the design. The clock tree is kept: every spare flop
-# is already a sink on a clock leaf, and a flag register that loads
-# behind a clock gate takes an enable multiplexer of spare gates
-# instead of a move of its clock pin.
+# spare flops into the design. The clock tree is kept. Every spare flop
+# is a sink on a clock leaf in revision A, and the ECO moves the clock
+# pin of the six that become flag registers behind a clock gate, in
+# metal, onto the gated core and ring clocks. Those six are excepted by
+# name, and make frozen-except holds the list to the spare flops whose
+# clock net differs between the two revisions' netlists.
 [frozen]
 start  = "build/longbill_tf/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_*_sdfrbpq_1"]
-reason = "metal-only change: every cell, clock sink and pin stays as placed in revision A; the spare flip-flops that the ECO uses move their clock pin, in metal, onto the gated core and ring clocks that revision B's registers take in the RTL (run r29)"
+except = ["spare_64_sdfrbpq_1", "spare_65_sdfrbpq_1", "spare_66_sdfrbpq_1",
+          "spare_67_sdfrbpq_1", "spare_68_sdfrbpq_1", "spare_584_sdfrbpq_1"]
+reason = "metal-only change: every cell, clock sink and pin stays as placed in revision A; the six spare flip-flops named here become the flag registers cut_hold[65:64], snap_hold[258:257] and flag_image[1:0], and the ECO moves their clock pins, in metal, onto the gated ring and core clocks that these registers take in revision B's RTL"
 
 # a metal-only change adds, removes, moves and resizes no instance
 [[goal]]
@@ -80,12 +83,23 @@ reason = "scan muxes and chains are stitched at placement; the RTL ties scan_out
 # Port budgets beyond the specification
 # ------------------------------------------------------------------
 
-# chain pins of chains 0 to 7 in function mode, as the links
+# chain pins in function mode, chains 0 to 7 as the links and the
+# ring's chain 8 as the ring pins
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 2.8]
 output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name     = "scan_in[8]"
+modes    = ["func"]
+input_ns = [0.0, 22.5]
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 22.5]
 
 # shift mode keeps at least the function mode budgets at 40 ns
 [[timing.port]]

@@ -184,7 +184,7 @@ and does not copy.
 | `make revb-bench`, `make revb-mutants` | sign-off's bench, or mutants, on revision B (`signoff/longbill_tf_revb.toml`) |
 | `make revb-cases` | revision B's bench cases, `tests/cases/revb/`, from the model with `--revision B` |
 | `make revb` | revision B's layout in `build/longbill_tf_revb/`: its synthesis (the reference for equivalence), the ECO on `build/longbill_tf/final.odb`, the netlist, GDS and the same views as `make views` |
-| `make revb-checks` | the own checks on revision B's files, with the base-layer XOR against revision A and the share cones; `make revb-checks-bad` runs the bad-input tests of the XOR, the share cones and the revision field of the reset-X check |
+| `make revb-checks` | the own checks on revision B's files, with the base-layer XOR against revision A, the share cones and `make frozen-except` (the `except` list of revision B's `[frozen]` table against the spare flops whose clock net differs between the two netlists); `make revb-checks-bad` runs the bad-input tests of the XOR, the share cones, the except list and the revision field of the reset-X check |
 
 Each stage reruns only when the content of its inputs changes.
 `build/` may be a link to a cache folder.

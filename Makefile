@@ -128,7 +128,7 @@ $(OUT)/postroute.parts: $(OUT)/postroute.odb
 # routed layout missed hold by 20 ps at fast on seven scan inputs, which
 # one round of this stage mended.
 $(OUT)/postroute.stamp: $(OUT)/route.odb $(OUT)/route.parts FORCE
-	$(call stamp,$@,$< flow/postroute.tcl flow/cut_spacing.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc)
+	$(call stamp,$@,$< flow/postroute.tcl flow/clock_taps.tcl flow/cut_spacing.tcl flow/extract.tcl flow/corners.tcl constraints/func.sdc)
 
 $(OUT)/postroute.odb: $(OUT)/postroute.stamp
 	$(call run,postroute,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/postroute.tcl)

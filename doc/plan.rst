@@ -972,6 +972,14 @@ whose wires go around the macro rows. There the macro taps aim 0.06 ns
 further ahead, because the global routes read the advance that much
 above the extracted layout (median of run r21's twelve macros, run
 record r26). A macro more than 0.04 ns from that aim is retapped on its
-routed tap wire, up to three times, on taps up to 950 um away. The macro advance must stay between
+routed tap wire, up to three times, on taps up to 950 um away. A macro
+still more than 0.06 ns early then takes a buf_2 ahead of its clock
+buffer, about 0.1 ns. On the routed layout, in the first repair round
+on the extracted parasitics, a port buffer more than 0.12 ns from the
+register mean is retapped once more, counting 0.07 ns a millimetre of
+tap wire. A port buffer on a net that clocks a macro stays, and no
+buffer moves onto such a net, because a net that gains or loses a tap
+is routed again as a whole and moved its macros by up to 0.19 ns. The
+macro advance must stay between
 0.30 and 0.60 ns at the slow corner and ahead at the fast corner. The port registers must arrive within 0.21 ns of the mean, the
 3% setup uncertainty that the port budgets keep for clock differences.

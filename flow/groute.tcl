@@ -218,6 +218,42 @@ for {set round 0} {$round < 2} {incr round} {
 set tap_reach 950.0
 settle_macro_taps $block $route_advance 0.04 3
 
+# A macro that no tap brings within 0.06 ns of the aim and that runs
+# early takes a buf_2 ahead of its clock buffer, which made it about
+# 0.1 ns later on the global routes of run r30. The early side is the
+# one that lane 1's macros missed in trial T10 of run r39.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set register_mean [mean [register_arrivals clk arrival_max_rise]]
+lassign [tap_buffers $block macro_clock_buffer_*] buffers sinks
+set delayed 0
+global_route -start_incremental
+foreach buffer $buffers pins $sinks {
+    set finish [mean [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    set advance [expr {$register_mean - $finish}]
+    if {$advance <= $route_advance + 0.06} continue
+    lassign [centre [$buffer getBBox]] x y
+    set dbu [$block getDbUnitsPerMicron]
+    $buffer setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[[$buffer findITerm A] getNet] getName]] \
+        -load_pins [get_pins [$buffer getName]/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_delay_[string range [$buffer getName] 19 end] \
+        -net_name macro_delay_net_[string range [$buffer getName] 19 end]
+    $buffer setDoNotTouch 1
+    puts [format "groute: %s %.3f ns ahead, a buf_2 ahead of it" [$buffer getName] $advance]
+    incr delayed
+}
+fence_join $block
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+foreach buffer $buffers pins $sinks {
+    set finish [mean [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+    puts [format "groute: %s advance %.3f ns after the delay buffers" [$buffer getName] [expr {[mean [register_arrivals clk arrival_max_rise]] - $finish}]]
+}
+puts "groute: $delayed macro clock buffers delayed"
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 

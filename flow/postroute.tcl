@@ -201,6 +201,81 @@ proc route_detail {report} {
     }
 }
 
+# Port register taps chosen again on the extracted layout. The taps
+# chosen on the global routes came out early there, because the global
+# routes read the trunk nets less late than the extraction (port
+# registers 0.13 ns before the mean on average in trial T10 of run
+# r39), and a tap wire of 700 um adds only 0.04 to 0.07 ns on the
+# extracted routes, hence the lower wire delay here. A port buffer more
+# than the band from the register mean moves, and the changed nets are
+# routed with the round's repairs.
+#
+# A net that gains or loses a tap is routed again as a whole, which
+# moved the macros on it by 0.11 to 0.19 ns (trial T11). So a port
+# buffer on a net that clocks a macro stays, no buffer moves onto such
+# a net, and the macro buffers keep the taps of the global routes. The
+# derates are left out while measuring, as in make clock-skew.
+source $flow_dir/clock_taps.tcl
+
+proc retap_ports {band extracted_wire_delay} {
+    global block
+    set_timing_derate -early 1.0 -cell_delay
+    set_timing_derate -late  1.0 -cell_delay
+    set_timing_derate -early 1.0 -net_delay
+    set_timing_derate -late  1.0 -net_delay
+    set register_mean [mean [register_arrivals clk arrival_max_rise]]
+
+    # nets that clock a macro
+    lassign [tap_buffers $block macro_clock_buffer_*] macro_buffers
+    set macro_nets {}
+    foreach buffer $macro_buffers {
+        dict set macro_nets [[[$buffer findITerm A] getNet] getName] 1
+    }
+    set free_nets {}
+    foreach candidate [tree_nets $block] {
+        if {![dict exists $macro_nets [[lindex $candidate 0] getName]]} {
+            lappend free_nets $candidate
+        }
+    }
+
+    lassign [tap_buffers $block port_clock_buffer_*] buffers sinks
+    set outside       0
+    set movable       {}
+    set movable_sinks {}
+    foreach buffer $buffers pins $sinks {
+        set finish [mean [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+        if {abs($finish - $register_mean) <= $band} continue
+        incr outside
+        set net [[$buffer findITerm A] getNet]
+        if {[dict exists $macro_nets [$net getName]]} {
+            puts "postroute: [$buffer getName] stays, its net [$net getName] clocks a macro"
+            continue
+        }
+        lappend movable $buffer
+        lappend movable_sinks $pins
+    }
+    puts [format "postroute: %d of %d port_clock_buffer_* outside %.2f ns of %.3f ns, %d movable" \
+        $outside [llength $buffers] $band $register_mean [llength $movable]]
+
+    foreach buffer $movable {
+        $buffer setDoNotTouch 0
+    }
+    set default_wire_delay $::wire_delay
+    set ::wire_delay $extracted_wire_delay
+    set ::tap_reach  700.0
+    set moved [retap $block $movable $movable_sinks $register_mean $free_nets 1]
+    set ::wire_delay $default_wire_delay
+    foreach buffer $movable {
+        $buffer setDoNotTouch 1
+    }
+    puts "postroute: $moved tap buffers moved"
+
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late  1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late  1.05 -net_delay
+}
+
 # ------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------
@@ -262,6 +337,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # routed globally afresh once the repair and legalisation are done.
     set places_before [cell_places]
     set pins_before   [net_pins]
+    if {$round == 1} {
+        retap_ports 0.12 0.00007
+    }
     est::set_parasitics_src placement
 
     set start [clock seconds]
@@ -417,6 +495,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 puts "postroute: $added_total cells added, $resized_total resized in all rounds"
+macro_advance_report $block $out_dir/postroute_clocks.rpt
 if {$markers > 0} {
     error "postroute: $markers router violations left"
 }

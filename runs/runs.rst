@@ -578,3 +578,30 @@ layout, so it has a record and no row.
      - 0
      - 0 router violations
      - not read
+   * - r41
+     - 51e80cd (flow of 4b0788e), revision A rebuilt on another machine
+     - views; every stage output equal to r40's digests; sign-off not repeated
+     - +0.165 (flow, extracted; -0.109 on the global routes)
+     - 0.000 (flow, extracted)
+     - +0.049 (flow, extracted, fast)
+     - 0
+     - 0 router violations
+     - 1.813 (routed standard cells)
+   * - r41 B
+     - 705d2c9 on r41's revision A, revision B by the ECO, six spare flops excepted from frozen by name
+     - sign-off (SIGNOFF PASS, 31 passed); own checks: clock-skew failed
+     - +0.166 (extracted)
+     - 0.000 (extracted)
+     - +0.048 (extracted, fast)
+     - 0
+     - 0 router violations; DRC 0 markers
+     - 1.813 (routed standard cells)
+   * - r41 T15
+     - 04edc79 on r41's cts.odb, port taps again on the extracted layout, buf_2 ahead of early macro buffers
+     - final, make clock-skew (passed at both corners)
+     - +0.173 (flow, extracted; -0.110 on the global routes)
+     - 0.000 (flow, extracted)
+     - +0.017 (flow, extracted, fast)
+     - 0
+     - 0 router violations
+     - not read

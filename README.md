@@ -56,6 +56,13 @@ These are not met:
   count, and on run r40's revision B it passes (run record r40,
   section 6).
 
+Run r41 rebuilt release 1.1 on another machine from an empty build
+folder, and every stage output of both revisions equalled release run
+r40's digests. It signed off revision B again (SIGNOFF PASS, 31
+checks) with a `[frozen]` table that excepts only the six spare
+flip-flops whose clock pins the ECO moves, by name, where release 1.1's
+table excepted all 641 (run record r41).
+
 Release 1.0.1 (commit 028f9e6, run r38) was signed off in both
 revisions with every own check passing, and stays buildable from its
 commit.
@@ -140,7 +147,7 @@ step across levels.
 | Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: port registers within 0.268 ns, clock slew 113 ps | met: port registers within 0.268 ns, clock slew 113 ps | `clocks` |
 | Port registers, own check | within 0.21 ns of the register mean | not met: 0.258 ns at slow; 0.134 ns at fast | not met: 0.258 ns at slow | `make clock-skew` |
 | Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | not met: 0.345 to 0.648 ns at slow (lane 1's mem_p1_odd, mem_p2_odd and mem_p2_even over 0.60 ns); 0.153 to 0.324 ns at fast | not met: as revision A | `make clock-skew` |
-| Metal-only change | no instance added, moved or resized; base layers equal | not applicable | met: `frozen` 0 changes, base-layer XOR no difference | `frozen`, `make base-layer-xor` |
+| Metal-only change | no instance added, moved or resized; base layers equal | not applicable | met: `frozen` 0 changes, with only the six spare flip-flops that the ECO reclocks excepted by name, and no other spare flip-flop on a new clock net (run r41, same layout as r40); base-layer XOR no difference | `frozen`, `make frozen-except`, `make base-layer-xor` |
 | Repeatable build | the same outputs from the same commit | met: all 35 stage outputs equal, byte for byte, those of trial T10 of run r39, built from the same stage inputs; digests in `runs/r40_digests/` | met: all 17 outputs equal those of revision B built on T10's layout by the same ECO | `make compare-builds` |
 | Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 (run r21, commit 0321d56) | not measured | `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |

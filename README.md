@@ -167,9 +167,9 @@ and does not copy.
 | `make place` | floorplan, power grid, scan, spares, placement and repair, with the logic's and the macros' tie cells shared along the rows (`ties.rpt` lists every shared net) |
 | `make timing` | placed timing of both modes at both corners |
 | `make cts` | clock trees, early macro clocks, repair after the tree |
-| `make groute` | tracks, macro antenna diodes, global routing, the clock taps again on the routes (the macro taps measured and retapped up to three times), then slew, capacitance, setup and hold repair on the global routes, repeated behind the antenna diodes (a clock net that diodes take over the fanout limit is split by a copy of its buffer); `groute_clocks.rpt` gives every macro's clock advance |
+| `make groute` | tracks, macro antenna diodes, global routing, the clock taps again on the routes (the macro taps measured and retapped up to three times, and a buf_2 ahead of a macro's clock buffer still more than 0.06 ns early), then slew, capacitance, setup and hold repair on the global routes, repeated behind the antenna diodes (a clock net that diodes take over the fanout limit is split by a copy of its buffer); `groute_clocks.rpt` gives every macro's clock advance |
 | `make route` | filler cells and detailed routing with Via1 to Via4 cuts 0.23 um apart (`ROUTE_THREADS`, 12); the next stage starts only once `scripts/net_parts.py` finds no net that the wire ordering splits (`logs/route_parts.log`) |
-| `make postroute` | extraction of both corners as the sign-off makes it, slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28); the wire-order check again before `make final` (`logs/postroute_parts.log`) |
+| `make postroute` | extraction of both corners as the sign-off makes it, the port register taps chosen again on those parasitics in the first round (no macro buffer moves, and no tap moves onto or off a net that clocks a macro), slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28); the wire-order check again before `make final` (`logs/postroute_parts.log`) |
 | `make final` | final database, netlist, DEF and GDS, from the repaired routed database |
 | `make views` | abstract LEF, Liberty and SPEF for the slow, typical and fast corners (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
 | `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The whole of it took 3 h 1 min in run r40, beside trials of four threads: the flow 1 h 6 min, revision A's sign-off run 54 min and revision B's 55 min after it (4 h 36 min in run r38, alone) |

@@ -605,3 +605,21 @@ layout, so it has a record and no row.
      - 0
      - 0 router violations
      - not read
+   * - r42
+     - 04edc79, revision A
+     - sign-off (SIGNOFF PASS, 29 passed); every own check passed, make clock-skew among them
+     - +0.173 (extracted; -0.110 on the global routes)
+     - 0.000 (extracted)
+     - +0.017 (extracted, fast)
+     - 0
+     - 0 router violations; DRC 0 markers
+     - 1.812 (routed standard cells)
+   * - r42 B
+     - 04edc79, revision B by the ECO
+     - sign-off (SIGNOFF PASS, 31 passed); every own check passed
+     - +0.173 (extracted)
+     - 0.000 (extracted)
+     - +0.017 (extracted, fast)
+     - 0
+     - 0 router violations; DRC 0 markers
+     - 1.812 (routed standard cells)

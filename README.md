@@ -19,7 +19,9 @@ gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: release 1.1 (commit 4b0788e, release run r40) gives SIGNOFF PASS for both revisions, but two of the project's own checks failed in its run, so `make signoff` ended with FAIL.**
+**Status: release run r42 (commit 04edc79) is the first `make signoff` in which every step passed: SIGNOFF PASS for revision A (29 checks) and revision B (31 checks), and every own check of both, `make clock-skew` included (macros 0.353 to 0.554 ns ahead at slow, port registers within 0.192 ns; run record r42). Hold at fast keeps 17 ps (r40: 49 ps), setup +0.173 ns, 87.1 mW, 1.812 mm2. The figures in the tables below are still those of release run r40 unless run r42 is named.**
+
+Release 1.1 (commit 4b0788e, release run r40):
 Revision A passed all 29 of its sign-off checks and revision B all 31,
 with 87.1 mW on the sustained workload (release 1.0.1: 169.1 mW, goal
 130 mW) and 1.813 mm2 of routed standard cells (2.021 mm2, goal

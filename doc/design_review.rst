@@ -236,8 +236,8 @@ until the run that covers it has been made.
    * - R5-1
      - Section 13.1 sizes the tree before the taps are hung and takes a buffer one size up after them, and the taps are chosen again only on the global routes. Any free-running net with room for a load can take a tap, and below 256 sinks those nets are now buf_4 nets sized for at most 50 fF. A macro tapped 950 um away adds about 141 fF to such a net. At slow its buf_4 then takes 0.34 ns instead of 0.19 ns, with 0.31 ns of slew at its other loads. The slew rule then takes the buffer to buf_8 (0.161 ns of slew, still over 0.15 ns) and to buf_16 (0.176 ns of delay). The tap's own load thus moves the macro's clock 0.15 ns later and the upsizing 0.16 ns earlier, and the choice sees at most one of the two steps. A macro aimed at 0.45 ns of advance lands near 0.30 ns or near 0.61 ns (0.61 ns when the choice is made on the loaded delay, as the flow's measured retap does), on or over the window's edges, and 0.61 ns is close to the 0.63 ns up to which run r26's address setup had room. Port taps chosen between the two steps shift in the same way. The tree stage's setup and hold repair works on these clocks. The sentence that the first row's repeater chains carry the macro taps is not what the tap rule does
      - medium
-     - The trunk keeps buf_16 and only the leaves take buf_4, so no trunk net is sized without its taps, and a macro taps only a buf_16 trunk net. Trial T1 of run r39 showed the failing case (0.187 to 0.650 ns of advance at slow after the tree). On trial T3's routed layout eleven macros lay 0.308 to 0.553 ns ahead at slow and one 0.605 ns, and on trial T10's and release run r40's nine lay 0.345 to 0.514 ns and three of lane 1's 0.607 to 0.648 ns, so the item stays open. The outer macro rows find few trunk nets early enough within reach and clear of the macros (run r39, section 2), and choosing the taps again on the extracted layout (trials T11 to T13) did not bring every macro into the window (run r39, section 8)
-     - Run r39: ``cts_tree.rpt`` and ``groute_clocks.rpt`` of trials T1 and T3, and ``make clock-skew`` on the routed layouts of T3, T10, T11 and T12 and of release run r40, which failed
+     - The trunk keeps buf_16 and only the leaves take buf_4, so no trunk net is sized without its taps, and a macro taps only a buf_16 trunk net. A macro buffer that is still early after the tap rounds on the global routes gets a buf_2 ahead of it, and the port register taps are chosen again on the extracted layout (commit 04edc79, specification, section 13.1). Closed
+     - Trial T1 of run r39 (the failing case, 0.187 to 0.650 ns of advance at slow after the tree), and ``make clock-skew`` on release run r42, which passed with all twelve macros 0.353 to 0.554 ns ahead at slow
    * - R5-2
      - The plan gives no expected power or area for the change, so it does not show that 130 mW and 1.85 mm2 are reached. From the kit's figures (section 2) power falls to about 76 to 113 mW, which meets its target. Routed cell area falls by 0.139 to 0.206 mm2. At the low end (one branch buffer for every two leaves, hold multiplexers mapped at 14.5 um2, reset-less flip-flops sharing ties two at a time, 125 tie cells a macro) area ends at about 1.88 mm2, over 1.85 mm2. The plan's eight loads a tie cannot happen for flip-flops in a row, because sg13g2_sdfrbp_1 is 18.24 um wide and a 60 um span holds four. Delay cells on the 1,984 new register-to-register paths with no logic (``stage2_hit`` into the outer entries, the arbiter entries into the frame buffer) can add back up to 0.032 mm2
      - medium

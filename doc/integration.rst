@@ -169,17 +169,17 @@ block takes 1% (12 mV of the 1.20 V supply), and the chip's grid above
 the TopMetal1 straps may drop the other 2% (24 mV) on each rail. The
 block's drop is measured by sign-off with its TopMetal1 pins as ideal
 sources, on the sustained workload's activity, and is given in the
-table below for the release run r40. The block's sign-off limit
+table below as measured in release run r42. The block's sign-off limit
 stays at the full 3%, so a drop of more than 1% would pass sign-off
 but break the split.
 
 =========== ========= ============== ================= ===================================
 Rail        Revision  Drop (mV)      Drop (% of 1.2 V) Worst point
 =========== ========= ============== ================= ===================================
-VDD         A         2.02           0.168             clkbuf_4_8_0_clk_regs
-VSS         A         1.41           0.117             clkbuf_4_13_0_clk_regs
-VDD         B         2.02           0.168             clkbuf_4_8_0_clk_regs
-VSS         B         1.41           0.117             clkbuf_4_13_0_clk_regs
+VDD         A         1.99           0.166             clkbuf_4_8_0_clk_regs
+VSS         A         1.42           0.119             clkbuf_7_66__f_clk_regs
+VDD         B         1.99           0.166             clkbuf_4_8_0_clk_regs
+VSS         B         1.42           0.119             clkbuf_7_66__f_clk_regs
 =========== ========= ============== ================= ===================================
 
 5. Clocks and resets
@@ -210,27 +210,26 @@ the block's registers, not from the clock pin. The chip's clock tree
 must therefore drive ``clk`` early by the block's insertion delay, which
 is known only once the block's clock tree is built.
 
-The insertion delays of the release run r40 are given below, as the
-mean arrival at the registers from the clock pin, extracted, in both
-modes.
+The insertion delays are given below as sign-off's mean arrival at
+the registers from the clock pin, extracted, measured in release run
+r42. They are the same in both modes, and revision B's differ from
+revision A's by less than 1 ps.
 
 =========== ========== ========== ==========
 Clock       Slow (ns)  Typ (ns)   Fast (ns)
 =========== ========== ========== ==========
-clk         3.284      2.112      1.454
-ring_clk    1.971      1.260      0.858
+clk         3.273      2.105      1.450
+ring_clk    1.951      1.248      0.851
 =========== ========== ========== ==========
 
-The twelve macros take their clock from an earlier point of the tree,
-0.345 to 0.648 ns ahead of the register mean at slow and 0.153 to
-0.324 ns at fast in run r40. The window that the macros' read path and
-address hold need is 0.30 to 0.60 ns, and three of lane 1's macros
-(mem_p1_odd, mem_p2_odd and mem_p2_even) run 0.607 to 0.648 ns ahead,
-so they are outside it. Sign-off's timing of the macro paths passes
-with them. The port registers of every interface lie within 0.258 ns
-of the register mean at slow, against the 0.21 ns that the budgets of
-section 6 keep for clock differences. Sign-off times every port budget
-with the registers' own arrivals, and they pass.
+The twelve macros take their clock from an earlier point of the tree.
+In run r42 they were 0.353 to 0.554 ns ahead of the register mean at
+slow, inside the 0.30 to 0.60 ns window that the macros' read path and
+address hold need, and 0.156 to 0.287 ns ahead at fast. The port
+registers of every interface lay within 0.192 ns of the register mean
+at slow and 0.108 ns at fast, inside the 0.21 ns that the budgets of
+section 6 keep for clock differences. Both revisions gave these
+figures.
 
 5.2 Resets
 ----------
@@ -446,8 +445,8 @@ revision B's extracted layout (``make arbiter-reserve``), both in
 
 Revision B's timing and parasitic views can differ from revision A's on
 the arbiter's and the ring's paths, so the chip must be timed with the
-views of the revision that it carries. Both revisions' views come from
-the release run r40 (``build/longbill_tf/views`` and
+views of the revision that it carries. Both revisions' views of
+release 1.2 come from release run r42 (``build/longbill_tf/views`` and
 ``build/longbill_tf_revb/views``). Revision B uses 38 spare cells for
 its function and 44 inverting spare cells as relays on its long new
 wires, on the far branches of the nets that it reroutes and ahead of
@@ -460,12 +459,8 @@ B readiness, section 4, gives each).
 10. Open items
 ==============
 
-In the release run r40 both revisions gave SIGNOFF PASS. The
-project's ``make clock-skew`` failed on both, for the macro clock
-advance and the port registers of section 5.1, and stands open.
-``make scan-shift`` failed on revision B's netlist trace at the ECO's
-relay pairs while every chain shifted. The check was mended after the
-release and passes on that run's files (run record r40, section 6).
+No item is open. In release run r42 both revisions gave SIGNOFF PASS,
+and every check of the project's own passed on both.
 
 The README's table of targets and measured results gives every figure
 with the run that measured it.

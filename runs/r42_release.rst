@@ -109,9 +109,51 @@ signoff`` ended::
 
     signoff: every step passed
 
-5. Not run
-==========
+5. Checks after the run
+=======================
 
 ``make mutant-proofs``, ``make gating-equiv`` and ``make
-compare-builds`` are not part of ``make signoff`` and were not run on
-this run's files. No digest list of this run was written.
+compare-builds`` are not part of ``make signoff``. The first two read
+only the RTL, and were run with their bad-input tests on commit
+74008e5, whose RTL, tests and ECO patch are those of 04edc79. Every
+proof passed, survivor 16 among them, and every bad input gave its
+counterexample::
+
+    prove: count_16 PASS (1 s)
+    mutant-proofs-bad: the four counterexamples and the missing file were caught
+    gating-equiv-bad: the five wrong enables were caught
+
+``make build-digests`` wrote the digest lists of this run's stage
+outputs of both revisions to ``runs/r42_digests/`` (35 files of
+revision A and 17 of revision B, the same files as run r40's lists).
+
+``make net-compare`` was run on this run's ``groute.odb``,
+``route.odb`` and slow-corner sign-off SPEF. The SPEF is of the final
+layout, so the 1,107 warnings of its read name cells and pins that the
+repair on the extracted layout added or moved after ``route.odb``
+was written. The 20 nets of highest capacitance on the 100 worst setup
+paths were compared, and the extracted capacitance lay within 0.87 to
+1.22 times the global-route estimate, 18 of the 20 within 20%. The
+global and detailed lengths differ by 1% at most::
+
+    #  global_estimate detailed_at_flow_rc extracted extracted/global
+    4  312.6           310.6               378.1     1.21
+    10 226.3           224.8               196.8     0.87
+    15 153.9           154.8               188.1     1.22
+
+Sign-off's hold report at fast was read for the 17 ps of section 2.
+The worst path runs from ``u_outer.read_hits3[295]`` on the outer read
+bank's gated clock (arrival 1.283 ns) to ``u_issuer.seed_hit3[7]`` on
+the seed issuer's lane 0 gate (arrival 2.176 ns), through one
+sg13g2_dlygate4sd3_1 of 0.416 ns. The capture clock spends 0.280 and
+0.272 ns in two stages of the issuer's gated tree
+(``clkbuf_2_0_0_u_issuer.g_lane[0].seed_clk`` and the stage after it),
+where its other stages take 0.06 to 0.07 ns. Why run r40's tree gave this path more margin
+was not traced::
+
+    0.0168 u_outer.read_hits3[295]$_DFF_P_  ->  u_issuer.seed_hit3[7]$_DFF_P_
+    0.0351 u_outer.read_hits3[485]$_DFF_P_  ->  u_issuer.seed_hit3[5]$_DFF_P_
+    0.0468 u_outer.read_hits3[299]$_DFF_P_  ->  u_issuer.seed_hit3[11]$_DFF_P_
+
+No second build of commit 04edc79 has been compared with this run's
+digests.

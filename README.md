@@ -12,62 +12,20 @@ block is one flat hard macro, `longbill_tf`, in IHP SG13G2 at 7.0 ns.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is revision A's routed design from the release run r40
-(commit 4b0788e), with its filler cells: the twelve macros in three
+The picture is revision A's routed design from release run r42
+(commit 04edc79), with its filler cells: the twelve macros in three
 lane bands, the outer rows on the core's north and south edges, the
 gaps between the macros free of cells, the front end in the west
 strip, and the fit units, arbiter and output buffer in the east strip.
 `doc/layout_units.png` shows run r21's placement coloured by unit.
 
-**Status: release run r42 (commit 04edc79) is the first `make signoff` in which every step passed: SIGNOFF PASS for revision A (29 checks) and revision B (31 checks), and every own check of both, `make clock-skew` included (macros 0.353 to 0.554 ns ahead at slow, port registers within 0.192 ns; run record r42). Hold at fast keeps 17 ps (r40: 49 ps), setup +0.173 ns, 87.1 mW, 1.812 mm2. The figures in the tables below are still those of release run r40 unless run r42 is named.**
+**Status: release 1.2 (commit 04edc79, release run r42) is signed off. In one `make signoff` from an empty build folder, revision A gave SIGNOFF PASS with 29 checks passed and revision B with 31, and every own check and bad-input test of both revisions passed. `signoff/pending` is empty. The commits after 04edc79 change only run records and documents, so the current commit builds the same layout, and the tables below give its figures.**
 
-Release 1.1 (commit 4b0788e, release run r40):
-Revision A passed all 29 of its sign-off checks and revision B all 31,
-with 87.1 mW on the sustained workload (release 1.0.1: 169.1 mW, goal
-130 mW) and 1.813 mm2 of routed standard cells (2.021 mm2, goal
-1.85 mm2), setup +0.165 ns at slow and hold +0.049 ns (revision B
-+0.048 ns) at fast. The release keeps the function, the 7.0 ns clock
-and the outline of release 1.0.1, and adds clock gates on the register
-banks of the binners, seed issuer, arbiter and output buffer, a clock
-tree of buf_16 trunks and buf_4 leaves, shared tie cells and fanout
-trees of buf_2 at placement. Every stage's output of both revisions
-equals, byte for byte, a second build of the same stage inputs (trial
-T10 of run r39), so the repeatable-build item is closed.
-
-These are not met:
-
-* `make clock-skew`, on both revisions: three of lane 1's macros run
-  0.607 to 0.648 ns ahead of the register mean at slow, against 0.30
-  to 0.60 ns, and one link pin register 0.258 ns before the mean,
-  against the project's 0.21 ns (sign-off's `clocks`, at 0.5 ns,
-  passes it at 0.268 ns). The taps are chosen on the global routes,
-  whose delays differ from the extraction. Five attempts have missed
-  (trials T1, T4, T5 and T6, and choosing the taps again on the
-  extracted layout in trials T11 to T13, run record r39), and the item
-  stands in `signoff/pending`. After the release, commit d037df5 puts a
-  buf_2 ahead of a macro's clock buffer that is still early after the
-  tap rounds on the global routes. Trial T14 of that stage on T10's
-  layout had all twelve macros 0.355 to 0.556 ns ahead at slow, but the
-  link register still 0.268 ns from the mean; it has not been through
-  sign-off, and no release carries it.
-* `make scan-shift` on revision B: every chain shifted its pattern
-  with no wrong bit, but the netlist trace stopped at the relay pair
-  of inverting spare gates that the ECO now puts ahead of a reclocked
-  flag register's scan successor, and failed two chains. Commit
-  52cbdf9 lets the trace pass through such pairs and fail on an odd
-  count, and on run r40's revision B it passes (run record r40,
-  section 6).
-
-Run r41 rebuilt release 1.1 on another machine from an empty build
-folder, and every stage output of both revisions equalled release run
-r40's digests. It signed off revision B again (SIGNOFF PASS, 31
-checks) with a `[frozen]` table that excepts only the six spare
-flip-flops whose clock pins the ECO moves, by name, where release 1.1's
-table excepted all 641 (run record r41).
-
-Release 1.0.1 (commit 028f9e6, run r38) was signed off in both
-revisions with every own check passing, and stays buildable from its
-commit.
+Hold at the fast corner has the least margin of any sign-off figure,
++0.017 ns in both revisions. The worst path runs from the outer read
+bank (`u_outer.read_hits3`) to a seed register of the seed issuer's
+lane 0, whose gated clock arrives 0.89 ns later, and one delay cell
+holds it (run record r42, section 5).
 
 Revision B makes the close-pair rule and the two sticky overflow flags
 from revision A's spare cells by the metal-only ECO `eco/revb_eco.tcl`
@@ -84,76 +42,62 @@ specification's size table gives the counts and the reason.
 ## Releases
 
 Each release is one commit and one release run, a `make signoff` from
-an empty build folder in a clean checkout of that commit.
+an empty build folder in a clean checkout of that commit. Every
+release stays buildable from its commit.
 
 | Release | Commit | Release run | Revision A | Revision B | Open at release |
 |---|---|---|---|---|---|
 | 1.0 | 6f83af2, whose flow and ECO scripts are those of fd68247, on which the release run ended | r33 | SIGNOFF FAIL, 28 passed, `parasitics` failed | SIGNOFF FAIL, 30 passed, `parasitics` failed | `parasitics` of both revisions under a pending row starting 'tool:': two spare tie-low nets, joined in metal and LVS clean, were split into two trees by the extraction's wire ordering. Closed in runs r34 and r35, where every spare input got a tie cell of its own, so that every tie net has two pins |
 | 1.0.1 | 028f9e6, whose flow, ECO and sign-off scripts are those of 9dec0e8; the record, documents and digest lists landed in later commits, and commit 026ca12 changes synthesis after the release | r38 (run r37 of 9dec0e8 passed revision A, and its machine was shut down during revision B's sign-off run) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | a second build of 028f9e6 gave another synthesized netlist (four buffer names swapped by Yosys's `insbuf`), so a rebuild does not give r38's bytes from synthesis on; pending row `repeat_build` ('tool:'), fixed in synthesis after the release (026ca12) and shown by release run r40, whose every output equals a second build's |
-| 1.1 | 4b0788e, whose flow is that of trial T10 of run r39 (9bc2d31) | r40 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | `make clock-skew` on both revisions (three lane 1 macros 0.607 to 0.648 ns ahead, one link pin register 0.258 ns from the mean), in `signoff/pending`; `make scan-shift` on revision B, whose netlist trace did not pass the ECO's relay pairs although every chain shifted, mended in the check by commit 52cbdf9 |
-
-## Release 1.1 goals
-
-Release 1.1 keeps every target below and adds two goals, which the
-sign-off configurations of both revisions hold. The release 1.1 figures
-come from release run r40 (commit 4b0788e), revision A's unless marked.
-
-| Goal or target | Limit | Release 1.0.1 (r38) | Release 1.1 (r40) | Check |
-|---|---|---|---|---|
-| Power, sustained workload | 130 mW at most | 169.1 mW | met: 87.1 mW (clock tree 30.5, flip-flops 30.3, macros 10.1); revision B 87.1 mW | `power`, `goals` |
-| Routed standard-cell area | 1.85 mm2 at most | 2.021 mm2 | met: 1.813 mm2 in both revisions | `goals`, `make accounting` |
-| Setup and hold, sign-off | met at every corner | +0.295 / +0.050 ns | met: +0.165 ns at slow, +0.049 ns at fast; revision B +0.166 / +0.048 ns | `slack` |
-| Port registers | within 0.5 ns of the mean | 0.235 ns | met: 0.268 ns | `clocks` |
-| Port registers, own check | within 0.21 ns | 0.076 ns | not met: 0.258 ns | `make clock-skew` |
-| Clock-pin slew | 150 ps at typical | 111 ps | met: 113 ps | `clocks` |
-| Macro clock advance | 0.30 to 0.60 ns at slow | 0.395 to 0.573 ns | not met: 0.345 to 0.648 ns | `make clock-skew` |
-| Spares | 3%, two gates and a flop within 40 um | 3.52%, 49 of 49 | met: 3.59%, 49 of 49 | `make spares` |
-| Utilization | 52% at the floorplan | 51.87% | 51.16%, 60.61% routed | `make utilization` |
-| Mutants | 85% and 70% | 100% and 90% | met: 100% and 95% | `mutants` |
-| DRC and LVS | clean | met | met in both revisions | `drc`, `lvs` |
-| Revision B | both revisions signed off | SIGNOFF PASS | SIGNOFF PASS, 31 passed | `make signoff` |
+| 1.1 | 4b0788e, whose flow is that of trial T10 of run r39 (9bc2d31) | r40 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | `make clock-skew` on both revisions (three lane 1 macros 0.607 to 0.648 ns ahead, one link pin register 0.258 ns from the mean), in `signoff/pending`, after five attempts at the taps (run records r39 and r40); closed in release 1.2. `make scan-shift` on revision B, whose netlist trace did not pass the ECO's relay pairs although every chain shifted, mended in the check by commit 52cbdf9. Run r41 rebuilt the release on another machine with every stage output equal to r40's digests, and signed revision B off again with a `[frozen]` table that excepts only the six reclocked spare flip-flops, by name, where r40's excepted all 641 |
+| 1.2 | 04edc79; the record, documents and digest lists landed in later commits | r42 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | none. The release adds a buf_2 ahead of each macro clock buffer still early after the tap rounds on the global routes, chooses the port register taps again on the extracted layout, and keeps release 1.1's function, clock, outline and revision B ECO |
 
 ## Targets and measured results
 
-Every figure comes from the release run r40 (run record r40), one
-`make signoff` of commit 4b0788e, unless another run is named.
+Every figure comes from release run r42 (run record r42), one
+`make signoff` of commit 04edc79, unless another run is named.
 Revision A was signed off in `build/signoff/full`, and revision B,
 made by the ECO of the same commit on that database, in
 `build/signoff/revb`. The block is flat, so sign-off has no timing
-step across levels.
+step across levels. Power and routed standard-cell area are the
+project's own goals since release 1.1, which the sign-off
+configurations of both revisions hold, and every other row is a
+target of the specification.
 
 | Target | Specification | Revision A | Revision B | Check |
 |---|---|---|---|---|
-| Core clock, global routes | 7.0 ns | WNS -0.109 ns, repaired after routing | as revision A | flow, `groute_timing.rpt` |
-| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | met: setup WNS +0.165 ns at slow, recovery +0.621 ns | met: setup WNS +0.166 ns at slow, recovery +0.630 ns | `slack` |
-| Hold, sign-off | met at every corner | met: +0.049 ns at fast, +0.086 ns at slow, +0.122 ns at typical | met: +0.048 ns at fast, +0.086 ns at slow, +0.120 ns at typical | `slack` |
+| Core clock, global routes | 7.0 ns | WNS -0.110 ns, repaired after routing | as revision A | flow, `groute_timing.rpt` |
+| Core clock, sign-off | 7.0 ns, 5% OCV, extracted | met: setup WNS +0.173 ns at slow, recovery +0.644 ns | met: setup WNS +0.173 ns at slow, recovery +0.650 ns | `slack` |
+| Hold, sign-off | met at every corner | met: +0.017 ns at fast, +0.087 ns at slow, +0.126 ns at typical | met: +0.017 ns at fast, +0.087 ns at slow, +0.123 ns at typical | `slack` |
+| Power, sustained workload | goal: 130 mW at most | met: 87.1 mW (clock network 30.6, sequential 34.2, combinational 12.2, macros 10.1) | met: 87.0 mW | `power`, `goals` |
+| Routed standard-cell area | goal: 1.85 mm2 at most | met: 1.812 mm2 | met: 1.812 mm2 | `goals`, `make accounting` |
 | Frame spacing | 128 cycles at most | 128 | 128 | FIGURE frame_cycles |
 | Seed rate | 4 cycles a seed at most | 4 | 4 | FIGURE seed_cycles |
 | Output latency | 176 cycles exactly | 176 | 176 | FIGURE latency_cycles |
 | Size | about 33,000 cells planned, limit 1.5 x 66,000 | 71,467 logic cells, 13,224 flip-flops; `size` passes | 71,050 logic cells, 13,232 flip-flops in its synthesis; `size` passes | `size` |
-| Utilization at the floorplan | 52% | 51.16% at the floorplan, 60.61% routed | 60.61% routed, no cell added | `make utilization` |
+| Utilization at the floorplan | 52% | 51.16% at the floorplan, 60.60% routed | 60.60% routed, no cell added | `make utilization` |
 | Outline | 1.5 to 1 | core 2710.08 x 1806.84 um, die 2744.64 x 1829.52 um (1.5002 to 1) | unchanged (`frozen`) | `make check` |
-| Line and branch coverage | 90% each | 100% and 100% | 100% and 100% | `coverage` |
-| Mutants | 85% and 70% | 100% (30 of 30, one more proved equivalent by the check) and 95% (19 of 20); survivor 103 proved equivalent by `make mutant-proofs` | 100% (30 of 30) and 95% (19 of 20) | `mutants` |
-| Arbiter reserve for revision B | 0.5 ns after routing | met: decision stage 0.796 ns, compare stage 2.521 ns | met: decision stage 0.775 ns, compare stage 1.973 ns | `make arbiter-reserve` |
-| Spares | 3% of the routed cell area, two gates and a flop within 40 um | met: 3.59% of routed cells, 49 of 49 places, 641 spare flops on clock leaves and chains | 49 of 49 places on its layout, 38 spares used | `make spares` |
-| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,865 flops | every chain shifted with no wrong bit, but the netlist trace failed two chains at the ECO's relay pairs; passes with the trace of commit 52cbdf9 | `make scan-shift` |
+| Line and branch coverage | 90% each | 100% (858 of 858) and 100% (238 of 238) | 100% (865 of 865) and 100% (240 of 240) | `coverage` |
+| Mutants | 85% and 70% | met: 96.7% (29 of 30) and 95% (19 of 20, one more proved equivalent by the check); survivor 16 changes no output by proof `count_16` of `make mutant-proofs`, run on commit 74008e5, whose RTL is that of 04edc79 (run record r42, section 5) | 100% (30 of 30, one more proved equivalent by the check) and 95% (19 of 20, one more proved equivalent) | `mutants` |
+| Arbiter reserve for revision B | 0.5 ns after routing | met: decision stage 0.811 ns, compare stage 2.528 ns | met: decision stage 0.833 ns, compare stage 1.706 ns | `make arbiter-reserve` |
+| Spares | 3% of the routed cell area, two gates and a flop within 40 um | met: 3.59% of routed cells, 49 of 49 places, 641 spare flops on clock leaves and chains | 49 of 49 places on its layout, 38 spares used for the function and 44 as relays | `make spares` |
+| Scan shift, nine chains | every chain shifts | 9 of 9 chains, 13,865 flops | 9 of 9 chains, 13,865 flops | `make scan-shift` |
 | Four-state reset | no control output unknown | none unknown on the synthesized and final netlists | none unknown on the synthesized and final netlists | `make reset-x` |
-| Static IR drop | 3% per rail, of which the block takes 1% | 0.17% (2.02 mV) on VDD and 0.12% (1.41 mV) on VSS, with the TopMetal1 pins as ideal sources; power 87.1 mW on the sustained workload | 0.17% (2.02 mV) on VDD and 0.12% (1.41 mV) on VSS; power 87.1 mW | `ir`, `power` |
+| Static IR drop | 3% per rail, of which the block takes 1% | 0.17% (1.99 mV) on VDD and 0.12% (1.42 mV) on VSS, with the TopMetal1 pins as ideal sources | 0.17% (1.99 mV) on VDD and 0.12% (1.42 mV) on VSS | `ir` |
 | Routing, antennas | clean | router 0 violations; `routing` and `antenna` pass | ECO 0 router and 0 antenna violations; `routing` and `antenna` pass | `routing`, `antenna` |
 | LVS | clean | met; the kit's SRAM as a black box | met; the kit's SRAM as a black box | `lvs` |
 | DRC | clean | met: 862 KLayout rules, no marker | met: 862 KLayout rules, no marker | `drc` |
-| Parasitics | every loaded net extracted | met: 104,938 loaded nets at every corner | met: 104,863 loaded nets at every corner | `parasitics` |
+| Parasitics | every loaded net extracted | met: 104,929 loaded nets at every corner | met: 104,854 loaded nets at every corner | `parasitics` |
 | Equivalence, gate simulation | final netlist equal to synthesis and RTL, bench passes on it | `equiv`, `rtl` and `gatesim` pass | `equiv`, `rtl` and `gatesim` pass; the four revision B faults are caught (`faults`) | `equiv`, `rtl`, `gatesim`, `faults` |
 | Electrical limits | Liberty slew, capacitance, fanout | met: no miss at any corner | met: no miss at any corner | `electrical` |
-| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: port registers within 0.268 ns, clock slew 113 ps | met: port registers within 0.268 ns, clock slew 113 ps | `clocks` |
-| Port registers, own check | within 0.21 ns of the register mean | not met: 0.258 ns at slow; 0.134 ns at fast | not met: 0.258 ns at slow | `make clock-skew` |
-| Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | not met: 0.345 to 0.648 ns at slow (lane 1's mem_p1_odd, mem_p2_odd and mem_p2_even over 0.60 ns); 0.153 to 0.324 ns at fast | not met: as revision A | `make clock-skew` |
-| Metal-only change | no instance added, moved or resized; base layers equal | not applicable | met: `frozen` 0 changes, with only the six spare flip-flops that the ECO reclocks excepted by name, and no other spare flip-flop on a new clock net (run r41, same layout as r40); base-layer XOR no difference | `frozen`, `make frozen-except`, `make base-layer-xor` |
-| Repeatable build | the same outputs from the same commit | met: all 35 stage outputs equal, byte for byte, those of trial T10 of run r39, built from the same stage inputs; digests in `runs/r40_digests/` | met: all 17 outputs equal those of revision B built on T10's layout by the same ECO | `make compare-builds` |
-| Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths, 0.73 to 1.23 (run r21, commit 0321d56) | not measured | `make net-compare` |
+| Clock tree | port registers within 0.5 ns of the mean, clock-pin slew 150 ps at typical | met: port registers within 0.191 ns, clock slew 105.7 ps | met: port registers within 0.191 ns, clock slew 105.7 ps | `clocks` |
+| Port registers, own check | within 0.21 ns of the register mean | met: 0.192 ns at slow, 0.108 ns at fast | met: 0.192 ns at slow, 0.108 ns at fast | `make clock-skew` |
+| Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | met: 0.353 to 0.554 ns at slow, 0.156 to 0.287 ns at fast | met: as revision A | `make clock-skew` |
+| Metal-only change | no instance added, moved or resized; base layers equal | not applicable | met: `frozen` 0 changes, with only the six spare flip-flops that the ECO reclocks excepted by name; base-layer XOR no difference | `frozen`, `make frozen-except`, `make base-layer-xor` |
+| Repeatable build | the same outputs from the same commit | not yet measured for this layout; digest lists of run r42's stage outputs are in `runs/r42_digests/` | not yet measured; digest lists in `runs/r42_digests/` | `make compare-builds` |
+| Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths within 20%, extracted to global-route capacitance 0.87 to 1.22 (run record r42, section 5) | not measured | `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |
-| CI time | about 20 minutes | 836 s locally on 73b3f07 with an empty HOME, alone (14 passed, 0 failed); 653 s on the landing CI run of 171623c | | `.ci/run` |
+| CI time | about 20 minutes | 802 s on the landing CI run of 74008e5 | | `.ci/run` |
 
 ## Building
 
@@ -174,7 +118,7 @@ and does not copy.
 | `make postroute` | extraction of both corners as the sign-off makes it, the port register taps chosen again on those parasitics in the first round (no macro buffer moves, and no tap moves onto or off a net that clocks a macro), slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28); the wire-order check again before `make final` (`logs/postroute_parts.log`) |
 | `make final` | final database, netlist, DEF and GDS, from the repaired routed database |
 | `make views` | abstract LEF, Liberty and SPEF for the slow, typical and fast corners (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
-| `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The whole of it took 3 h 1 min in run r40, beside trials of four threads: the flow 1 h 6 min, revision A's sign-off run 54 min and revision B's 55 min after it (4 h 36 min in run r38, alone) |
+| `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The whole of it took 4 h 13 min in run r42, beside another run's sign-off and a CI run: the flow 1 h 49 min, revision A's sign-off run 63 min and revision B's 73 min after it |
 | `make compare-builds COMPARE_WITH=DIR` | every stage's outputs of `build/` against another build folder of the same commit, or against the digest lists that `make build-digests` wrote of one, byte for byte but for the SPEF's date line, revision B's too; fails on any difference, missing file or unread digest line (`make compare-builds-bad` is its bad-input test) |
 | `make build-digests DIGESTS_DIR=DIR` | SHA-256 digest lists of every stage's outputs of both revisions, which stand in for a build folder that is gone |
 | `make spare-references` | each spare place's reference cell at global routing against the final layout |

@@ -148,8 +148,10 @@ the seed issuer's lane 0 gate (arrival 2.176 ns), through one
 sg13g2_dlygate4sd3_1 of 0.416 ns. The capture clock spends 0.280 and
 0.272 ns in two stages of the issuer's gated tree
 (``clkbuf_2_0_0_u_issuer.g_lane[0].seed_clk`` and the stage after it),
-where its other stages take 0.06 to 0.07 ns. Why run r40's tree gave this path more margin
-was not traced::
+where its other stages take 0.06 to 0.07 ns. On release 1.1's layout
+(revision B of run r41) the worst paths at fast were of the same kind,
+from the outer read banks to the issuer's seed registers, at +0.048 ns.
+Why run r42's tree leaves them 31 ps less was not traced::
 
     0.0168 u_outer.read_hits3[295]$_DFF_P_  ->  u_issuer.seed_hit3[7]$_DFF_P_
     0.0351 u_outer.read_hits3[485]$_DFF_P_  ->  u_issuer.seed_hit3[5]$_DFF_P_

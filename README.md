@@ -97,7 +97,7 @@ target of the specification.
 | Repeatable build | the same outputs from the same commit | not yet measured for this layout; digest lists of run r42's stage outputs are in `runs/r42_digests/` | not yet measured; digest lists in `runs/r42_digests/` | `make compare-builds` |
 | Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths within 20%, extracted to global-route capacitance 0.87 to 1.22 (run record r42, section 5) | not measured | `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |
-| CI time | about 20 minutes | 802 s on the landing CI run of 74008e5 | | `.ci/run` |
+| CI time | about 20 minutes | 723 s locally on 5a0f094 with an empty HOME, beside a `make signoff` of four threads (14 passed, 0 failed); 802 s on the landing CI run of 74008e5 | | `.ci/run` |
 
 ## Building
 

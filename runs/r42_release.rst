@@ -157,5 +157,6 @@ Why run r42's tree leaves them 31 ps less was not traced::
     0.0351 u_outer.read_hits3[485]$_DFF_P_  ->  u_issuer.seed_hit3[5]$_DFF_P_
     0.0468 u_outer.read_hits3[299]$_DFF_P_  ->  u_issuer.seed_hit3[11]$_DFF_P_
 
-No second build of commit 04edc79 has been compared with this run's
-digests.
+Run r43, a second build of the same flow from commit 74008e5, gave
+every stage output of both revisions equal to these digests (run
+record r43).

@@ -623,3 +623,21 @@ layout, so it has a record and no row.
      - 0
      - 0 router violations; DRC 0 markers
      - 1.812 (routed standard cells)
+   * - r43
+     - 74008e5 (flow of 04edc79), revision A, second build of release 1.2
+     - sign-off (SIGNOFF PASS, 29 passed); every own check passed; every stage output equal to r42's
+     - +0.173 (extracted; -0.110 on the global routes)
+     - 0.000 (extracted)
+     - +0.017 (extracted, fast)
+     - 0
+     - 0 router violations; DRC 0 markers
+     - 1.812 (routed standard cells)
+   * - r43 B
+     - 74008e5, revision B by the ECO
+     - sign-off (SIGNOFF PASS, 31 passed); every own check passed; every output equal to r42's
+     - +0.173 (extracted)
+     - 0.000 (extracted)
+     - +0.017 (extracted, fast)
+     - 0
+     - 0 router violations; DRC 0 markers
+     - 1.812 (routed standard cells)

@@ -50,7 +50,7 @@ release stays buildable from its commit.
 | 1.0 | 6f83af2, whose flow and ECO scripts are those of fd68247, on which the release run ended | r33 | SIGNOFF FAIL, 28 passed, `parasitics` failed | SIGNOFF FAIL, 30 passed, `parasitics` failed | `parasitics` of both revisions under a pending row starting 'tool:': two spare tie-low nets, joined in metal and LVS clean, were split into two trees by the extraction's wire ordering. Closed in runs r34 and r35, where every spare input got a tie cell of its own, so that every tie net has two pins |
 | 1.0.1 | 028f9e6, whose flow, ECO and sign-off scripts are those of 9dec0e8; the record, documents and digest lists landed in later commits, and commit 026ca12 changes synthesis after the release | r38 (run r37 of 9dec0e8 passed revision A, and its machine was shut down during revision B's sign-off run) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | a second build of 028f9e6 gave another synthesized netlist (four buffer names swapped by Yosys's `insbuf`), so a rebuild does not give r38's bytes from synthesis on; pending row `repeat_build` ('tool:'), fixed in synthesis after the release (026ca12) and shown by release run r40, whose every output equals a second build's |
 | 1.1 | 4b0788e, whose flow is that of trial T10 of run r39 (9bc2d31) | r40 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | `make clock-skew` on both revisions (three lane 1 macros 0.607 to 0.648 ns ahead, one link pin register 0.258 ns from the mean), in `signoff/pending`, after five attempts at the taps (run records r39 and r40); closed in release 1.2. `make scan-shift` on revision B, whose netlist trace did not pass the ECO's relay pairs although every chain shifted, mended in the check by commit 52cbdf9. Run r41 rebuilt the release on another machine with every stage output equal to r40's digests, and signed revision B off again with a `[frozen]` table that excepts only the six reclocked spare flip-flops, by name, where r40's excepted all 641 |
-| 1.2 | 04edc79; the record, documents and digest lists landed in later commits | r42 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | none. The release adds a buf_2 ahead of each macro clock buffer still early after the tap rounds on the global routes, chooses the port register taps again on the extracted layout, and keeps release 1.1's function, clock, outline and revision B ECO |
+| 1.2 | 04edc79; the record, documents and digest lists landed in later commits | r42 | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 31 passed | none. The release adds a buf_2 ahead of each macro clock buffer still early after the tap rounds on the global routes, chooses the port register taps again on the extracted layout, and keeps release 1.1's function, clock, outline and revision B ECO. Run r43 built commit 74008e5, whose flow is the release's, with every stage output of both revisions equal to r42's, and signed both off again |
 
 ## Targets and measured results
 
@@ -94,7 +94,7 @@ target of the specification.
 | Port registers, own check | within 0.21 ns of the register mean | met: 0.192 ns at slow, 0.108 ns at fast | met: 0.192 ns at slow, 0.108 ns at fast | `make clock-skew` |
 | Macro clock advance | 0.3 to 0.6 ns ahead of the registers at slow, ahead at fast | met: 0.353 to 0.554 ns at slow, 0.156 to 0.287 ns at fast | met: as revision A | `make clock-skew` |
 | Metal-only change | no instance added, moved or resized; base layers equal | not applicable | met: `frozen` 0 changes, with only the six spare flip-flops that the ECO reclocks excepted by name; base-layer XOR no difference | `frozen`, `make frozen-except`, `make base-layer-xor` |
-| Repeatable build | the same outputs from the same commit | not yet measured for this layout; digest lists of run r42's stage outputs are in `runs/r42_digests/` | not yet measured; digest lists in `runs/r42_digests/` | `make compare-builds` |
+| Repeatable build | the same outputs from the same commit | met: all 35 stage outputs of run r43, a second build of the same flow from commit 74008e5, equal run r42's digests (`runs/r42_digests/`) byte for byte (run record r43) | met: all 17 outputs of run r43's revision B equal run r42's | `make compare-builds` |
 | Global route against extraction | within about 20% on the worst nets | 18 of the 20 heaviest nets of the worst setup paths within 20%, extracted to global-route capacitance 0.87 to 1.22 (run record r42, section 5) | not measured | `make net-compare` |
 | TopMetal2 | no block shape, TM2.bR | no shape on TopMetal2 | no shape on TopMetal2 | `make tm2` |
 | CI time | about 20 minutes | 723 s locally on 5a0f094 with an empty HOME, beside a `make signoff` of four threads (14 passed, 0 failed); 802 s on the landing CI run of 74008e5 | | `.ci/run` |
@@ -118,7 +118,7 @@ and does not copy.
 | `make postroute` | extraction of both corners as the sign-off makes it, the port register taps chosen again on those parasitics in the first round (no macro buffer moves, and no tap moves onto or off a net that clocks a macro), slew, capacitance, setup and hold repair on those parasitics, legalisation of the new and resized cells, rerouting of the changed nets and antenna rounds; a second round only while misses are left (runs r17 and r28); the wire-order check again before `make final` (`logs/postroute_parts.log`) |
 | `make final` | final database, netlist, DEF and GDS, from the repaired routed database |
 | `make views` | abstract LEF, Liberty and SPEF for the slow, typical and fast corners (one session a corner), netlist, SDC for each mode; the GDS is `build/longbill_tf/final.gds` |
-| `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The whole of it took 4 h 13 min in run r42, beside another run's sign-off and a CI run: the flow 1 h 49 min, revision A's sign-off run 63 min and revision B's 73 min after it |
+| `make signoff` | clean build, then two branches side by side: revision A's whole sign-off run on 7 cores (its figures go to `runs/signoff.csv`), every own check and its bad-input test; and revision B by the ECO, its sign-off run (`build/signoff/revb`) once revision A's has ended, since the two together outgrew 47 GB, and its checks. Each stage's time and peak memory go to `build/longbill_tf/logs/*.time`, the machine's memory in use to `build/signoff/memory.log` and each step's start and end to `build/signoff/steps.log`. The whole of it took 3 h 33 min in run r43, with a CI run beside it for its first 12 minutes: the flow 1 h 7 min, revision A's sign-off run 74 min and revision B's 67 min after it |
 | `make compare-builds COMPARE_WITH=DIR` | every stage's outputs of `build/` against another build folder of the same commit, or against the digest lists that `make build-digests` wrote of one, byte for byte but for the SPEF's date line, revision B's too; fails on any difference, missing file or unread digest line (`make compare-builds-bad` is its bad-input test) |
 | `make build-digests DIGESTS_DIR=DIR` | SHA-256 digest lists of every stage's outputs of both revisions, which stand in for a build folder that is gone |
 | `make spare-references` | each spare place's reference cell at global routing against the final layout |

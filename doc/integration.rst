@@ -228,8 +228,10 @@ slow, inside the 0.30 to 0.60 ns window that the macros' read path and
 address hold need, and 0.156 to 0.287 ns ahead at fast. The port
 registers of every interface lay within 0.192 ns of the register mean
 at slow and 0.108 ns at fast, inside the 0.21 ns that the budgets of
-section 6 keep for clock differences. Both revisions gave these
-figures.
+section 6 keep for clock differences. These arrivals are measured by
+``make clock-skew``, whose register mean at slow (3.156 ns) is taken
+over every register on ``clk`` without derates and lies 0.117 ns
+below sign-off's figure in the table. Both revisions gave these figures.
 
 5.2 Resets
 ----------
